@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later against the plan as written. Each
+row gives a failing case that was shown, its severity, the fix that is now in
+the specification, and the bench run, assertion or script that covers it.
+Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``readout_ready`` only registered, the output register cannot
+       tell whether its word was taken, so each word goes twice or valid
+       drops every other clock (about 4,100 clocks per event).
+     - serious
+     - ``readout_ready`` is the load enable of the output register in the
+       same clock, the prefetch is limited by buffer space, and the buffer
+       holds every word in flight.
+     - ``workload`` (FIGURE event_clocks, limit 2,060) and ``backpressure``
+       (random and burst ready, each word once and in order, valid and data
+       held while ready is low)
+   * - R2
+     - At delays of about 6 samples the delay line reads and writes one
+       address of the two-port macro in one clock, and below that the pair
+       is not written yet.
+     - serious
+     - Delays below 8 come from registers with the macro read disabled, and
+       from 8 up the read trails the write by at least one word.
+     - ``delays`` (D = 0 to 8 and 510 to 512 against the model) and the
+       assertion in ``delay_line`` that the two ports never share an address
+   * - R3
+     - A bank freed by the readout and triggered at once ships up to 412
+       samples of the previous event, or unwritten words after reset.
+     - serious
+     - A bank takes a trigger only after recording PRETRIG pairs since it
+       started recording, and the event is otherwise queued without traces.
+     - ``settle`` (triggers soon after a start and soon after a bank is
+       freed give events without traces)
+   * - R4
+     - MBIST started while data flows lets test patterns reach the taps,
+       fires ``trig_out`` and pushes into the event queue under test.
+     - serious
+     - MBIST holds the whole sample path, all functional enables are low one
+       clock around each BIST_EN change, and ``trig_out`` and pushes are
+       blocked.
+     - ``mbist`` (started mid-traffic) and the enable-rule assertion in each
+       SRAM wrapper
+   * - R5
+     - A reset of one domain during an APB transfer completes a read of 0
+       without error, or clears held write data under the edge that uses it.
+     - serious
+     - Holding registers have no reset and load only at start or
+       acknowledge, and a transfer that meets a sample-domain reset ends with
+       ``apb_slverr`` and no effect.
+     - ``resets`` (each reset alone at its minimum length in each cycle of a
+       write and a read, both together, random start state, first-cycle
+       access)
+   * - R6
+     - After reset or MBIST the delay line returns unwritten words, the
+       coefficients become X for good, and a zero envelope mean triggers at
+       once.
+     - serious
+     - Taps read zero until D samples are written, adaptation and trigger
+       wait SETTLE pairs, and the power estimate and mean start from PFLOOR
+       and MFLOOR.
+     - ``settle`` and ``mbist`` (no ``trig_out`` while settling), and the
+       four-state Icarus simulation of the control outputs after reset
+   * - R7
+     - MBIST started from APB during a readout cuts the event, and the next
+       header is read as trace words.
+     - serious
+     - An APB start waits until the ``readout_last`` word is taken and the
+       output register is empty.
+     - ``mbist`` (requested mid-event)
+   * - R8
+     - Four rows of 191.34 um and two 250 um lanes need 1,265 um, more than
+       the core height.
+     - moderate
+     - The lane height is derived from the core height (about 237 um between
+       macro edges).
+     - floorplan check in CI
+   * - R9
+     - An outline sized before scan replacement starts at about 57.6%.
+     - moderate
+     - Flops are counted at the area of their scan equivalent when the
+       outline is sized.
+     - floorplan check in CI
+   * - R10
+     - A bridge that waits for the setup phase misses an access phase in the
+       first cycle after ``apb_rst_n`` ends.
+     - moderate
+     - The bridge starts on ``apb_sel``.
+     - ``resets`` (first-cycle access)
+   * - R11
+     - Without a 1PPS since reset, events carry a wrong time stamp with no
+       mark, and the count wraps after 17.9 s.
+     - moderate
+     - Each event carries a flag for a 1PPS seen since reset, and the count
+       saturates.
+     - ``pps`` (no 1PPS, and an early second 1PPS)
+   * - R12
+     - The macro Liberty views time read data from the functional clock only.
+     - note
+     - Each BIST clock pin is on the net of its clock pin.
+     - MBIST run on the final netlist, and sign-off timing in the mbist mode
+   * - R13
+     - Stock TopMetal straps near a tap use most of the drop budget, and the
+       cut-layer current limits of the technology LEF have no units.
+     - note
+     - Straps are sized from the current, and the current-density script
+       states its reading of the cut limits and uses the stricter one.
+     - sign-off ir and the current-density script
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With both banks frozen and the event queue full, a bank that became
+       free takes a trigger whose entry cannot be pushed, and it is never
+       freed again.
+     - serious
+     - The queue push and the bank capture are one decision. With the queue
+       full a trigger does neither, does not pulse ``trig_out`` and is
+       counted in LOST.
+     - ``full`` (later events carry traces again after the queue drains)
+   * - S2
+     - A station controller that waits for ``readout_valid`` before raising
+       ``readout_ready`` hangs a readout whose output register loads only on
+       ready.
+     - serious
+     - The output register loads when it is empty or ``readout_ready`` is
+       high, and valid never waits for ready.
+     - ``backpressure`` (controller waiting for valid)
+   * - S3
+     - A pending MBIST start is taken on the edge that also loads the next
+       event's first header word, which is then cut or withdrawn.
+     - serious
+     - A pending start blocks the next event's first word, and MBIST begins
+       only with the output register empty.
+     - ``mbist`` (two events queued, start requested during the first)
