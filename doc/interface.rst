@@ -163,8 +163,9 @@ both high. ``readout_valid`` never waits for ``readout_ready``. Once
 ``readout_valid`` is high it stays high, with ``readout_data`` and
 ``readout_last`` unchanged, until the word is taken. With ``readout_ready``
 held high a traced event takes 2,050 clocks, and the output moves one word on
-every clock while words are available. The traces of an event leave only once
-its bank has frozen.
+every clock while words are available. A traced event is started, with its
+first header word, only once its bank has frozen, so that its words leave
+without a gap.
 
 The mean number of clocks per traced event in a sustained run, with
 ``readout_ready`` held high and triggers arriving at least as fast as the
@@ -187,7 +188,7 @@ Offset   Name      Kind  Reset        Fields
 0x000    CTRL      RW    0x0000000C   0 ENABLE, 1 SYNC_START, 2 ADAPT, 3 TRIG_EN, 8 MBIST_START (write 1, reads 0)
 0x004    STATUS    RO    0            0 RUNNING, 1 SETTLED, 2 MBIST_BUSY, 3 MBIST_DONE, 4 MBIST_FAIL,
                                       5 PPS_SEEN, 6 BANK0_FROZEN, 7 BANK1_FROZEN, 16:8 QUEUE_COUNT
-0x008    DELAY     RW    16           9:0 D, in samples, 0 to 512; a larger value is stored as 512
+0x008    DELAY     RW    16           9:0 D, in samples, 0 to 512; a field value above 512 is stored as 512
 0x00C    MU        RW    6            3:0 MU, step size 2^-MU
 0x010    SETTLE    RW    2048         15:0 pairs after a start without adaptation or trigger
 0x014    PFLOOR    RW    4096         22:0 start value of the power estimate

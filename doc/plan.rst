@@ -47,7 +47,7 @@ Coefficient w                 16        signed, 14 fraction bits (Q1.14)
 Coefficient in products c     10        signed, c = w >> 6 (Q1.8)
 Residual r                    12        signed integer, saturated
 Quantized error e             6         signed, saturated
-Gradient g                    18        signed integer
+Gradient g                    19        signed integer
 Power estimate Q              23        unsigned integer (sample units squared)
 Envelope E                    26        unsigned integer
 Envelope mean M               26        unsigned integer
@@ -80,7 +80,8 @@ Power estimate
       s(j)     = (x[2j]^2 + x[2j+1]^2) >> 1
       Q(j + 1) = Q(j) + ((s(j) - Q(j)) >> 8)
 
-   The difference is signed and the result stays within 0 and 2^23 - 1.
+   The difference is signed. Q never leaves 0 to 2^23 - 1, so no saturation
+   is needed.
 
 Error and update
    The update from pair j uses L = lead(Q(j)), the estimate of the pairs before
@@ -121,9 +122,11 @@ Coincidence
 
       (Xa[n] and Xb[i] for some i in n-W+1..n) or (Xb[n] and Xa[i] for some i in n-W+1..n).
 
-   Crossings before n0 count as absent. Pair j triggers when one of its samples
+   Crossings before n0 count as absent. Crossings inside a dead time stay in
+   the window history. Pair j triggers when one of its samples
    fires and pair j lies outside the dead time. The trigger sample is the
-   first sample of the pair that fires. A trigger at pair j starts a dead time
+   earlier sample of the pair that fires, which is ``sample1`` when only
+   ``sample1`` fires. A trigger at pair j starts a dead time
    of DEADTIME pairs (j + 1 to j + DEADTIME), whether or not its event is
    queued. The peak of the trigger is min(4095, max(Ea[n], Eb[n]) >> 13) at the
    trigger sample n.
