@@ -59,7 +59,7 @@ module sram_1p_512x32 (
   end
 
   always @(posedge clk) begin
-    if (bist_en_d1 !== bist_en_d2) begin
+    if (bist_en_d1 != bist_en_d2) begin
       assert (!men && !functional_d1 && !functional_d2 && !bist_men_d1)
         else $error("functional or BIST enable active around a BIST_EN change");
     end

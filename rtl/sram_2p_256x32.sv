@@ -16,7 +16,6 @@ module sram_2p_256x32 (
   input  logic [31:0] bist_din
 );
 
-  logic [31:0] dout_a;
   logic [31:0] dout_b;
 
   // Write through port A and read through port B, in BIST as in use
@@ -28,7 +27,7 @@ module sram_2p_256x32 (
     .A_ADDR     (write_addr),
     .A_DIN      (write_data),
     .A_DLY      (1'b1),
-    .A_DOUT     (dout_a),
+    .A_DOUT     (),
     .A_BM       ({32{1'b1}}),
     .A_BIST_CLK (clk),
     .A_BIST_EN  (bist_en),
@@ -78,7 +77,7 @@ module sram_2p_256x32 (
   end
 
   always @(posedge clk) begin
-    if (bist_en_d1 !== bist_en_d2) begin
+    if (bist_en_d1 != bist_en_d2) begin
       assert (!(write_en | read_en) && !functional_d1 && !functional_d2 && !bist_men_d1)
         else $error("functional or BIST enable active around a BIST_EN change");
     end
