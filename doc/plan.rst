@@ -3,7 +3,7 @@ radio_trigger specification
 
 radio_trigger is the signal path of a cosmic-ray radio station's digitizer chip.
 Two external 12-bit ADCs at 240 MSPS deliver two samples per clock for each
-polarization. Each polarization passes through a delay line and an order-4
+polarization. Each polarization passes through a delay line and an order-3
 linear predictor that is adapted by normalized LMS on every clock, so that
 narrow-band interference is removed and the residual is a whitened trace. The
 energy of the residual over 8 samples is compared with a multiple of its running
@@ -13,7 +13,8 @@ and read out over a 32-bit valid/ready port together with a time stamp taken
 from the station's 1PPS.
 
 The block is flat, clocked by ``sample_clk`` at 120 MHz (8.333 ns), and is
-implemented in IHP SG13G2 with about 31,000 standard cells and 11 SRAM macros.
+implemented in IHP SG13G2 with 11 SRAM macros and, at ORDER = 3, about
+38,000 standard cells after synthesis.
 Ports, registers and the behaviour seen at them are given in the interface
 specification. This page defines the arithmetic, the
 pipeline, the memories, the clocks and the physical plan.
@@ -33,7 +34,9 @@ and 0 for v <= 1.
 
 The sample path is *started* at a pair m0 (interface specification, section
 Start and stop), and n0 = 2 m0 is its first sample. Every quantity below is
-defined from pair m0 on. ``ORDER`` (written P below) is 4.
+defined from pair m0 on. ``ORDER`` (written P below) is 3. The requirements accept 3 to 5, and the
+trial synthesis counts in the run table put 3 nearest the planned 31,000
+cells.
 
 Number formats
 --------------

@@ -259,7 +259,7 @@ def main():
     parser = argparse.ArgumentParser(description="write the radio_trigger test cases")
     parser.add_argument("--order", type=int, default=model.ORDER, help="predictor order, 3 to 5")
     parser.add_argument("--seed", type=int, default=1, help="base seed")
-    parser.add_argument("--out", help="output folder (default tests/cases for order 4)")
+    parser.add_argument("--out", help="output folder (default tests/cases for the default order)")
     parser.add_argument("--only", nargs="*", help="case names to write")
     arguments = parser.parse_args()
     if not 3 <= arguments.order <= 5:

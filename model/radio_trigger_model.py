@@ -7,7 +7,7 @@ import sys
 from collections import deque
 from dataclasses import dataclass, field, replace
 
-ORDER = 4
+ORDER = 3
 TRACE_PAIRS = 512
 STAMP_LIMIT = 0xFFFFFFFE
 

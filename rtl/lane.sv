@@ -1,7 +1,7 @@
 // Signal path of one polarization
 
 module lane #(
-  parameter int ORDER = 4
+  parameter int ORDER = 3
 ) (
   input  logic               clk,
   input  logic               rst_n,

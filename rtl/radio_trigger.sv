@@ -1,7 +1,7 @@
 // radio_trigger top level
 
 module radio_trigger #(
-  parameter int ORDER = 4
+  parameter int ORDER = 3
 ) (
   // West edge
   input  logic        sample_clk,

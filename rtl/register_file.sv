@@ -1,7 +1,7 @@
 // Register file
 
 module register_file #(
-  parameter int ORDER = 4
+  parameter int ORDER = 3
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
