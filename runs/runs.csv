@@ -1,0 +1,2 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+trial-place,place,0.201,0.000,-0.800,0,,1558262

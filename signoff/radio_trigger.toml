@@ -1,0 +1,121 @@
+# radio_trigger sign-off
+
+include = "signoff/radio_trigger.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/radio_trigger/1_synth.v"
+odb = "build/radio_trigger/6_final.odb"
+gds = "build/radio_trigger/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Pins without a locked budget
+[[timing.port]]
+name = "sample_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "sample_rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "pps_in"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mbist_*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Functional ports in shift, at their functional budgets
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "trig_out"
+modes = ["shift"]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "readout_*"
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# SRAM macros from the kit
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["sample_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so scan controls every reset pin"
+
+[[crossing]]
+scheme = "reset"
+from = ["sample_rst_n", "apb_rst_n"]
+modes = ["func", "mbist"]
+reason = "asynchronous assertion, release through reset_sync in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pps_in", "test_mbist_en"]
+reason = "station 1PPS and MBIST request, outside pins with no clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge"]
+reason = "four-phase request and acknowledge of the APB bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_write", "access_addr", "access_wdata",
+        "u_apb_bridge.rdata_hold", "u_apb_bridge.error_hold"]
+reason = "held while the request or acknowledge that follows them passes its synchronizer"
+
+# Scan
+[[inserted]]
+hold = { test_scan_en = 0, test_mode = 0 }
+ports = ["test_scan_in*", "test_scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement"
+
+[power]
+workload = "test=workload"
