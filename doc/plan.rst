@@ -236,6 +236,197 @@ stage of a synchronizer. In the ``shift`` mode both clocks run at 20 MHz from
 their pins. The ``mbist`` mode runs March C- over all 11 macros through their
 BIST ports.
 
+Power grid
+----------
+
+The grid takes each rail from ten TopMetal2 taps at the block edge down to the Metal1 rails of
+the cells and the Metal4 supply strips of the SRAMs. TopMetal2 carries power only and spreads
+the current across the die. TopMetal1 straps take it down to Metal5, Metal5 and Metal4 straps
+reach the rails, and Metal5 straps cross every macro. The grid is built by ``flow/pdn.tcl``
+from the floorplan, and every size in it follows from the current below.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The workload's power comes from sign-off later. Until then the grid is sized from the
+estimate in the table, taken at the typical corner (1.20 V, 25 C).
+
+=================================  ========  ===============================================
+Consumer                           Power mW  Basis
+=================================  ========  ===============================================
+Standard cells, flops and gates    38.0      OpenSTA on the synthesized netlist (53,317
+                                             cells), activity 0.15 on every net and input
+Wires and clock tree               12.0      not built yet, one third added to the cells
+Delay lines, 2P 256x32             14.3      one write (33.45 pJ) and one read (26.01 pJ)
+                                             per clock in each lane
+Trace banks, 1P 512x32             20.3      four writes (42.32 pJ each) per clock while
+                                             recording
+Readout, 1P 512x32                 4.3       one read (36.01 pJ) per clock
+Event queue, 1P 256x48             < 0.01    one push and one pop per event
+Total                              88.9      74 mA per rail
+=================================  ========  ===============================================
+
+The macro energies are the clock pins' internal energy in the typical Liberty views, and the
+data and address pins add under 5% to them. All figures in this table are estimates. At 1.25
+times this power each rail carries 93 mA.
+
+Drop budget
+~~~~~~~~~~~
+
+The specification allows 2% of static drop per rail at 1.25 times the workload's power, which
+is 1.6% at the workload's power, or 19.2 mV on each rail. The block is flat, so the whole
+budget belongs to it. Current density must stay under 56% of the technology LEF's DC limit at
+the workload's power, which is 70% at 1.25 times.
+
+Straps
+~~~~~~
+
+=========================  ==========  =========  ==================  =========================
+Layer                      Direction   Width um   Pitch of a pair um  Share of the layer
+=========================  ==========  =========  ==================  =========================
+Metal1 rails               horizontal  0.44       3.78 (cell rows)    cell rails
+Metal4                     vertical    2.8        25.2                22% of the cell area
+Metal5                     horizontal  3.0        25.2                24% of the cell area
+Metal5 over each SRAM      horizontal  3.0        16.8                36% of the macro area
+TopMetal1                  vertical    10.0       174.36 (12 pairs)   11.5%
+TopMetal2                  horizontal  10.0       116.24 (12 pairs)   17%
+=========================  ==========  =========  ==================  =========================
+
+TopMetal1 and TopMetal2 set the drop, since the current runs from the north and south edges
+across the whole core. Even with 10 um straps they carry most of the drop (see Results), so the
+platform's usual 2.2 um straps at 75.6 um are not used. Both layers have twelve pairs spread
+evenly over the core, with the first strap a quarter pitch from the edge. TopMetal1 is also a
+signal layer and keeps 88% of its tracks.
+
+Metal4 and Metal5 are not set by the drop but by the stacked vias to the rails. A rail is 0.44
+um wide and takes one row of cuts, so a 2.8 um Metal4 strap meets it with a 7-cut stack of
+Via1, Via2 and Via3. At the stricter reading of the cut limit (below) a Via1 cut may carry
+10.1 uA at 1.25 times the power, and the stack then feeds 25.2 um of rail in the busiest rows.
+
+The SRAMs block Metal1 to Metal4, and their VDD!, VDDARRAY! and VSS! strips run upright on
+Metal4. A macro grid of Metal5 straps at a 16.8 um pitch crosses every macro. At least two VDD
+straps cross the VDD! band along the pin edge, which is 38.8 um tall on the 1P macros and 47.0
+um on the 2P macros, so the periphery and the array are both fed. The core grid stops 10 um
+from each macro, inside the 20 um placement halo, so the first cell row beside a macro keeps
+its stacks.
+
+Taps
+~~~~
+
+Each rail has three taps on the north edge and two on the south edge, each on the TopMetal1
+strap nearest to an even share of the edge. A tap is a 20 um wide TopMetal2 pin in the margin
+between the die edge and the core. From the pin a TopMetal2 stub runs into the core to the
+first TopMetal2 strap of its own net. Where a strap of the other net lies in the way, that
+strap is cut 5 um either side of the stub, and it stays fed from the TopMetal1 straps it
+crosses. The stub has no vias to the TopMetal1 strap below it, so the tap's current spreads
+on TopMetal2 before it descends, and the Metal5 straps of the macros under that TopMetal1
+strap do not carry it sideways.
+
+The busiest tap, VDD on the south edge, carries 36 mA of the rail's 74 mA in the trial run
+below. On a 20 um stub that is 2.25 mA/um at 1.25 times, 14% of the TopMetal2 limit of 16
+mA/um. TM2.bR is met with room to spare, because the VDD and VSS straps are 48 um apart and the
+stubs cross the straps at right angles.
+
+Via arrays
+~~~~~~~~~~
+
+=========================================  =========  ==========  =========================
+Crossing                                   Cut layer  Cuts       Limit per array at 1.25x
+=========================================  =========  ==========  =========================
+Metal4 strap on a Metal1 rail              Via1-Via3  7 a level   71 uA
+Metal4 on Metal5, cell area                Via4       36          0.36 mA
+Metal5 on a 1P SRAM strip (2.81 um)        Via4       36          0.36 mA
+Metal5 on a 2P SRAM strip (4.42 um)        Via4       54          0.55 mA
+Metal5 on TopMetal1                        TopVia1    33          5.7 mA
+TopMetal1 on TopMetal2                     TopVia2    25          142 mA
+=========================================  =========  ==========  =========================
+
+The technology LEF gives the cut layers' DC limits without a unit. Read as current per cut,
+Via1 to Via4 allow 0.4 mA, TopVia1 1.4 mA and TopVia2 10 mA. Read as current per um2 of cut,
+they allow 14.4 uA, 0.247 mA and 8.1 mA. The current-density check takes the smaller reading
+on every cut layer, and the limits in the table are 70% of it.
+
+Results
+~~~~~~~
+
+These figures come from the trial grid run: ``flow/pdn.tcl`` on the floorplan of the first
+synthesis, an untimed global placement of its 53,317 cells, and ``analyze_power_grid`` at the
+typical corner with the ten taps of each rail as the only sources and the estimated power
+above. They are estimates until sign-off gives the workload's power.
+
+======  =================  ==================  =========
+Rail    Worst drop mV      Share of supply     Limit
+======  =================  ==================  =========
+VDD     8.05               0.67%               1.6%
+VSS     7.68               0.64%               1.6%
+======  =================  ==================  =========
+
+To see where the drop builds up, each layer was made ideal in turn on the VDD rail. The
+figures overlap, because removing one layer moves the worst point.
+
+===================================  ===================
+Made ideal                           Drop removed mV
+===================================  ===================
+TopMetal1                            4.0
+TopMetal2                            3.9
+All vias                             1.9
+Metal4                               1.4
+Metal5                               1.1
+Metal1                               0.2
+===================================  ===================
+
+Current density at 1.25 times the estimated power, as a share of the DC limit, from
+``scripts/current_density.py`` on the same run:
+
+=========  ==========  ==========  ==============================================
+Layer      VDD         VSS         Where the worst lies
+=========  ==========  ==========  ==============================================
+Metal1     35%         37%         rails in the busiest flop clusters
+Via1-Via3  78%         111%        stacks in the same clusters
+Metal4     23%         42%         SRAM supply strips
+Via4       310%        505%        SRAM supply strips, at the solver's pin node
+Metal5     27%         34%         SRAM straps
+TopVia1    66%         63%         Metal5 on TopMetal1 near a tap
+TopMetal1  13%         16%         strap under a tap
+TopVia2    15%         16%         beside a tap stub
+TopMetal2  14%         13%         tap stub
+=========  ==========  ==========  ==============================================
+
+TopMetal1, TopMetal2 and their vias keep a wide margin at the taps. Two findings remain open.
+
+The stacks to the rails exceed 70% in 15 places. They lie in the first cell rows beside the
+macro rows and in one dense cluster of readout and MBIST registers, which the untimed
+placement put in lane B. Three Via4 arrays of the cell grid also reach 70 to 80%, next to a
+north tap and at a macro channel. The placed and routed design must be checked again, and
+where such a spot stays, a Metal4 pitch of 16.8 um or a lower placement density there brings
+it under the limit.
+
+The Via4 arrays on the SRAM strips exceed the stricter reading several times over. The solver
+joins each supply pin of a macro to the grid at one node near the middle of the pin, so the
+pin's whole current (up to 3.7 mA at 1.25 times on a delay line) reaches the strip through the
+few arrays nearest to that node. Spread over the strips as in the macro, the same current loads
+each cut with under 1 uA, and at the per-cut reading the worst array is under 20% of the
+limit. The check reports these arrays with the macro's name.
+
+Checks
+~~~~~~
+
+You run the current-density check on sign-off's current tables with the layout that made
+them::
+
+   openroad -python -exit scripts/current_density.py build/radio_trigger/6_final.odb \
+      $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+      build/signoff/radio_trigger/ir/VDD.current.csv build/signoff/radio_trigger/ir/VSS.current.csv
+
+It scales every current by 1.25, gives each segment its width from the layout and each via
+array its number of cuts, and fails when anything exceeds 70% of the DC limit, or when a
+segment has no shape under it. The TopMetal2 spacing rule is measured on the final GDS::
+
+   $PYTHON_EXE scripts/tm2_spacing.py build/radio_trigger/6_final.gds
+
+It merges drawn TopMetal2 and its fill, keeps the parts wider than 5 um, and fails where such a
+part and another line are closer than 5 um along a run of over 50 um.
+
 Signoff modes
 -------------
 
