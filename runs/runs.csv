@@ -1,2 +1,3 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 trial-place,place,0.201,0.000,-0.800,0,,1558262
+order3-place,place,0.318,0.000,-0.791,0,,1476273
