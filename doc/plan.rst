@@ -34,9 +34,9 @@ and 0 for v <= 1.
 
 The sample path is *started* at a pair m0 (interface specification, section
 Start and stop), and n0 = 2 m0 is its first sample. Every quantity below is
-defined from pair m0 on. ``ORDER`` (written P below) is 3. The requirements accept 3 to 5, and the
-trial synthesis counts in the run table put 3 nearest the planned 31,000
-cells.
+defined from pair m0 on. ``ORDER`` (written P below) is 3. The requirements accept 3 to 5, and
+the trial synthesis counts in the run table put 3 nearest the planned
+31,000 cells.
 
 Number formats
 --------------
@@ -235,6 +235,69 @@ clock tree to the other gets a ``lockup_latch``, and no chain ends on the first
 stage of a synchronizer. In the ``shift`` mode both clocks run at 20 MHz from
 their pins. The ``mbist`` mode runs March C- over all 11 macros through their
 BIST ports.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle, wider than tall, sized for 56% utilization
+from the first synthesis at ORDER = 3 with every flop counted at the area of
+its scan equivalent. The figures come from the run recorded as order3-place.
+
+=================================  ==================
+Quantity                           Value
+=================================  ==================
+Cell area, flops at scan size      607,211 um2
+Macro area                         901,142 um2
+Core area at 56%                   2.69 mm2
+Core                               2,010.24 x 1,341.90 um
+Die                                2,030.40 x 1,364.58 um
+=================================  ==================
+
+Data flows from west to east. The macros form four rows, with their pins on
+one long edge facing a lane.
+
+===============  ===========  ==========================================
+Row              Orientation  Macros, west to east
+===============  ===========  ==========================================
+north edge       R0           delay line A, A raw bank 0, A raw bank 1
+upper middle     MX           A whitened bank 0, A whitened bank 1
+lower middle     R0           B whitened bank 0, B whitened bank 1, event queue
+south edge       MX           delay line B, B raw bank 0, B raw bank 1
+===============  ===========  ==========================================
+
+Every row is 191.34 um tall, the height of the 512-word macro, so the four rows
+take 765.36 um. The middle rows are 20 um apart. Each lane therefore gets
+(1,341.90 - 765.36 - 20) / 2 = 278.27 um between macro edges, or 63 cell rows
+of 3.78 um once the 20 um halos are taken off. The lane height follows from the
+core height and changes with it. Each predictor lies at the west end of its
+lane, beside its delay line and the ADC pins. The east end, beyond the rows,
+holds the coincidence, readout, event queue control, time stamp, register file,
+APB bridge and MBIST controller. Soft blockages keep logic out of the channels
+between macros. The macros block Metal1 to Metal4, so wires between the lanes
+cross them on Metal5 and TopMetal1.
+
+Timing budgets
+--------------
+
+All budgets are at the slow corner with the 0.25 ns setup uncertainty.
+
+================================  ===========================================================
+Path                              Budget
+================================  ===========================================================
+ADC input to capture register     8.333 - 3.3 - 0.25 = 4.78 ns for the input buffer, the
+                                  wire from the west edge and the register's setup
+Trigger register to ``trig_out``  8.333 - 4.2 - 0.25 = 3.88 ns for clock latency,
+                                  clock-to-output and the wire to the east edge
+Readout register to port          8.333 - 3.7 - 0.25 = 4.38 ns
+``readout_ready`` to load enable  8.333 - 3.7 - 0.25 = 4.38 ns for the enable of the 34
+                                  output and buffer flops, with no other logic
+APB ports                         20 - 9 - 0.25 = 10.75 ns
+512-word macro read               8.333 - 0.25 - 1.05 x 6.4 = 1.36 ns for the wire to the
+                                  capture register and its setup, gained back by the early
+                                  macro clock
+256-word macro read               8.333 - 0.25 - 1.05 x 5.3 = 2.52 ns
+Crossings and asynchronous pins   8.333 ns (set_max_delay), one sample period
+================================  ===========================================================
 
 Power grid
 ----------
