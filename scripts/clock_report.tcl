@@ -1,0 +1,256 @@
+# Clock tree report
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc fail {message} {
+  puts "clock_report: FAIL: $message"
+  exit 1
+}
+
+set database [env_or ODB build/radio_trigger/6_final.odb]
+set spef [env_or SPEF ""]
+set corner [env_or CORNER slow]
+set mode [env_or MODE func]
+set report [env_or CLOCK_REPORT build/checks/clock/clock_$corner.txt]
+set clocks {sample_clk apb_clk}
+puts "clock_report: $database, corner $corner, mode $mode"
+
+# Check inputs
+if {![file isfile $database]} {
+  fail "$database does not exist"
+}
+if {$spef ne "" && ![file isfile $spef]} {
+  fail "$spef does not exist"
+}
+set sdc constraints/$mode.sdc
+if {![file isfile $sdc]} {
+  fail "$sdc does not exist"
+}
+
+# Check for clock slew limits
+# No clock slew is measured here, so a clock-path transition limit in any SDC stops the report
+# until that measurement is added.
+foreach file [glob constraints/*.sdc] {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {[regexp -line {^\s*set_max_transition\s.*-clock_path} $text line]} {
+    fail "$file sets a clock-path transition limit, which this script does not measure: $line"
+  }
+}
+
+# Read one corner
+# The timer's pin arrivals are the worst over all corners, so each corner runs in its own session.
+switch $corner {
+  slow {
+    set libraries [concat $::env(CELL_SLOW_LIB) $::env(MACRO_SLOW_LIB)]
+  }
+  fast {
+    set libraries [concat $::env(CELL_FAST_LIB) $::env(MACRO_FAST_LIB)]
+  }
+  default {
+    fail "no corner $corner, only slow and fast"
+  }
+}
+define_corners $corner
+foreach library $libraries {
+  read_liberty -corner $corner $library
+}
+read_db $database
+source $::env(RC_SETTINGS)
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Read parasitics
+if {$spef ne ""} {
+  read_spef -corner $corner $spef
+  set parasitics "read from $spef"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+puts "clock_report: parasitics $parasitics"
+
+# Measure utilization
+# Fill and decap cells are left out, as they only occupy space.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set units [$block getDbUnitsPerMicron]
+set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![regexp {fill|decap} [$master getName]] && [$master getType] ne "CORE_SPACER"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set cell_utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+puts [format "clock_report: utilization %.1f%%, cells over the core outside the macros %.1f%%" $utilization $cell_utilization]
+
+# Classify a cell of the clock network by its master
+# Buffers and inverters are counted as the tree, the kit's integrated clock gates as gates.
+set kinds [dict create]
+
+proc cell_kind {master} {
+  global kinds
+  if {![dict exists $kinds $master]} {
+    set library_cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {[regexp {lgcp} $master]} {
+      dict set kinds $master gate
+    } elseif {$library_cell ne "" && ([get_property $library_cell is_buffer] || [get_property $library_cell is_inverter])} {
+      dict set kinds $master buffer
+    } else {
+      dict set kinds $master other
+    }
+  }
+  return [dict get $kinds $master]
+}
+
+# Trace one clock from its port to its sinks
+# Buffers, inverters and clock gates are passed through. Any other load is counted, not followed.
+proc trace_clock {clock} {
+  set registers [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set registers [get_full_name $pin] 1
+  }
+  set trace [dict create buffers 0 gates 0 levels 0 register_pins {} macro_pins {} other_pins {}]
+  set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
+  set nets [list [list [get_nets [$port_net getName]] 0]]
+  while {[llength $nets]} {
+    set next {}
+    foreach item $nets {
+      lassign $item net level
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [[sta::sta_to_db_inst $cell] getMaster]
+        if {[$master isBlock]} {
+          dict lappend trace macro_pins $pin
+          continue
+        }
+        if {[dict exists $registers [get_full_name $pin]]} {
+          dict lappend trace register_pins $pin
+          continue
+        }
+        set kind [cell_kind [$master getName]]
+        if {$kind eq "other"} {
+          dict lappend trace other_pins $pin
+          continue
+        }
+        dict incr trace [expr {$kind eq "gate" ? "gates" : "buffers"}]
+        dict set trace levels [expr {max([dict get $trace levels], $level + 1)}]
+        foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+          # Dummy loads from clock tree synthesis leave their outputs open
+          set output_net [get_nets -quiet -of_objects $output]
+          if {$output_net ne "" && $output_net ne "NULL"} {
+            lappend next [list $output_net [expr {$level + 1}]]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $trace
+}
+
+# Summarize arrivals at a set of pins
+# The rising clock edge is taken at every sink, late, with the SDC's derates.
+proc latency {pins} {
+  if {![llength $pins]} {
+    return {0 - - - -}
+  }
+  set values {}
+  foreach pin $pins {
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  set values [lsort -real $values]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  set low [lindex $values 0]
+  set high [lindex $values end]
+  return [list [llength $values] $low [expr {$total / [llength $values]}] $high [expr {$high - $low}]]
+}
+
+# Measure each clock
+set trees {}
+set lines {}
+set failures {}
+foreach clock $clocks {
+  if {[get_clocks -quiet $clock] eq ""} {
+    lappend failures "$sdc defines no clock $clock"
+    continue
+  }
+  if {[get_ports -quiet $clock] eq ""} {
+    lappend failures "the design has no port $clock"
+    continue
+  }
+  puts "clock_report: tracing $clock"
+  set trace [trace_clock $clock]
+  set buffers [dict get $trace buffers]
+  set gates [dict get $trace gates]
+  set levels [dict get $trace levels]
+  set others [llength [dict get $trace other_pins]]
+  set register_pins [dict get $trace register_pins]
+  set macro_pins [dict get $trace macro_pins]
+  if {![llength $register_pins]} {
+    lappend failures "$clock reaches no register"
+  }
+  if {$buffers == 0} {
+    lappend failures "$clock has no clock tree: no buffer lies between its port and its [llength $register_pins] register and [llength $macro_pins] macro clock pins"
+  }
+  puts "clock_report: $clock: $buffers buffers and inverters, $gates clock gates, $levels levels, $others other loads"
+  lappend trees [format "%-11s  %7d  %5d  %6d  %11d" $clock $buffers $gates $levels $others]
+  foreach kind {registers macros} pins [list $register_pins $macro_pins] {
+    lassign [latency $pins] count low mean high skew
+    if {$count} {
+      lappend lines [format "%-11s  %-9s  %6d  %7.3f  %7.3f  %7.3f  %7.3f" $clock $kind $count $low $mean $high $skew]
+    } else {
+      lappend lines [format "%-11s  %-9s  %6d  %7s  %7s  %7s  %7s" $clock $kind 0 - - - -]
+    }
+  }
+}
+
+# Write the report
+file mkdir [file dirname $report]
+set handle [open $report w]
+puts $handle "Clock report of $database"
+puts $handle "Corner $corner, mode $mode, parasitics $parasitics."
+puts $handle "Latency is the late arrival of the rising clock edge at each pin, with the SDC's derates, in ns."
+puts $handle ""
+puts $handle [format "Utilization of the core: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+  $utilization $cell_area $macro_area $core_area]
+puts $handle [format "Cells over the core outside the macros: %.1f%%" $cell_utilization]
+puts $handle ""
+puts $handle [format "%-11s  %7s  %5s  %6s  %11s" clock buffers gates levels "other loads"]
+foreach line $trees {
+  puts $handle $line
+}
+puts $handle ""
+puts $handle [format "%-11s  %-9s  %6s  %7s  %7s  %7s  %7s" clock sinks pins min mean max skew]
+foreach line $lines {
+  puts $handle $line
+}
+if {[llength $failures]} {
+  puts $handle ""
+  foreach failure $failures {
+    puts $handle "FAIL $failure"
+  }
+}
+close $handle
+puts [exec cat $report]
+
+if {[llength $failures]} {
+  fail [join $failures "; "]
+}
+puts "clock_report: PASS: $report"
