@@ -65,6 +65,7 @@
       "+test=backpressure",
       "+test=delays",
       "+test=windows",
+      "+test=ramp",
       "+test=full",
       "+test=resets",
       "+test=mbist",

@@ -31,6 +31,9 @@ class Stimulus:
         self.signal = [[0.0] * self.count, [0.0] * self.count]
         self.pulses = []
         self.expected = None
+        self.loose = False
+        self.quiet_lane = None
+        self.saturating = False
 
     def noise(self, rms, quiet=()):
         """Add near-Gaussian noise from integer draws, silent in the quiet ranges."""
@@ -43,6 +46,15 @@ class Stimulus:
         for polarization, first, last in quiet:
             for n in range(max(first, 0), min(last, self.count)):
                 self.signal[polarization][n] = 0.0
+
+    def noise_between(self, rms, first, last):
+        """Add near-Gaussian noise to samples first..last-1 of both polarizations."""
+        bits = self.generator.getrandbits
+        for polarization in (0, 1):
+            samples = self.signal[polarization]
+            for n in range(first, last):
+                total = sum(bits(16) for _ in range(12))
+                samples[n] += ((2 * total - 786420) * rms) / (1 << 17)
 
     def carrier(self, amplitudes, cycles):
         for polarization, amplitude in enumerate(amplitudes):
@@ -181,10 +193,89 @@ def short(seed, order):
     return config, stimulus
 
 
+# Length in pairs, noise and pulses of each ramp step
+RAMP_STEPS = (
+    [(700, 400, (1900,))]
+    + [(700, rms, (40 * rms,)) for rms in (256, 128, 64, 32, 16, 8, 4, 2)]
+    + [(2500, 1, (6, 12, 24))]
+    + [(700, rms, (min(1900, 10 * rms),)) for rms in (2, 4, 8, 16, 32, 64, 128, 256, 512, 1024, 3000)]
+)
+
+
+def ramp(seed, order):
+    pairs = sum(length for length, _, _ in RAMP_STEPS) + 600
+    stimulus = Stimulus(seed, pairs)
+    generator = stimulus.generator
+    first = 0
+    for length, rms, amplitudes in RAMP_STEPS:
+        stimulus.noise_between(rms, 2 * first, 2 * (first + length))
+        spacing = length // (len(amplitudes) + 1)
+        for i, amplitude in enumerate(amplitudes):
+            stimulus.pulse(first + spacing * (i + 1), amplitude, generator.randrange(4))
+        first += length
+
+    # The power estimate falls from PFLOOR through every leading one and rises again.
+    # MU = 11 keeps the normalizing shift apart for every pair of leading ones two apart.
+    stimulus.loose = True
+    config = model.Config(settle=0, pfloor=(1 << 23) - 1, mfloor=8 * 400 * 400, mu=11, order=order)
+    return config, stimulus
+
+
+def saturate(seed, order):
+    pairs = 4400
+    stimulus = Stimulus(seed, pairs)
+    stimulus.noise(40)
+    stimulus.carrier((1500, 1400), 0.02)
+    for polarization in (0, 1):
+        for n in range(2 * 800, 2 * pairs):
+            stimulus.signal[polarization][n] = 0.0
+    stimulus.noise_between(40, 2 * 800, 2 * pairs)
+
+    # Pulses once the mean has decayed
+    for pair in (3000, 3600):
+        stimulus.pulse(pair, 1900, stimulus.generator.randrange(4))
+
+    # A large step and a slow carrier drive the coefficients, the residual and the error into
+    # saturation. The carrier stops after 800 pairs, so that the mean decays before the pulses.
+    stimulus.loose = True
+    stimulus.saturating = True
+    config = model.Config(settle=0, mu=0, pfloor=1 << 20, mfloor=1 << 24, order=order)
+    return config, stimulus
+
+
+def limit(seed, order):
+    pairs = 5000
+    stimulus = Stimulus(seed, pairs)
+    stimulus.noise_between(8, 0, 2 * pairs)
+    stimulus.signal[0] = [-2048.0] * (2 * pairs)
+    for pair in (3800, 4300):
+        stimulus.pulse(pair, 1900, 0)
+
+    # Lane A stays at negative full scale, so its mean holds at 2^25 and it never crosses
+    # K = 8.0. Lane B crosses at its pulses once its mean has decayed, which gives no trigger.
+    stimulus.quiet_lane = 0
+    config = model.Config(delay=0, settle=64, mfloor=(1 << 26) - 1, thresh=0x80, adapt=False, order=order)
+    return config, stimulus
+
+
+def silent(seed, order):
+    pairs = 1200
+    stimulus = Stimulus(seed, pairs)
+    stimulus.noise_between(2, 0, 2 * pairs)
+    stimulus.signal[1] = [0.0] * (2 * pairs)
+
+    # With MFLOOR 0 both means stay at 0, since a step below 1024 rounds to nothing. Lane A
+    # crosses at every nonzero envelope, and lane B, whose envelope stays 0, never does.
+    stimulus.quiet_lane = 1
+    config = model.Config(settle=64, mfloor=0, order=order)
+    return config, stimulus
+
+
 CASES = [("workload", workload)]
 CASES += [(f"delay_{d}", delay_case(d)) for d in (0, 1, 2, 3, 4, 5, 6, 7, 8, 510, 511, 512)]
 CASES += [("window_1", window_case(1)), ("window_32", window_case(32))]
 CASES += [("full", full), ("short", short)]
+CASES += [("ramp", ramp), ("saturate", saturate), ("limit", limit), ("silent", silent)]
 
 
 # Checks
@@ -208,8 +299,25 @@ def check_case(config, result, pairs, stimulus):
         if first < 0 or first + model.TRACE_PAIRS > pairs:
             problems.append(f"trace of pair {trigger.pair} leaves the case")
 
+    # Saturation of both coefficient limits
+    if stimulus.saturating:
+        for lane_name, lane in (("A", result.lane_a), ("B", result.lane_b)):
+            reached = {w for weights in lane.weights for w in weights if w in (-32768, 32767)}
+            if reached != {-32768, 32767}:
+                problems.append(f"lane {lane_name} coefficients reach only {sorted(reached)} of both limits")
+
     # Triggers against the stimulus
-    if stimulus.expected is not None:
+    if stimulus.quiet_lane is not None:
+        lanes = (result.lane_a, result.lane_b)
+        quiet = lanes[stimulus.quiet_lane]
+        other = lanes[1 - stimulus.quiet_lane]
+        if any(quiet.crossing) or not any(other.crossing) or inside:
+            problems.append("the quiet lane crosses, the other lane never crosses, or a trigger fires")
+    elif stimulus.loose:
+        missed = [p for p in stimulus.pulses if not any(0 <= t.pair - p <= 6 for t in inside)]
+        if len(missed) == len(stimulus.pulses):
+            problems.append("no pulse triggers")
+    elif stimulus.expected is not None:
         found = [(t.pair, t.odd) for t in inside]
         if found != stimulus.expected:
             problems.append(f"triggers {found} differ from the window rule {stimulus.expected}")

@@ -13,6 +13,7 @@ module radio_trigger_tb;
   localparam int TRACE_PAIRS = 512;
   localparam int TRACED_WORDS = 2050;
   localparam int EVENT_CLOCKS_GOAL = 2060;
+  localparam int FILL_PAIRS = 320;
   localparam int APB_TIMEOUT = 40;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
@@ -41,6 +42,7 @@ module radio_trigger_tb;
   // Control values and status bits
   localparam logic [31:0] CTRL_ENABLE = 32'h0000_0001;
   localparam logic [31:0] CTRL_SYNC_START = 32'h0000_0002;
+  localparam logic [31:0] CTRL_ADAPT = 32'h0000_0004;
   localparam logic [31:0] CTRL_MBIST_START = 32'h0000_0100;
   localparam logic [31:0] CTRL_DEFAULT = 32'h0000_000C;
   localparam int STATUS_RUNNING = 0;
@@ -253,7 +255,7 @@ module radio_trigger_tb;
   endfunction
 
   // Input drive state
-  typedef enum int {DRIVE_ZERO, DRIVE_CASE, DRIVE_RANDOM} drive_mode_t;
+  typedef enum int {DRIVE_ZERO, DRIVE_CASE, DRIVE_RANDOM, DRIVE_NOISE} drive_mode_t;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_BURST, READY_AFTER_VALID} ready_mode_t;
 
   drive_mode_t drive_mode = DRIVE_ZERO;
@@ -757,9 +759,11 @@ module radio_trigger_tb;
     case (drive_mode)
       DRIVE_CASE: begin
         offset = edge_count + 1 - stream_base;
-        word = (offset >= 0 && offset < case_pairs) ? case_adc[offset] : '0;
+        if (offset < 0) word = {16'($urandom), $urandom};
+        else if (offset < case_pairs) word = case_adc[offset];
+        else word = '0;
       end
-      DRIVE_RANDOM: word = {16'($urandom), $urandom};
+      DRIVE_RANDOM, DRIVE_NOISE: word = {16'($urandom), $urandom};
       default: word = '0;
     endcase
     {adc_b_sample1, adc_b_sample0, adc_a_sample1, adc_a_sample0} = word;
@@ -918,8 +922,28 @@ module radio_trigger_tb;
     while (pps_request) @(negedge sample_clk);
   endtask
 
+  // Run on random data without triggers, so that a start must clear what the lanes hold.
+  // DELAY 512 routes every pair through the delay line macro and fills all its words.
+  task automatic fill_path();
+    logic [31:0] status;
+    int polls;
+    drive_mode = DRIVE_NOISE;
+    apb_write_register(REG_DELAY, 32'd512);
+    apb_write_register(REG_CTRL, CTRL_ENABLE | CTRL_ADAPT);
+    wait_sample(FILL_PAIRS);
+    apb_write_register(REG_CTRL, CTRL_ADAPT);
+    polls = 0;
+    do begin
+      apb_read_register(REG_STATUS, status);
+      polls++;
+    end while (status[STATUS_RUNNING] && polls < 100);
+    if (status[STATUS_RUNNING]) fail("path still running after the random fill");
+    note($sformatf("path ran %0d pairs of random data without triggers", FILL_PAIRS));
+  endtask
+
   // Write CTRL last, then raise 1PPS so that its pair is m0
   task automatic start_case(input int pretrig);
+    fill_path();
     configure_case(pretrig);
     segment_model = 1;
     bank_model_on = 1;
@@ -982,6 +1006,7 @@ module radio_trigger_tb;
     if (status[16:8] != 0 || status[STATUS_BANK0_FROZEN] || status[STATUS_BANK1_FROZEN]) begin
       fail($sformatf("after the drain STATUS is 0x%08h", status));
     end
+    drive_mode = DRIVE_NOISE;
   endtask
 
   task automatic wait_sample(input int clocks);
@@ -1143,6 +1168,25 @@ module radio_trigger_tb;
     if (mismatches > 0) note($sformatf("coefficient model: %0d residuals differ on lane %0d", mismatches, lane));
   endtask
 
+  // Read the coefficients once the zero tail has frozen them
+  task automatic check_coefficients();
+    longint weights [ORDER];
+    int total;
+    string values;
+    total = case_pairs + int'(register_image(REG_DELAY, case_config[0])) / 2 + 32;
+    wait_edge(m0 + total + 16);
+    for (int lane = 0; lane < 2; lane++) begin
+      expected_coefficients(lane, total, weights);
+      values = "";
+      for (int k = 0; k < ORDER; k++) begin
+        apb_expect((lane == 0 ? REG_COEF_A : REG_COEF_B) + 12'(4 * k), 32'(weights[k]),
+                   $sformatf("case %s: coefficient w%0d of lane %s", case_name, k + 1, (lane == 0) ? "A" : "B"));
+        values = {values, $sformatf(" %0d", weights[k])};
+      end
+      note($sformatf("case %s: lane %s coefficients%s", case_name, (lane == 0) ? "A" : "B", values));
+    end
+  endtask
+
   // MBIST helpers
   task automatic wait_mbist_done(input int limit, input string what);
     int waited;
@@ -1228,6 +1272,23 @@ module radio_trigger_tb;
       run_to_end(100000);
       finish_segment();
       if (traced_read < 1) fail($sformatf("case %s gave no traced event, so no residual was compared", case_name));
+      check_coefficients();
+      stop_path();
+    end
+  endtask
+
+  // ramp: power sweep, saturations and threshold corners
+  task automatic test_ramp();
+    string names [4] = '{"ramp", "saturate", "limit", "silent"};
+    reset_both();
+    ready_mode = READY_HIGH;
+    foreach (names[i]) begin
+      load_case(names[i]);
+      start_case(-1);
+      run_to_end(100000);
+      finish_segment();
+      if (case_triggers > 0 && traced_read < 1) fail($sformatf("case %s gave no traced event", case_name));
+      check_coefficients();
       stop_path();
     end
   endtask
@@ -1660,7 +1721,7 @@ module radio_trigger_tb;
     wait_mbist_done(12000, "MBIST via APB");
     check_mbist_pass("MBIST via APB");
     if (readout_valid) fail("readout offers a word of a discarded event");
-    drive_mode = DRIVE_ZERO;
+    drive_mode = DRIVE_NOISE;
     load_case("full");
     configure_case(-1);
     send_pps(1);
@@ -1677,7 +1738,7 @@ module radio_trigger_tb;
     wait_mbist_done(12000, "MBIST via the pin");
     test_mbist_en = 1'b0;
     check_mbist_pass("MBIST via the pin");
-    drive_mode = DRIVE_ZERO;
+    drive_mode = DRIVE_NOISE;
     load_case("short");
     configure_case(-1);
     if (readout_valid) fail("readout offers a word after the pin run");
@@ -1906,8 +1967,8 @@ module radio_trigger_tb;
         apb_expect((lane == 0 ? REG_COEF_A : REG_COEF_B) + 12'(4 * k), 32'(weights[k]),
                    $sformatf("coefficient w%0d of lane %s", k + 1, (lane == 0) ? "A" : "B"));
       end
-      note($sformatf("lane %s coefficients %0d %0d %0d %0d", (lane == 0) ? "A" : "B", weights[0], weights[1],
-                     weights[2], weights[3]));
+      note($sformatf("lane %s coefficients %0d %0d %0d", (lane == 0) ? "A" : "B", weights[0], weights[1],
+                     weights[2]));
     end
   endtask
 
@@ -1926,6 +1987,7 @@ module radio_trigger_tb;
       "backpressure": test_backpressure();
       "delays": test_delays();
       "windows": test_windows();
+      "ramp": test_ramp();
       "full": test_full();
       "resets": test_resets();
       "mbist": test_mbist();
