@@ -72,10 +72,81 @@ $(BUILD)/2_2_pdn.odb: $(STAMPS)/pdn
 
 # Placement
 $(STAMPS)/place: $(BUILD)/2_2_pdn.odb FORCE
-	$(call stamp,$(BUILD)/2_2_pdn.odb flow/place.tcl $(KIT_SCRIPT) $(SDC),$(RC_SETTINGS) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(FLOW_SDC) $(PLACE_DENSITY) $(SETUP_MARGIN))
+	$(call stamp,$(BUILD)/2_2_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(KIT_SCRIPT) $(SDC),$(RC_SETTINGS) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(FLOW_SDC) $(PLACE_DENSITY) $(SETUP_MARGIN))
 
 $(BUILD)/3_place.odb: $(STAMPS)/place
 	$(call run_stage,3_place,$(OPENROAD) flow/place.tcl)
+
+# Later stages
+.PHONY: cts route eco gds views finish signoff
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+VIEWS := $(BUILD)/views
+export CELL_GDS MACRO_GDS RCX_RULES
+
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+eco: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+views: $(VIEWS)/$(DESIGN).lef
+finish: gds views
+
+# Clock tree
+$(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$(BUILD)/3_place.odb flow/cts.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RC_SETTINGS) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(FLOW_SDC) $(MACRO_HALO))
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	$(call run_stage,4_cts,$(OPENROAD) flow/cts.tcl)
+
+# Routing
+$(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_cts.odb flow/route.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FLOW_SDC))
+
+$(BUILD)/5_route.odb: $(STAMPS)/route
+	$(call run_stage,5_route,$(OPENROAD) flow/route.tcl)
+
+# Timing ECO on extracted parasitics
+$(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(FLOW_SDC))
+
+$(BUILD)/6_final.odb: $(STAMPS)/eco
+	$(call run_stage,5_extract,STAGE=5_route $(OPENROAD) flow/extract.tcl)
+	$(call run_stage,6_eco,$(OPENROAD) flow/eco.tcl)
+
+# GDS
+$(STAMPS)/gds: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$(BUILD)/6_final.def flow/stream.py,$(CELL_GDS) $(MACRO_GDS))
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds
+	$(call run_stage,6_gds,klayout -zz -r flow/stream.py)
+
+# Hand-off views
+# Each Liberty view comes from a session that holds its own corner only.
+$(STAMPS)/views: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$(BUILD)/6_final.odb flow/finish.tcl flow/extract.tcl flow/timing_view.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB))
+
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	$(call run_stage,6_finish,$(OPENROAD) flow/finish.tcl)
+	$(call run_stage,6_extract,STAGE=6_final $(OPENROAD) flow/extract.tcl)
+	$(call run_stage,6_view_slow,CORNER=slow MODE=func $(OPENROAD) flow/timing_view.tcl)
+	$(call run_stage,6_view_fast,CORNER=fast MODE=func $(OPENROAD) flow/timing_view.tcl)
+	$(call run_stage,6_view_mbist,CORNER=slow MODE=mbist $(OPENROAD) flow/timing_view.tcl)
+	$(call run_stage,6_view_shift,CORNER=slow MODE=shift $(OPENROAD) flow/timing_view.tcl)
+	cp $(BUILD)/6_final_slow.spef $(VIEWS)/$(DESIGN)_slow.spef
+	cp $(BUILD)/6_final_fast.spef $(VIEWS)/$(DESIGN)_fast.spef
+	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
+
+# Sign-off from the committed files
+# Every stage is built first, then the sign-off command and the project's own checks run, each
+# even when one before it fails.
+signoff: $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).lef
+	@failed=""; \
+	signoff run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff: PASS"
 
 # Floorplan and layer check
 check-floorplan: $(BUILD)/3_place.odb
@@ -84,6 +155,11 @@ check-floorplan: $(BUILD)/3_place.odb
 # Constraints and taps before routing
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb
+
+# Scan shift through every chain
+.PHONY: scan-sim
+scan-sim: $(BUILD)/3_place.odb
+	scripts/scan_shift_sim --netlist $(BUILD)/3_place.v --chains $(BUILD)/reports/3_place_scan_chains.txt --out $(BUILD)/scan_sim
 
 # Cell counts for the predictor order
 # Mapping buffers are left out, since the floorplan removes them.
@@ -107,7 +183,7 @@ model:
 
 # Continuous integration
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
@@ -116,3 +192,55 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Own checks
+CHECKS := build/checks
+FINAL_ODB ?= $(BUILD)/6_final.odb
+FINAL_GDS ?= $(BUILD)/6_final.gds
+CLOCK_SPEF ?=
+SIGNOFF_IR := build/signoff/$(DESIGN)/ir
+
+.PHONY: xcheck clock-report current-density tm2-spacing own-checks
+
+# Four-state reset check
+xcheck:
+	scripts/xcheck.sh $(XCHECK_ARGS)
+
+# Clock tree at both corners
+clock-report:
+	@mkdir -p $(CHECKS)/clock
+	@rm -f $(CHECKS)/clock/clock_slow.txt $(CHECKS)/clock/clock_fast.txt $(CHECKS)/clock_report.txt
+	@status=0; \
+	for corner in slow fast; do \
+	  ODB=$(FINAL_ODB) SPEF=$(CLOCK_SPEF) CORNER=$$corner CLOCK_REPORT=$(CHECKS)/clock/clock_$$corner.txt \
+	    $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	done; \
+	cat $(CHECKS)/clock/clock_slow.txt $(CHECKS)/clock/clock_fast.txt > $(CHECKS)/clock_report.txt 2> /dev/null \
+	  || { rm -f $(CHECKS)/clock_report.txt; status=1; }; \
+	exit $$status
+
+# Supply current density from the sign-off IR run
+current-density:
+	@test -f $(FINAL_ODB) || { echo "current-density: FAIL: $(FINAL_ODB) does not exist"; exit 1; }
+	@tables=$$(ls $(SIGNOFF_IR)/*.current.csv 2> /dev/null || true); \
+	test -n "$$tables" || { echo "current-density: FAIL: no current tables in $(SIGNOFF_IR)"; exit 1; }; \
+	openroad -python -exit scripts/current_density.py $(FINAL_ODB) $(TECH_LEF) $$tables
+
+# TopMetal2 spacing of the final layout
+tm2-spacing:
+	@test -f $(FINAL_GDS) || { echo "tm2-spacing: FAIL: $(FINAL_GDS) does not exist"; exit 1; }
+	@test -n "$(PYTHON_EXE)" || { echo "tm2-spacing: FAIL: PYTHON_EXE is not set"; exit 1; }
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL_GDS) $(DESIGN)
+
+# Every own check, each run even when one before it fails
+own-checks:
+	@targets="xcheck clock-report current-density tm2-spacing"; \
+	if grep -qs '^scan-sim:' $(MAKEFILE_LIST); then targets="scan-sim $$targets"; \
+	else echo "own-checks: no scan-sim target"; fi; \
+	failed=""; \
+	for target in $$targets; do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"

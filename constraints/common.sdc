@@ -13,8 +13,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Clock, reset and test pins
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {sample_clk sample_rst_n pps_in test_mbist_en}]
-set_load 0.010 [get_ports {test_mbist_done test_mbist_fail}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {sample_clk sample_rst_n pps_in test_mbist_en test_scan_in*}]
+set_load 0.010 [get_ports {test_mbist_done test_mbist_fail test_scan_out*}]
 
 # Asynchronous inputs
 # pps_in and test_mbist_en enter through sync_2ff. Bound the wire to the first stage by one

@@ -11,3 +11,11 @@ set_case_analysis 0 [get_ports test_scan_en]
 source constraints/common.sdc
 source constraints/ports.sdc
 source constraints/crossings.sdc
+
+# Scan ports
+# test_scan_in reaches only scan data pins and test_scan_out is read only in shift, so neither
+# has a budget here. Bound both by one sample period instead.
+set_max_delay -ignore_clock_latency 8.333 -from [get_ports test_scan_in*]
+# A scan input has no hold relation to either clock outside shift.
+set_false_path -hold -from [get_ports test_scan_in*]
+set_max_delay 8.333 -to [get_ports test_scan_out*]

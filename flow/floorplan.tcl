@@ -22,7 +22,7 @@ set dbu [$block getDbUnitsPerMicron]
 remove_buffers
 
 # Sum cell area at scan flop size
-# Scan comes after placement, so each flop is counted at the area of its scan equivalent.
+# Scan replacement comes at the end of this stage, so each flop is counted at the area of its scan equivalent.
 # Each tie load later gets a tie cell of its own.
 set db [ord::get_db]
 set cell_area 0.0
@@ -227,5 +227,52 @@ set_io_pin_constraint -region right:[dict get $band lower]-[expr {[dict get $ban
 set_io_pin_constraint -region top:$east_part-$die_width -pin_names [get_ports apb_*]
 set_io_pin_constraint -region bottom:$east_part-$die_width -pin_names [get_ports {pps_in test_*}]
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -corner_avoidance 20
+
+# Check flop kinds
+# A flop kind without a scan twin would otherwise stay out of the chains without a word.
+set flops {}
+foreach cell [all_registers -edge_triggered -cells] {
+  set master [$db findMaster [get_property $cell ref_name]]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[$db findMaster [regsub {^sg13g2_} [$master getName] sg13g2_s]] eq "NULL"} {
+    error "floorplan: [get_full_name $cell] is a [$master getName], which has no scan twin"
+  }
+  dict incr flops [$master getName]
+}
+puts "flops before scan replacement: $flops"
+
+# Replace flops by scan flops
+# scan_replace crashes on IHP once the power grid is built, so it runs here.
+scan_replace
+
+# Connect scan enable and park scan data
+# Each flop takes its own output on SCD until stitching after global placement, so no scan
+# pin is left unconstrained before then.
+set enable [[$block findBTerm test_scan_en] getNet]
+foreach inst [$block getInsts] {
+  if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
+    [$inst findITerm SCE] connect $enable
+    [$inst findITerm SCD] connect [[$inst findITerm Q] getNet]
+  }
+}
+
+# Check every flop is a scan flop
+set scan_flops {}
+foreach cell [all_registers -edge_triggered -cells] {
+  set master [$db findMaster [get_property $cell ref_name]]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {![regexp {^sg13g2_sdf} [$master getName]]} {
+    error "floorplan: [get_full_name $cell] is still a [$master getName] after scan replacement"
+  }
+  dict incr scan_flops [$master getName]
+}
+puts "flops after scan replacement: $scan_flops"
+if {[tcl::mathop::+ {*}[dict values $flops]] != [tcl::mathop::+ {*}[dict values $scan_flops]]} {
+  error "floorplan: scan replacement changed the number of flops"
+}
 
 write_db $out/2_1_floorplan.odb

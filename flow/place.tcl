@@ -97,6 +97,9 @@ if {$problems} {
 # Place globally
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# Stitch scan chains
+source flow/scan_stitch.tcl
+
 # Buffer ports and repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
@@ -108,7 +111,7 @@ optimize_mirroring
 check_placement -verbose
 
 # Repair setup
-# Scan flops are not yet in, so this repair is kept light and leaves hold to the clock tree stage.
+# This repair is kept light and leaves hold to the clock tree stage.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 5
 detailed_placement
@@ -116,6 +119,7 @@ check_placement -verbose
 
 # Write checkpoint
 write_db $out/3_place.odb
+write_verilog $out/3_place.v
 
 # Report timing
 estimate_parasitics -placement

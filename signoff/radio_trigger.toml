@@ -115,7 +115,18 @@ reason = "held while the request or acknowledge that follows them passes its syn
 hold = { test_scan_en = 0, test_mode = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after placement"
+reason = "flops become scan flops at the floorplan and are stitched into chains after global placement"
+
+[[timing.port]]
+name = "test_scan_*"
+modes = ["func", "mbist"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the apb_clk tree to the sample_clk tree"
 
 [power]
 workload = "test=workload"
