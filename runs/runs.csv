@@ -2,3 +2,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 trial-place,place,0.201,0.000,-0.800,0,,1558262
 order3-place,place,0.318,0.000,-0.791,0,,1476273
 scan-place,place,0.147,0.000,-0.706,0,,1549740
+first-pass,cts,0.162,0.000,0.050,,,1605024
+first-pass,global-route,-0.173,-1.324,0.030,0,,1612059
+first-pass,route,-1.031,-48.374,-0.075,0,0,1612059
+first-pass,eco,-0.021,-0.026,0.017,0,0,1619077
+first-pass,signoff,0.013,,-1.468,0,0,1619077

@@ -1,0 +1,143 @@
+# Timing ECO
+
+source flow/kit.tcl
+
+set out $::env(BUILD)
+set reports $out/reports
+
+read_db $out/5_route.odb
+source flow/parasitics.tcl
+set_dont_use $::env(DONT_USE)
+
+# Read extracted parasitics
+# The SPEF is read again after the SDC, since port loads set after it are timed wrongly until then.
+set ::clock_tree_built 1
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/5_route_$corner.spef
+}
+read_sdc $::env(FLOW_SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/5_route_$corner.spef
+}
+
+# Release the test pins
+# As in the clock tree stage, the checks and repairs cover the test enables and the shift paths.
+unset_case_analysis [get_ports {test_mode test_scan_en}]
+
+# Find what is left
+puts "routed, extracted"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -format summary > $reports/5_route_setup_$corner.txt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -format summary > $reports/5_route_hold_$corner.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_route_electrical.txt
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+puts [format "setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violations" \
+  $setup_slack $hold_slack $electrical]
+
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+  # Record cells and their pins
+  # A net is routed again only where a pin on it changed, moved or was resized.
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return [lsort $pins]
+  }
+
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+
+  # Repair on the routed design
+  remove_fillers
+  global_route -start_incremental
+  if {$electrical > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -max_passes 5
+  }
+  if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin 0.02
+  }
+
+  # Place new and resized cells
+  # Every other cell is locked, so that only the changed cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Remove wires of changed nets
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
+    }
+  }
+  puts "nets routed again: $changed"
+
+  # Route the changes
+  global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 40 -verbose 1
+
+  # Repair antennas of the new routes
+  # The repair takes a single pass on detailed routes, and its diodes are routed in.
+  utl::teeStringBegin
+  check_antennas -report_file $reports/6_eco_antenna.txt
+  set antenna_text [utl::teeStringEnd]
+  if {[regexp {Found (\d+) net violations} $antenna_text -> antenna_nets] && $antenna_nets > 0} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 40 -verbose 1
+    check_antennas -report_file $reports/6_eco_antenna.txt
+  }
+
+  # Place fill again
+  set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  filler_placement $fill
+  global_connect
+  check_placement -verbose
+}
+
+# Write final database
+# The database and DEF are written before any extraction, which would drop the router's patches.
+write_db $out/6_final.odb
+write_def $out/6_final.def
+report_design_area
