@@ -233,3 +233,43 @@ exceptions of ``func``, so these paths are timed there with both clocks from
 their pins, and the sample tree arrives about 2.5 ns after the APB tree.
 The unread inputs need an entry in the sign-off configuration or a change of
 the RTL.
+
+After the first pass
+--------------------
+
+Two misses were settled without a new layout, and the timing checks of
+sign-off were run again on the same final database
+(``signoff run signoff/radio_trigger.toml --only slack,sdc,constrained,exceptions``).
+
+* The nine unread inputs are fields that the specification ignores: the byte
+  offset of the word address, ``apb_enable`` (the bridge starts on
+  ``apb_sel``) and write data above bit 25. They are listed under
+  ``[[allow]]`` with those reasons, and ``structure`` passes.
+* ``shift.sdc`` now sources the crossing bounds of the other modes. A first
+  try that cut hold only into functional D pins also cut it on the port
+  paths and inside one clock, which ``constrained`` and ``exceptions``
+  rejected, so it was dropped. With the crossing bounds, the scan input of
+  chain 0 had to count from ``apb_clk``, since that chain starts with the
+  APB flops (-15.6 ns of setup against ``sample_clk`` before).
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 90 s
+   PASS  constrained  26 of 26 items passed, 170 s
+   PASS  exceptions   3 of 3 items passed, 170 s
+   PASS  sdc          33 of 33 items passed, 170 s
+   figures: period_ns=8.333 setup_slack_ns=0.013275 hold_slack_ns=0.051182
+
+=====================  =============  =============
+Figure                 First run      After
+=====================  =============  =============
+Setup slack            +0.013 ns      +0.013 ns
+Hold slack             -1.468 ns      +0.051 ns
+Shift hold endpoints   155 missed     0 missed
+Unread inputs          9 not listed   9 listed
+=====================  =============  =============
+
+Antenna, clock slew, electrical, current density and the missing record
+stay open in ``signoff/pending``. The scripts changed after this database was
+made, so ``make signoff`` on a clean checkout rebuilds the clock tree,
+routing and ECO with the fixes listed above. That rebuild was not run.

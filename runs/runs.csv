@@ -7,3 +7,4 @@ first-pass,global-route,-0.173,-1.324,0.030,0,,1612059
 first-pass,route,-1.031,-48.374,-0.075,0,0,1612059
 first-pass,eco,-0.021,-0.026,0.017,0,0,1619077
 first-pass,signoff,0.013,,-1.468,0,0,1619077
+first-pass,signoff-timing,0.013,,0.051,0,0,1619077
