@@ -85,3 +85,15 @@ load_ff = 10
 [[goal]]
 figure = "bench_event_clocks"
 max = 2060
+
+# Outline fixed at RTL freeze: 1.5:1 core at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2770000
+max = 2771300
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.485
+max = 1.515
