@@ -17,7 +17,7 @@ module readout (
   input  logic [8:0]  bank_base1,
   output logic [1:0]  bank_free,
 
-  // Trace read from the lanes, data two clocks after the request
+  // Trace read from the lanes, data three clocks after the request
   output logic        rd_en_a,
   output logic        rd_en_b,
   output logic        rd_bank,
@@ -38,7 +38,7 @@ module readout (
   input  logic        flush
 );
 
-  localparam int DEPTH = 6;
+  localparam int DEPTH = 7;
 
   typedef enum logic [1:0] {
     SEQUENCE_IDLE,
@@ -87,9 +87,11 @@ module readout (
   word_tag_t       tag1;
   word_tag_t       tag2;
   word_tag_t       tag3;
+  word_tag_t       tag4;
   logic [31:0]     header1_data;
   logic [31:0]     header2_data;
   logic [31:0]     header3_data;
+  logic [31:0]     header4_data;
   logic [31:0]     fetch_data;
 
   logic [31:0]     buffer_data [DEPTH];
@@ -110,7 +112,7 @@ module readout (
 
   // Gate the clock between events
   assign busy = in_event | entry_full | entry_valid | pop_outstanding | ~queue_empty | flush
-              | (state != SEQUENCE_IDLE) | tag1.valid | tag2.valid | tag3.valid
+              | (state != SEQUENCE_IDLE) | tag1.valid | tag2.valid | tag3.valid | tag4.valid
               | (buffer_count != 3'd0) | (headers_waiting != 3'd0) | (bank_free != 2'b00);
 
   clock_gate u_clock_gate (
@@ -236,14 +238,17 @@ module readout (
       tag1 <= '0;
       tag2 <= '0;
       tag3 <= '0;
+      tag4 <= '0;
     end else if (flush) begin
       tag1 <= '0;
       tag2 <= '0;
       tag3 <= '0;
+      tag4 <= '0;
     end else begin
       tag1 <= issue_tag;
       tag2 <= tag1;
       tag3 <= tag2;
+      tag4 <= tag3;
     end
   end
 
@@ -253,13 +258,14 @@ module readout (
     end
     header2_data <= header1_data;
     header3_data <= header2_data;
+    header4_data <= header3_data;
   end
 
   // Pick the word that arrives
   always_comb begin
-    if (tag3.header) begin
-      fetch_data = header3_data;
-    end else if (tag3.lane_b) begin
+    if (tag4.header) begin
+      fetch_data = header4_data;
+    end else if (tag4.lane_b) begin
       fetch_data = rd_data_b;
     end else begin
       fetch_data = rd_data_a;
@@ -276,9 +282,9 @@ module readout (
 
   // Write and read the buffer
   always_ff @(posedge gated_clk) begin
-    if (tag3.valid) begin
+    if (tag4.valid) begin
       buffer_data[write_index] <= fetch_data;
-      buffer_mark[write_index] <= tag3.mark;
+      buffer_mark[write_index] <= tag4.mark;
     end
   end
 
@@ -294,13 +300,13 @@ module readout (
       buffer_count <= 3'd0;
       pending      <= 3'd0;
     end else begin
-      if (tag3.valid) begin
+      if (tag4.valid) begin
         write_index <= (write_index == 3'(DEPTH - 1)) ? 3'd0 : write_index + 3'd1;
       end
       if (move) begin
         read_index <= (read_index == 3'(DEPTH - 1)) ? 3'd0 : read_index + 3'd1;
       end
-      buffer_count <= buffer_count + 3'(tag3.valid) - 3'(move);
+      buffer_count <= buffer_count + 3'(tag4.valid) - 3'(move);
       pending      <= pending + 3'(issue) - 3'(move);
     end
   end
@@ -350,10 +356,10 @@ module readout (
   end
 
   // Report a quiet readout between events
-  assign idle = ~in_event & ~pop_outstanding & ~tag1.valid & ~tag2.valid & ~tag3.valid;
+  assign idle = ~in_event & ~pop_outstanding & ~tag1.valid & ~tag2.valid & ~tag3.valid & ~tag4.valid;
 
   // Check the buffer bounds
-  assert property (@(posedge clk) disable iff (flush) !(tag3.valid && buffer_count == 3'(DEPTH) && !move))
+  assert property (@(posedge clk) disable iff (flush) !(tag4.valid && buffer_count == 3'(DEPTH) && !move))
     else $error("readout: buffer overflow");
 
 endmodule

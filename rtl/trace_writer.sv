@@ -102,6 +102,10 @@ module trace_writer (
     end
   end
 
-  assign rd_data = stored[read_select2];
+  // Register the read data beside the banks
+  // The word then crosses the die to the readout at the east end in a clock of its own.
+  always_ff @(posedge clk) begin
+    rd_data <= stored[read_select2];
+  end
 
 endmodule
