@@ -98,10 +98,13 @@ def input_power(samples):
 def workload(seed, order):
     pairs = 32000
     stimulus = Stimulus(seed, pairs)
-    stimulus.noise(230)
-    for cycles, amplitude in zip(CARRIERS, (640, 220, 140)):
+    stimulus.noise(450)
+    for cycles, amplitude in zip(CARRIERS, (500, 220, 140)):
         stimulus.carrier((amplitude, 0.9 * amplitude), cycles)
-    pulse_train(stimulus, 2400, pairs - 800, (850, 1150), (1700, 2000))
+
+    # Pulses come a little faster than one traced event per 2,050 clocks. The readout then never
+    # waits, and almost every trigger finds a recording bank, so a bank is written nearly always.
+    pulse_train(stimulus, 2400, pairs - 800, (2025, 2046), (1700, 2000))
 
     # Threshold below the default because clipping weakens some pulses
     config = model.Config(settle=2048, thresh=0x40, order=order)
