@@ -302,8 +302,8 @@ Crossings and asynchronous pins   8.333 ns (set_max_delay), one sample period
 Power grid
 ----------
 
-The grid takes each rail from ten TopMetal2 taps at the block edge down to the Metal1 rails of
-the cells and the Metal4 supply strips of the SRAMs. TopMetal2 carries power only and spreads
+The grid takes each rail from its five TopMetal2 taps at the block edge, ten in all, down to
+the Metal1 rails of the cells and the Metal4 supply strips of the SRAMs. TopMetal2 carries power only and spreads
 the current across the die. TopMetal1 straps take it down to Metal5, Metal5 and Metal4 straps
 reach the rails, and Metal5 straps cross every macro. The grid is built by ``flow/pdn.tcl``
 from the floorplan, and every size in it follows from the current below.
@@ -348,7 +348,7 @@ Straps
 Layer                      Direction   Width um   Pitch of a pair um  Share of the layer
 =========================  ==========  =========  ==================  =========================
 Metal1 rails               horizontal  0.44       3.78 (cell rows)    cell rails
-Metal4                     vertical    2.8        25.2                22% of the cell area
+Metal4                     vertical    4.4        25.2                35% of the cell area
 Metal5                     horizontal  3.0        25.2                24% of the cell area
 Metal5 over each SRAM      horizontal  3.0        16.8                36% of the macro area
 TopMetal1                  vertical    10.0       174.36 (12 pairs)   11.5%
@@ -356,15 +356,51 @@ TopMetal2                  horizontal  10.0       116.24 (12 pairs)   17%
 =========================  ==========  =========  ==================  =========================
 
 TopMetal1 and TopMetal2 set the drop, since the current runs from the north and south edges
-across the whole core. Even with 10 um straps they carry most of the drop (see Results), so the
-platform's usual 2.2 um straps at 75.6 um are not used. Both layers have twelve pairs spread
-evenly over the core, with the first strap a quarter pitch from the edge. TopMetal1 is also a
-signal layer and keeps 88% of its tracks.
+across the whole core. The platform's usual 2.2 um straps at 75.6 um are therefore not used,
+and both layers have twelve pairs of 10 um straps spread evenly over the core, with the first
+strap a quarter pitch from the edge. TopMetal1 is also a signal layer and keeps 88% of its
+tracks.
 
-Metal4 and Metal5 are not set by the drop but by the stacked vias to the rails. A rail is 0.44
-um wide and takes one row of cuts, so a 2.8 um Metal4 strap meets it with a 7-cut stack of
-Via1, Via2 and Via3. At the stricter reading of the cut limit (below) a Via1 cut may carry
-10.1 uA at 1.25 times the power, and the stack then feeds 25.2 um of rail in the busiest rows.
+Metal4 is not set by the drop but by the stacked vias to the rails. A rail is 0.44 um wide and
+takes one row of cuts at a 0.41 um pitch, so a Metal4 strap meets it with a stack of Via1, Via2
+and Via3 that has as many cuts as fit across the strap. At the stricter reading of the cut limit
+(below) a Via1 cut may carry 10.1 uA at 1.25 times the power. The VDD and VSS straps come in
+pairs at a 25.2 um pitch, so each stack feeds the 25.2 um of rail that reaches half a pitch to
+either side of it.
+
+==============  =========  ====  ===============  ======================  ===================
+Metal4 strap    Pitch um   Cuts  Stack at 1.25x   Rail current per um     Metal4 tracks taken
+==============  =========  ====  ===============  ======================  ===================
+2.8 um          25.2       7     71 uA            2.8 uA                  28%
+2.8 um          16.8       7     71 uA            4.2 uA                  41%
+4.4 um (used)   25.2       11    111 uA           4.4 uA                  40%
+==============  =========  ====  ===============  ======================  ===================
+
+A track counts as taken when a 0.2 um Metal4 wire on it would come closer to a strap than the
+0.24 um that the technology LEF asks beside wide metal. The busiest rails lie in the first cell
+rows beside the macro rows, where the read capture registers and the clock buffers of the
+macros sit. For the same rail current a cut of the 11-cut stack carries 7/11 of what a cut of
+the 7-cut stack carried, so a stack that stood at the 70% bar with 7 cuts stands at 45% with
+11. Widening the strap gains more current per um of rail than halving the pitch, for fewer
+tracks, and it keeps the Metal4 and Metal5 crossings on one 25.2 um grid. The wider stacks
+also widen their landing pads on Metal2 and Metal3.
+
+The global router's estimate at the end of placement shows what the grid costs the signal
+routing. The table compares the placement of run clean1, with 2.8 um straps, and of run grid,
+with 4.4 um straps, on the same netlist and floorplan.
+
+=========  ======================  ======================  ==========================
+Layer      Resources, 2.8 um       Resources, 4.4 um       Demand with 4.4 um
+=========  ======================  ======================  ==========================
+Metal2     140,464                 115,647                 46.7%, no overflow
+Metal3     287,607                 287,607                 42.9%, no overflow
+Metal4     336,006                 280,876                 20.6%, no overflow
+Metal5     441,849                 441,838                 18.5%, no overflow
+=========  ======================  ======================  ==========================
+
+These are estimates before the clock tree and detailed routing. Metal4 also has a maximum
+density of 60% in any 200 um window, and the straps take 35% of the cell area, which leaves
+the signal wires and fill 25%.
 
 The SRAMs block Metal1 to Metal4, and their VDD!, VDDARRAY! and VSS! strips run upright on
 Metal4. A macro grid of Metal5 straps at a 16.8 um pitch crosses every macro. At least two VDD
@@ -372,6 +408,13 @@ straps cross the VDD! band along the pin edge, which is 38.8 um tall on the 1P m
 um on the 2P macros, so the periphery and the array are both fed. The core grid stops 10 um
 from each macro, inside the 20 um placement halo, so the first cell row beside a macro keeps
 its stacks.
+
+In a channel between two macros, a Metal5 strap of the core grid can end at one macro's halo
+across a Metal4 strap that ends at the other macro's halo. pdngen then places only the few cuts
+of the small overlap, and the current of the TopMetal1 strap above the channel crowds into
+them. ``flow/pdn.tcl`` draws both straps out to the full crossing and gives it a full 54-cut
+array. With the present floorplan this happens at two VSS crossings at the foot of the north
+channels, at x = 722 um and x = 1,201 um, which had 6 and 12 cuts.
 
 Taps
 ~~~~
@@ -385,19 +428,17 @@ crosses. The stub has no vias to the TopMetal1 strap below it, so the tap's curr
 on TopMetal2 before it descends, and the Metal5 straps of the macros under that TopMetal1
 strap do not carry it sideways.
 
-The busiest tap, VDD on the south edge, carries 36 mA of the rail's 74 mA in the trial run
-below. On a 20 um stub that is 2.25 mA/um at 1.25 times, 14% of the TopMetal2 limit of 16
-mA/um. TM2.bR is met with room to spare, because the VDD and VSS straps are 48 um apart and the
-stubs cross the straps at right angles.
+TM2.bR is met with room to spare, because the VDD and VSS straps are 48 um apart and the stubs
+cross the straps at right angles.
 
 Via arrays
 ~~~~~~~~~~
 
 =========================================  =========  ==========  =========================
-Crossing                                   Cut layer  Cuts       Limit per array at 1.25x
+Crossing                                   Cut layer  Cuts        Limit per array at 1.25x
 =========================================  =========  ==========  =========================
-Metal4 strap on a Metal1 rail              Via1-Via3  7 a level   71 uA
-Metal4 on Metal5, cell area                Via4       36          0.36 mA
+Metal4 strap on a Metal1 rail              Via1-Via3  11 a level  111 uA
+Metal4 on Metal5, cell area                Via4       54          0.55 mA
 Metal5 on a 1P SRAM strip (2.81 um)        Via4       36          0.36 mA
 Metal5 on a 2P SRAM strip (4.42 um)        Via4       54          0.55 mA
 Metal5 on TopMetal1                        TopVia1    33          5.7 mA
@@ -409,81 +450,61 @@ Via1 to Via4 allow 0.4 mA, TopVia1 1.4 mA and TopVia2 10 mA. Read as current per
 they allow 14.4 uA, 0.247 mA and 8.1 mA. The current-density check takes the smaller reading
 on every cut layer, and the limits in the table are 70% of it.
 
+A macro supply pin is one piece of metal, its strips joined inside the macro, and every via
+array that lands on it feeds it. The sign-off solver, however, joins each pin to the grid at a
+single node, so the arrays next to that node take the whole pin's current and the rest take
+little. The current-density check therefore models the pin as drawn. It adds up the current
+that the solver passes through every array landing on the pin's shapes, spreads that sum over
+all cuts of those arrays, and judges each array at that share. The macro grid puts over a
+hundred arrays on every pin, so each cut carries a small fraction of the limit. Current that
+enters the pin through one array and leaves through another is counted twice in the sum,
+which errs on the safe side.
+
 Results
 ~~~~~~~
 
-These figures come from the trial grid run: ``flow/pdn.tcl`` on the floorplan of the first
-synthesis, an untimed global placement of its 53,317 cells, and ``analyze_power_grid`` at the
-typical corner with the ten taps of each rail as the only sources and the estimated power
-above. They are estimates until sign-off gives the workload's power.
-
-======  =================  ==================  =========
-Rail    Worst drop mV      Share of supply     Limit
-======  =================  ==================  =========
-VDD     8.05               0.67%               1.6%
-VSS     7.68               0.64%               1.6%
-======  =================  ==================  =========
-
-To see where the drop builds up, each layer was made ideal in turn on the VDD rail. The
-figures overlap, because removing one layer moves the worst point.
-
-===================================  ===================
-Made ideal                           Drop removed mV
-===================================  ===================
-TopMetal1                            4.0
-TopMetal2                            3.9
-All vias                             1.9
-Metal4                               1.4
-Metal5                               1.1
-Metal1                               0.2
-===================================  ===================
-
-Current density at 1.25 times the estimated power, as a share of the DC limit, from
-``scripts/current_density.py`` on the same run:
-
-=========  ==========  ==========  ==============================================
-Layer      VDD         VSS         Where the worst lies
-=========  ==========  ==========  ==============================================
-Metal1     35%         37%         rails in the busiest flop clusters
-Via1-Via3  78%         111%        stacks in the same clusters
-Metal4     23%         42%         SRAM supply strips
-Via4       310%        505%        SRAM supply strips, at the solver's pin node
-Metal5     27%         34%         SRAM straps
-TopVia1    66%         63%         Metal5 on TopMetal1 near a tap
-TopMetal1  13%         16%         strap under a tap
-TopVia2    15%         16%         beside a tap stub
-TopMetal2  14%         13%         tap stub
-=========  ==========  ==========  ==============================================
-
-TopMetal1, TopMetal2 and their vias keep a wide margin at the taps. Two findings remain open.
-
-The stacks to the rails exceed 70% in 15 places. They lie in the first cell rows beside the
-macro rows and in one dense cluster of readout and MBIST registers, which the untimed
-placement put in lane B. Three Via4 arrays of the cell grid also reach 70 to 80%, next to a
-north tap and at a macro channel. The placed and routed design must be checked again, and
-where such a spot stays, a Metal4 pitch of 16.8 um or a lower placement density there brings
-it under the limit.
-
-The Via4 arrays on the SRAM strips exceed the stricter reading several times over. The solver
-joins each supply pin of a macro to the grid at one node near the middle of the pin, so the
-pin's whole current (up to 3.7 mA at 1.25 times on a delay line) reaches the strip through the
-few arrays nearest to that node. Spread over the strips as in the macro, the same current loads
-each cut with under 1 uA, and at the per-cut reading the worst array is under 20% of the
-limit. The check reports these arrays with the macro's name.
+The figures of the release build come from ``make signoff``. Its IR run gives the static drop
+of each rail at the workload's power, and the current-density check gives, for each rail and
+each metal and cut layer, the worst share of the DC limit at 1.25 times that power with the
+place where it lies. The drop map shows where the drop builds up on both rails.
 
 Checks
 ~~~~~~
 
 You run the current-density check on sign-off's current tables with the layout that made
-them::
+them, or ``make current-density``::
 
    openroad -python -exit scripts/current_density.py build/radio_trigger/6_final.odb \
       $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
       build/signoff/radio_trigger/ir/VDD.current.csv build/signoff/radio_trigger/ir/VSS.current.csv
 
 It scales every current by 1.25, gives each segment its width from the layout and each via
-array its number of cuts, and fails when anything exceeds 70% of the DC limit, or when a
-segment has no shape under it. The TopMetal2 spacing rule is measured on the final GDS::
+array its number of cuts, spreads each macro pin's current over the arrays on that pin, and
+fails when anything exceeds 70% of the DC limit, when a segment has no shape under it, when a
+row of a table cannot be read, or when a macro pin carries current but has no array. It ends
+with the worst share of every layer on each rail.
+
+You see the check fail on bad inputs with::
+
+   TECH_LEF=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+      tests/cases/current_density/run.sh build/radio_trigger/6_final.odb \
+      build/signoff/radio_trigger/ir build/checks/current_density
+
+It writes a copy of the layout that keeps one in twenty of the via arrays on each supply pin of
+the south delay line, and tables with an unreadable row and with a current that is not a
+number. The check must fail on each of them, and on a missing table, with the lines in
+tests/cases/current_density/expected. Removing half of the arrays would not do, because it
+only doubles a share that stays far below the bar.
+
+The drop map is drawn from the IR run's voltage tables::
+
+   python3 scripts/drop_map.py build/signoff/radio_trigger/ir build/radio_trigger/6_final.def \
+      build/checks/drop_map.png $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef
+
+It bins the worst drop of the cell pins into a picture of the die for VDD and VSS side by side,
+outlines the macros, and fails when a table, the DEF or a LEF is missing or unreadable.
+
+The TopMetal2 spacing rule is measured on the final GDS::
 
    $PYTHON_EXE scripts/tm2_spacing.py build/radio_trigger/6_final.gds
 

@@ -36,10 +36,11 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
 # Metal4 and Metal5 straps
-# The pitch is set by the stacked vias, not by the drop. Each Metal4 strap meets a rail with a
-# 7-cut stack, and at the stricter reading of the Via1 limit a cut carries 10 uA at 1.25 times
-# the power, so a stack may feed only 25.2 um of rail.
-set metal4_width 2.8
+# The Metal4 width is set by the stacked vias to the rails, not by the drop. A 4.4 um strap meets
+# a rail with an 11-cut stack, and at the stricter reading of the Via1 limit a cut may carry
+# 10.1 uA at 1.25 times the power. The stack then carries 111 uA, enough for the 25.2 um of rail
+# it feeds in rows that draw up to 4.4 uA per um.
+set metal4_width 4.4
 set metal4_pitch 25.2
 add_pdn_stripe -grid core -layer Metal4 -width $metal4_width -pitch $metal4_pitch \
   -offset [quarter_offset $metal4_pitch]
@@ -89,6 +90,118 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 # edge where the taps land.
 pdngen -skip_trim
 
+proc strap_boxes {net layer} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer} {
+        lappend boxes $box
+      }
+    }
+  }
+  return $boxes
+}
+
+proc containing {boxes x y} {
+  foreach box $boxes {
+    if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc cut_count {via} {
+  set cuts 0
+  foreach part [$via getBoxes] {
+    if {[[$part getTechLayer] getType] eq "CUT"} {
+      incr cuts
+    }
+  }
+  return $cuts
+}
+
+# Find the Via4 arrays of the core grid
+# Returns the first full array and the first short one with its two straps.
+proc via4_crossings {net} {
+  global tech
+  set metal4 [$tech findLayer Metal4]
+  set metal5 [$tech findLayer Metal5]
+  set straps4 [strap_boxes $net $metal4]
+  set straps5 [strap_boxes $net $metal5]
+  set full ""
+  set short ""
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [$via getBottomLayer] ne $metal4 || [$via getTopLayer] ne $metal5} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set strap4 [containing $straps4 $x $y]
+      set strap5 [containing $straps5 $x $y]
+      if {$strap4 eq "" || $strap5 eq ""} {
+        continue
+      }
+      if {[$box getDX] == [$strap4 getDX] && [$box getDY] == [$strap5 getDY]} {
+        if {$full eq ""} {
+          set full $via
+        }
+      } elseif {$short eq ""} {
+        set short [list $box $strap4 $strap5]
+      }
+    }
+  }
+  return [list $full $short]
+}
+
+# Complete short Via4 arrays
+# In the channels between macros a Metal5 strap of the core grid can end at a macro halo across
+# a Metal4 strap that ends at the other halo. pdngen then puts only the cuts of the small overlap,
+# and the current of the TopMetal1 strap above the channel crowds into them. Both straps are
+# drawn out to the full crossing, which gets a full array.
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  while 1 {
+    lassign [via4_crossings $net] full short
+    if {$short eq ""} {
+      break
+    }
+    if {$full eq ""} {
+      error "pdn: $net_name has no full Via4 array to copy"
+    }
+    lassign $short box strap4 strap5
+    set size [$full getBBox]
+    if {[$size getDX] != [$strap4 getDX] || [$size getDY] != [$strap5 getDY]} {
+      error "pdn: the full Via4 array of $net_name does not fit the straps at [$box xMin] [$box yMin]"
+    }
+    set old_cuts [cut_count [$box getBlockVia]]
+    set x1 [$strap4 xMin]
+    set x2 [$strap4 xMax]
+    set y1 [$strap5 yMin]
+    set y2 [$strap5 yMax]
+    set metal4 [list [$strap4 getSWire] [$strap4 getTechLayer] \
+      $x1 [expr {min([$strap4 yMin], $y1)}] $x2 [expr {max([$strap4 yMax], $y2)}]]
+    set metal5 [list [$strap5 getSWire] [$strap5 getTechLayer] \
+      [expr {min([$strap5 xMin], $x1)}] $y1 [expr {max([$strap5 xMax], $x2)}] $y2]
+    set swire [$box getSWire]
+    foreach shape [list $box $strap4 $strap5] {
+      odb::dbSBox_destroy $shape
+    }
+    foreach strap [list $metal4 $metal5] {
+      odb::dbSBox_create {*}$strap STRIPE
+    }
+    odb::dbSBox_create $swire $full [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] STRIPE
+    puts [format "via4 %s at (%.2f, %.2f) um: %d cuts made %d" $net_name \
+      [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}] $old_cuts \
+      [cut_count $full]]
+  }
+}
+
 # Supply taps
 # A tap is a 20 um wide TopMetal2 pin in the margin between the die edge and the core, centred
 # on the TopMetal1 strap of its net that lies nearest to the tap's place. The chip's core ring
@@ -102,18 +215,6 @@ set top_metal1 [$tech findLayer TopMetal1]
 set top_metal2 [$tech findLayer TopMetal2]
 set tap_width [expr {round(20.0 * $dbu)}]
 set tap_gap [expr {round(5.0 * $dbu)}]
-
-proc strap_boxes {net layer} {
-  set boxes {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $layer} {
-        lappend boxes $box
-      }
-    }
-  }
-  return $boxes
-}
 
 proc add_tap {net_name edge fraction} {
   global block dbu die core top_metal1 top_metal2 tap_width tap_gap

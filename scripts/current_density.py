@@ -85,6 +85,7 @@ def collect_shapes(block, net, dbu):
     wires = defaultdict(Grid)
     cuts = defaultdict(Grid)
     via_cuts = {}
+    via_layer = {}
     for swire in net.getSWires():
         for box in swire.getWires():
             if box.isVia():
@@ -92,6 +93,7 @@ def collect_shapes(block, net, dbu):
                 x, y = box.getViaXY()
                 boxes = [b for b in via.getBoxes() if b.getTechLayer().getType() == "CUT"]
                 key = len(via_cuts)
+                via_layer[key] = boxes[0].getTechLayer().getName()
                 via_cuts[key] = [((b.xMin() + x) / dbu, (b.yMin() + y) / dbu,
                                   (b.xMax() + x) / dbu, (b.yMax() + y) / dbu) for b in boxes]
                 for cut in via_cuts[key]:
@@ -118,9 +120,27 @@ def collect_shapes(block, net, dbu):
                 if orient in ("MX", "R180"):
                     y1, y2 = height - y2, height - y1
                 rect = (place.xMin() + x1, place.yMin() + y1, place.xMin() + x2, place.yMin() + y2)
-                wires[layer.getName()].add(tuple(v / dbu for v in rect),
-                                           inst.getName() if inst.getMaster().isBlock() else "cell")
-    return wires, cuts, via_cuts
+                owner = "cell"
+                if inst.getMaster().isBlock():
+                    owner = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+                wires[layer.getName()].add(tuple(v / dbu for v in rect), owner)
+    return wires, cuts, via_cuts, via_layer
+
+
+def pin_arrays(tech, wires, via_cuts, via_layer):
+    # Via arrays that land on macro supply pins
+    arrays = defaultdict(list)
+    for key, rects in via_cuts.items():
+        cut = tech.findLayer(via_layer[key])
+        neighbours = [cut.getLowerLayer().getName(), cut.getUpperLayer().getName()]
+        for x1, y1, x2, y2 in rects:
+            owners = {owner for layer in neighbours
+                      for _, owner in wires[layer].find((x1 + x2) / 2, (y1 + y2) / 2)
+                      if owner not in ("wire", "cell")}
+            if owners:
+                arrays[(min(owners), via_layer[key])].append(key)
+                break
+    return arrays
 
 
 def cut_layer_between(tech, lower, upper):
@@ -140,7 +160,10 @@ def check_net(path, block, tech, limits, cut_limit, dbu):
     if net is None:
         fail(f"{path}: the layout has no net {net_name}")
     print(f"current_density: {net_name}: reading shapes")
-    wires, cuts, via_cuts = collect_shapes(block, net, dbu)
+    wires, cuts, via_cuts, via_layer = collect_shapes(block, net, dbu)
+    arrays = pin_arrays(tech, wires, via_cuts, via_layer)
+    print(f"current_density: {net_name}: {sum(len(keys) for keys in arrays.values())} via arrays "
+          f"on {len({pin for pin, _ in arrays})} macro supply pins")
 
     with open(path) as handle:
         rows = list(csv.reader(handle))
@@ -156,7 +179,7 @@ def check_net(path, block, tech, limits, cut_limit, dbu):
     unmatched = []
     links = 0
     via_groups = defaultdict(list)
-    macro_vias = {}
+    pin_current = defaultdict(float)
 
     def judge(layer, ratio, where, detail):
         if ratio > worst.get(layer, (0.0,))[0]:
@@ -171,6 +194,8 @@ def check_net(path, block, tech, limits, cut_limit, dbu):
                 row[0].strip(), float(row[1]), float(row[2]), row[3].strip(),
                 float(row[4]), float(row[5]), abs(float(row[6])))
         except (ValueError, IndexError):
+            fail(f"{path}:{number}: cannot read {row}")
+        if not all(math.isfinite(value) for value in (x0, y0, x1, y1, current)):
             fail(f"{path}:{number}: cannot read {row}")
         if layer0 == layer1:
             if layer0 not in limits:
@@ -201,6 +226,16 @@ def check_net(path, block, tech, limits, cut_limit, dbu):
             cut_layer = cut_layer_between(tech, layer0, layer1)
             if cut_layer is None:
                 fail(f"{path}:{number}: {layer0} and {layer1} are not adjacent")
+
+            # Collect the current of each macro pin
+            # The solver joins a macro supply pin to the grid at one node, so the arrays next to
+            # that node get the whole pin's current. The pin spreads it over all of its arrays.
+            owners = {owner for layer, x, y in ((layer0, x0, y0), (layer1, x1, y1))
+                      for _, owner in wires[layer].find(x, y) if owner not in ("wire", "cell")}
+            if owners:
+                pin_current[(min(owners), cut_layer)] += current
+                continue
+
             # Find the via under the resistor
             # The solver may put a node a few microns off the via, so the nearest cut to
             # either node within 5 um names it.
@@ -211,9 +246,6 @@ def check_net(path, block, tech, limits, cut_limit, dbu):
                 unmatched.append(f"{layer0}-{layer1} ({x0}, {y0})")
                 continue
             via_groups[(cut_layer, via)].append(((x0, y0), (x1, y1), current))
-            for _, owner in wires[layer0].find(x0, y0) + wires[layer1].find(x1, y1):
-                if owner not in ("wire", "cell"):
-                    macro_vias[(cut_layer, via)] = owner
 
     # Share each via's cuts among its resistors
     # The solver splits a via array into several resistors. Each is taken to stand for an
@@ -223,9 +255,21 @@ def check_net(path, block, tech, limits, cut_limit, dbu):
         for point0, _, current in resistors:
             per_cut = current * 1e3 * SCALE / cuts_per_resistor
             detail = f"{per_cut * 1e3:.2f} uA per cut, {len(resistors)} resistors on {len(via_cuts[key])} cuts"
-            if (cut_layer, key) in macro_vias:
-                detail += f", on a supply pin of {macro_vias[(cut_layer, key)]}"
             judge(cut_layer, per_cut / cut_limit[cut_layer], point0, detail)
+
+    # Spread each macro pin's current over its arrays
+    for (pin, cut_layer), current in sorted(pin_current.items()):
+        keys = arrays.get((pin, cut_layer), [])
+        total_cuts = sum(len(via_cuts[key]) for key in keys)
+        if total_cuts == 0:
+            fail(f"{net_name}: {current * 1e3:.3f} mA reaches {pin} on {cut_layer}, "
+                 f"which has no via array on that pin")
+        per_cut = current * 1e3 * SCALE / total_cuts
+        detail = (f"{per_cut * 1e3:.2f} uA per cut, {current * 1e3 * SCALE:.3f} mA of {pin} "
+                  f"on {len(keys)} arrays of {total_cuts} cuts")
+        for key in keys:
+            x1, y1, x2, y2 = via_cuts[key][0]
+            judge(cut_layer, per_cut / cut_limit[cut_layer], ((x1 + x2) / 2, (y1 + y2) / 2), detail)
 
     if unmatched:
         for item in unmatched[:10]:
@@ -241,7 +285,7 @@ def check_net(path, block, tech, limits, cut_limit, dbu):
     for layer, items in listed.items():
         for ratio, (x, y), detail in sorted(items, reverse=True)[:5]:
             print(f"  over: {layer} {ratio * 100:.1f}% at ({x:.2f}, {y:.2f}) {detail}")
-    return sum(over.values())
+    return sum(over.values()), worst
 
 
 def main():
@@ -280,8 +324,22 @@ def main():
               f"{per_area:.4f} mA per {area:.4f} um2 cut, {cut_limit[name]:.4f} mA taken")
 
     over = 0
+    results = {}
     for path in tables:
-        over += check_net(path, block, tech, limits, cut_limit, dbu)
+        net_over, results[os.path.basename(path).split(".")[0]] = check_net(
+            path, block, tech, limits, cut_limit, dbu)
+        over += net_over
+
+    # Print the worst share of every layer and rail
+    layers = sorted({layer for worst in results.values() for layer in worst},
+                    key=lambda name: tech.findLayer(name).getNumber())
+    print(f"current_density: worst share of the DC limit at {SCALE} times the power")
+    print(f"  {'layer':<10} {'rail':<5} {'share':>7}  where, density")
+    for layer in layers:
+        for net_name, worst in results.items():
+            if layer in worst:
+                ratio, (x, y), detail = worst[layer]
+                print(f"  {layer:<10} {net_name:<5} {ratio * 100:6.1f}%  ({x:.2f}, {y:.2f}) {detail}")
     if over:
         fail(f"{over} segments or vias above {ALLOWED * 100:.0f}% of the DC limit at {SCALE} times the power")
     print(f"current_density: PASS: every segment and via within {ALLOWED * 100:.0f}% of the DC limit "
