@@ -1,58 +1,211 @@
 Integration notes
 =================
 
-radio_trigger is delivered as one hard block with its GDS, a LEF abstract,
-Liberty timing views at the slow and fast corners, the final netlist, SPEF per
-corner and the SDC of each mode. ``make views`` writes them into
-build/radio_trigger/views/ from a full build. This page tells you what the chip
-around the block must provide.
+radio_trigger is delivered as one hard block of 2,030.40 x 1,364.58 um. This
+page tells you what the chip around the block must provide and how the
+delivered views describe the block. ``make views`` writes the views from the
+final database into the build folder's views/ directory, and ``make
+view-check`` reads them in a chip-level session of OpenROAD and of OpenSTA.
+
+Views
+-----
+
+================================  =========================================================
+File                              Content
+================================  =========================================================
+``radio_trigger.gds``             the layout, with the kit's cell and SRAM layouts merged in
+``radio_trigger.lef``             the abstract, with the outline, every pin and obstructions
+``radio_trigger_slow.lib``        timing at the slow corner (1.08 V, 125 C, max RC)
+``radio_trigger_fast.lib``        timing at the fast corner (1.32 V, min RC)
+``radio_trigger.v``               the final netlist without supplies, fill cells left out
+``radio_trigger_power.v``         the final netlist with VDD and VSS, for LVS
+``radio_trigger_slow.spef``       parasitics at the slow corner
+``radio_trigger_fast.spef``       parasitics at the fast corner
+``radio_trigger_func.sdc``        constraints of the func mode, as the block was timed
+``radio_trigger_mbist.sdc``       constraints of the mbist mode
+``radio_trigger_shift.sdc``       constraints of the shift mode
+================================  =========================================================
+
+Each Liberty view is written in a session that holds only its own corner, so
+the fast view carries fast delays on every arc. Both views model the func
+mode. The SDC files refer to register pins inside the block, so they serve
+timing of the block with its netlist and SPEF, not the chip's constraints.
+
+The abstract obstructs every layer from Metal1 to TopMetal2 over the whole
+outline. Route nothing over the block, and reach each pin from outside the
+outline. ``make view-check`` links a wrapper of the block to the abstract and
+both Liberty views, and prints the pin count, the area and one input and one
+output arc of each view beside the budgets below.
 
 Supply
 ------
 
-The block's only supply pins are ten TopMetal2 taps per rail, VDD and VSS, on
-the die edge: three of each rail on the north edge and two on the south edge.
-Connect each tap to the chip's core ring with TopMetal2. TopMetal2 inside the
-block carries power only, so do not route signals over the block on it. Keep
-5 um between a TopMetal2 line wider than 5 um and any other TopMetal2 line that
-runs beside it for more than 50 um, also where the ring meets the taps. The
-grid was sized so that the block alone uses the whole drop budget of 2% at 1.25
-times its peak workload. If the ring adds drop, the two drops add.
+The block's only supply pins are five TopMetal2 taps per rail, ten in all.
+Each rail has three taps on the north edge and two on the south edge. A tap is
+20 um wide and reaches 11.34 um from the die edge to the core. Connect each
+tap to the chip's core ring with TopMetal2.
+
+=====  =====  ============  =========  ========  ====================
+Rail   Edge   Centre x um   Layer      Width um  y um
+=====  =====  ============  =========  ========  ====================
+VDD    north  303.24        TopMetal2  20.00     1,353.24 to 1,364.58
+VDD    north  973.32        TopMetal2  20.00     1,353.24 to 1,364.58
+VDD    north  1,643.40      TopMetal2  20.00     1,353.24 to 1,364.58
+VDD    south  470.76        TopMetal2  20.00     0 to 11.34
+VDD    south  1,475.88      TopMetal2  20.00     0 to 11.34
+VSS    north  387.00        TopMetal2  20.00     1,353.24 to 1,364.58
+VSS    north  1,057.08      TopMetal2  20.00     1,353.24 to 1,364.58
+VSS    north  1,727.16      TopMetal2  20.00     1,353.24 to 1,364.58
+VSS    south  554.52        TopMetal2  20.00     0 to 11.34
+VSS    south  1,559.64      TopMetal2  20.00     0 to 11.34
+=====  =====  ============  =========  ========  ====================
+
+The grid was sized so that the block alone uses the whole drop budget of 2%
+at 1.25 times its peak workload. If the ring adds drop, the two drops add.
+
+TopMetal2
+~~~~~~~~~
+
+TopMetal2 inside the block carries power only. Do not route signals over the
+block on it, and keep the chip's own TopMetal2 lines outside the outline
+except where the ring lands on a tap. The kit's rule TM2.bR asks 5 um between
+a TopMetal2 line wider than 5 um and any other TopMetal2 line that runs beside
+it for more than 50 um. Keep that space between the ring and the block's
+straps, between neighbouring ring connections to the taps, and between any
+TopMetal2 fill and the block's lines. The GDS holds no metal fill, so the
+chip's fill step covers the block as well.
 
 Signals
 -------
 
-Signals use Metal1 to Metal5 and TopMetal1, and the pins lie on Metal2 and
-Metal3 at the edges given in the interface specification: the ADC and sample
-clock on the west edge, trigger and readout on the east edge, APB on the north
-edge, and 1PPS and test pins on the south edge. The port budgets assume the
-ADC interface is adjacent to the west edge and the station controller sits
-across the die from it.
+Signals inside the block use Metal1 to Metal5 and TopMetal1. The signal pins
+lie on Metal3 on the west and east edges and on Metal2 on the north and south
+edges, each 0.20 x 0.72 um at the die edge. The ADC and sample clock pins are
+on the west edge, trigger and readout on the east edge, APB on the north
+edge, and 1PPS and test pins on the south edge. The pin table (radio_trigger
+pins) gives the layer and position of every signal and supply pin by edge.
 
-================  ===========================================================
-Interface         What the block assumes
-================  ===========================================================
-ADC               data valid 3.3 ns after ``sample_clk`` at the pins
-Trigger           ``trig_out`` needed 4.2 ns before the next edge
-Readout           outputs needed 3.7 ns before the next edge, ``readout_ready``
-                  arrives 3.7 ns after the edge
-APB               9 ns in and out at 50 MHz
-1PPS, MBIST start asynchronous, synchronized inside
-================  ===========================================================
+The port budgets assume the ADC interface is adjacent to the west edge and the
+station controller sits across the die from it.
 
-Clocks and resets
------------------
+==================  ===========================================================
+Interface           What the block assumes
+==================  ===========================================================
+ADC                 data valid 3.3 ns after the edge
+Trigger             ``trig_out`` needed 4.2 ns before the next edge
+Readout             outputs needed 3.7 ns before the next edge, ``readout_ready``
+                    arrives 3.7 ns after the edge
+APB                 9 ns in and out at 50 MHz
+1PPS, MBIST start   asynchronous, synchronized inside
+==================  ===========================================================
+
+Clocks and port timing
+----------------------
 
 ``sample_clk`` (120 MHz) and ``apb_clk`` (50 MHz) are asynchronous to each
-other. Both resets assert asynchronously and must stay low for at least 100 ns.
-The block releases them through its own synchronizers.
+other in functional use. The budgets above count from the mean arrival of each
+clock at the block's registers, not from the clock pin. At the pins each
+budget is therefore later by the block's insertion delay.
+
+==============  ==============================  ==============================
+Clock           Mean arrival, slow              Mean arrival, fast
+==============  ==============================  ==============================
+``sample_clk``  {FIGURE sample_clk_mean_slow}   {FIGURE sample_clk_mean_fast}
+``apb_clk``     {FIGURE apb_clk_mean_slow}      {FIGURE apb_clk_mean_fast}
+==============  ==============================  ==============================
+
+The Liberty views carry the port timing from the clock pins. Each
+clock-to-output arc includes the block's clock tree, and each setup and hold
+arc of an input is measured against the edge at the clock pin. The arcs
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``sample_clk`` and
+``apb_clk`` give the earliest and latest insertion delay over the clock pins
+inside the block, which your clock tree can balance against. The comment of
+each Liberty library gives the mean arrival of both clocks at its corner.
+
+==============  ====================================  ====================================
+Clock           Insertion range, slow                 Insertion range, fast
+==============  ====================================  ====================================
+``sample_clk``  {FIGURE sample_clk_min_slow} to       {FIGURE sample_clk_min_fast} to
+                {FIGURE sample_clk_max_slow}          {FIGURE sample_clk_max_fast}
+``apb_clk``     {FIGURE apb_clk_min_slow} to          {FIGURE apb_clk_min_fast} to
+                {FIGURE apb_clk_max_slow}             {FIGURE apb_clk_max_fast}
+==============  ====================================  ====================================
+
+Time the chip with propagated clocks. With ideal clocks OpenSTA takes the
+block's clock tree path off every arc, and the ports then look an insertion
+delay earlier than they are. The arcs were made with no driving cell at the
+clock pins, and their tables depend on the output load only. Drive
+``sample_clk`` and ``apb_clk`` with a sharp edge, since a slow edge at the pin
+adds delay that the views do not show. Sign-off timed the block with an
+sg13g2_buf_4 driving each clock pin.
+
+Resets
+------
+
+================  ==========================  ==============================
+Reset             Minimum low time            Release
+================  ==========================  ==============================
+``sample_rst_n``  100 ns (12 sample clocks,   two-stage synchronizer in the
+                  5 APB clocks)               sample domain
+``apb_rst_n``     100 ns                      two-stage synchronizer in the
+                                              APB domain
+================  ==========================  ==============================
+
+Both resets assert asynchronously. The block releases them through its own
+synchronizers, so you may release them at any time. With ``test_mode`` high
+the synchronizers are bypassed and the reset pins act directly.
 
 Test
 ----
 
 Hold ``test_mode``, ``test_scan_en`` and ``test_scan_in`` low in functional
-use. In scan shift, both clocks run at 20 MHz from their pins with
-``test_mode`` and ``test_scan_en`` high, and the four chains run from
-``test_scan_in[i]`` to ``test_scan_out[i]``. A rising edge on
-``test_mbist_en`` starts memory BIST, which reports on ``test_mbist_done`` and
-``test_mbist_fail``.
+use.
+
+Scan shift
+~~~~~~~~~~
+
+In scan shift you hold ``test_mode`` and ``test_scan_en`` high and drive both
+clock pins in phase from one tester clock at 20 MHz. The four chains run from
+``test_scan_in[i]`` to ``test_scan_out[i]``. Chain 0 starts in the
+``apb_clk`` registers and passes to the ``sample_clk`` registers through a
+lockup latch, which keeps the shift correct only when both clocks come from
+one source in phase. The shift mode therefore times ``sample_clk`` and
+``apb_clk`` as synchronous clocks of one period.
+
+Memory BIST
+~~~~~~~~~~~
+
+You run memory BIST in functional conditions, with ``test_mode`` and
+``test_scan_en`` low and ``sample_clk`` at speed.
+
+1. Request a run with a rising edge on ``test_mbist_en`` or by writing 1 to
+   CTRL.MBIST_START (bit 8 at offset 0x000).
+2. The run starts once the readout is between events, and it discards queued
+   events and frozen traces.
+3. After about 5,200 sample clocks ``test_mbist_done`` and STATUS.MBIST_DONE
+   rise.
+4. Read ``test_mbist_fail`` or STATUS.MBIST_FAIL for the result, and the
+   MBIST register at offset 0x030 for the macro that failed.
+
+The sample path then starts again under its normal start rule. A write of
+MBIST_START while a run is pending or active is ignored.
+
+SRAM models
+-----------
+
+Several figures rest on the kit's own models of the 11 SRAM macros and not on
+a measurement of this layout.
+
+==========================================  ==========================================
+Figure                                      Model it rests on
+==========================================  ==========================================
+setup and hold slack of the macro paths     the macros' Liberty timing at each corner
+power, static drop and current density      the macros' Liberty internal power and
+                                            leakage
+MBIST results on the final netlist          the macros' Verilog simulation models
+==========================================  ==========================================
+
+Open items
+----------
+
+The block is not signed off. {OPEN items of the release run}
