@@ -94,21 +94,21 @@ finish: gds views
 
 # Clock tree
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb flow/cts.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RC_SETTINGS) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(FLOW_SDC) $(MACRO_HALO))
+	$(call stamp,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_tree.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RC_SETTINGS) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(FLOW_SDC) $(MACRO_HALO))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	$(call run_stage,4_cts,$(OPENROAD) flow/cts.tcl)
 
 # Routing
 $(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb flow/route.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FLOW_SDC))
+	$(call stamp,$(BUILD)/4_cts.odb flow/route.tcl flow/macro_loads.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FLOW_SDC))
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(call run_stage,5_route,$(OPENROAD) flow/route.tcl)
 
 # Timing ECO on extracted parasitics
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(FLOW_SDC))
+	$(call stamp,$(BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl flow/macro_loads.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(FLOW_SDC))
 
 $(BUILD)/6_final.odb: $(STAMPS)/eco
 	$(call run_stage,5_extract,STAGE=5_route $(OPENROAD) flow/extract.tcl)
@@ -157,9 +157,11 @@ early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb
 
 # Scan shift through every chain
+# The final netlist carries the clock tree, hold and repair buffers. The chains keep the order
+# that placement stitched.
 .PHONY: scan-sim
-scan-sim: $(BUILD)/3_place.odb
-	scripts/scan_shift_sim --netlist $(BUILD)/3_place.v --chains $(BUILD)/reports/3_place_scan_chains.txt --out $(BUILD)/scan_sim
+scan-sim:
+	scripts/scan_shift_sim --netlist $(VIEWS)/$(DESIGN).v --chains $(BUILD)/reports/3_place_scan_chains.txt --out $(BUILD)/scan_sim
 
 # Cell counts for the predictor order
 # Mapping buffers are left out, since the floorplan removes them.
@@ -197,7 +199,8 @@ FORCE:
 CHECKS := build/checks
 FINAL_ODB ?= $(BUILD)/6_final.odb
 FINAL_GDS ?= $(BUILD)/6_final.gds
-CLOCK_SPEF ?=
+# Extracted parasitics of the final database, one file per corner
+CLOCK_SPEF ?= $(BUILD)/6_final_
 SIGNOFF_IR := build/signoff/$(DESIGN)/ir
 
 .PHONY: xcheck clock-report current-density tm2-spacing own-checks
@@ -212,7 +215,7 @@ clock-report:
 	@rm -f $(CHECKS)/clock/clock_slow.txt $(CHECKS)/clock/clock_fast.txt $(CHECKS)/clock_report.txt
 	@status=0; \
 	for corner in slow fast; do \
-	  ODB=$(FINAL_ODB) SPEF=$(CLOCK_SPEF) CORNER=$$corner CLOCK_REPORT=$(CHECKS)/clock/clock_$$corner.txt \
+	  ODB=$(FINAL_ODB) SPEF=$(CLOCK_SPEF)$${corner}.spef CORNER=$$corner CLOCK_REPORT=$(CHECKS)/clock/clock_$$corner.txt \
 	    $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	done; \
 	cat $(CHECKS)/clock/clock_slow.txt $(CHECKS)/clock/clock_fast.txt > $(CHECKS)/clock_report.txt 2> /dev/null \
@@ -232,13 +235,36 @@ tm2-spacing:
 	@test -n "$(PYTHON_EXE)" || { echo "tm2-spacing: FAIL: PYTHON_EXE is not set"; exit 1; }
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL_GDS) $(DESIGN)
 
+# Memory BIST on the final netlist
+# The clean run must pass all 11 macros, and the run with one read data bit stuck in the simulation
+# model of one macro must fail that macro alone.
+.PHONY: mbist-sim
+MBIST_NETLIST ?= $(VIEWS)/$(DESIGN).v
+MBIST_STUCK ?= u_lane_b.u_trace.g_bank[1].g_stream[0].u_memory.u_macro:17:0
+
+mbist-sim:
+	scripts/mbist_sim --netlist $(MBIST_NETLIST) --stuck '$(MBIST_STUCK)' --out $(BUILD)/mbist_sim
+
+# Hand-off views in a chip session
+# Each tool reads the abstract and both Liberty views once and times a wrapper of the block.
+.PHONY: view-check pins
+VIEW_CHECK := $(BUILD)/view_check
+
+view-check:
+	@mkdir -p $(VIEW_CHECK)
+	VIEWS=$(VIEWS) VIEW_CHECK_OUT=$(VIEW_CHECK) $(OPENROAD) scripts/view_check.tcl
+	VIEWS=$(VIEWS) VIEW_CHECK_OUT=$(VIEW_CHECK) sta -no_init -no_splash -exit scripts/view_check.tcl
+
+# Pin table of the final database
+pins:
+	openroad -python -exit scripts/pin_table.py $(FINAL_ODB) doc/pins.rst
+
 # Every own check, each run even when one before it fails
+OWN_CHECKS := scan-sim mbist-sim xcheck clock-report current-density tm2-spacing view-check
+
 own-checks:
-	@targets="xcheck clock-report current-density tm2-spacing"; \
-	if grep -qs '^scan-sim:' $(MAKEFILE_LIST); then targets="scan-sim $$targets"; \
-	else echo "own-checks: no scan-sim target"; fi; \
-	failed=""; \
-	for target in $$targets; do \
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

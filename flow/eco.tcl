@@ -136,6 +136,10 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
   check_placement -verbose
 }
 
+# Report macro output loads
+source flow/macro_loads.tcl
+report_macro_loads $reports/6_final_macro_loads.txt
+
 # Write final database
 # The database and DEF are written before any extraction, which would drop the router's patches.
 write_db $out/6_final.odb

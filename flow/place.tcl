@@ -94,8 +94,112 @@ if {$problems} {
   error "place: check_setup found $problems problems"
 }
 
+# Gather the cells that belong beside the macro pins
+# Each macro output drives only the flop that captures it in the wrapper. The BIST address,
+# data and enables run from the controller at the east end to every macro, so each macro gets
+# its own buffer for each such net. Both are held in the first free rows beside their pins while
+# global placement builds the logic around them, and detailed placement then settles them.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set beside {}
+set capture_count 0
+set buffer_count 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set by_net {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set below [expr {[$pin_box yMin] + [$pin_box yMax] < [$box yMin] + [$box yMax]}]
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+          dict lappend beside [$macro getName] [list $x [$load getInst] $below]
+          incr capture_count
+        }
+      }
+      continue
+    }
+    set pin_name [[$iterm getMTerm] getName]
+    if {![string match *BIST* $pin_name] || [string match *BIST_CLK $pin_name]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {![dict exists $by_net [$net getName]]} {
+      dict set by_net [$net getName] [list $x $below]
+    }
+    dict lappend by_net [$net getName] $iterm
+  }
+  set index 0
+  dict for {name item} $by_net {
+    set inst [odb::dbInst_create $block $buffer_master [$macro getName]_bist_buffer_$index]
+    set output [odb::dbNet_create $block [$macro getName]_bist_$index]
+    [$inst findITerm A] connect [$block findNet $name]
+    [$inst findITerm X] connect $output
+    foreach iterm [lrange $item 2 end] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    dict lappend beside [$macro getName] [list [lindex $item 0] $inst [lindex $item 1]]
+    incr index
+    incr buffer_count
+  }
+}
+
+# Hold them in rows beside the pins
+# Cells are taken in order along the edge, and one that would overlap the cell before it in a
+# row goes to the next row out.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo [expr {round(($::env(MACRO_HALO) + 1) * [$block getDbUnitsPerMicron])}]
+set row_orients [dict create]
+foreach row [$block getRows] {
+  dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set held {}
+foreach macro $macros {
+  if {![dict exists $beside [$macro getName]]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set row_ends {}
+  foreach item [lsort -integer -index 0 [dict get $beside [$macro getName]]] {
+    lassign $item x inst below
+    set width [[$inst getMaster] getWidth]
+    set level 0
+    while {$level < [llength $row_ends] && $x - $width / 2 < [lindex $row_ends $level]} {
+      incr level
+    }
+    if {$level == [llength $row_ends]} {
+      lappend row_ends 0
+    }
+    set left [expr {(($x - $width / 2 - [$core xMin]) / $site_width) * $site_width + [$core xMin]}]
+    lset row_ends $level [expr {$left + $width}]
+    if {$below} {
+      set edge [expr {[$box yMin] - $halo - ($level + 1) * $row_height}]
+    } else {
+      set edge [expr {[$box yMax] + $halo + $level * $row_height + $row_height - 1}]
+    }
+    set y [expr {(($edge - [$core yMin]) / $row_height) * $row_height + [$core yMin]}]
+    $inst setOrient [dict get $row_orients $y]
+    $inst setLocation $left $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+puts "place: $capture_count capture flops and $buffer_count BIST buffers held beside their macro pins"
+
 # Place globally
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Stitch scan chains
 source flow/scan_stitch.tcl

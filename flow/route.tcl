@@ -53,6 +53,8 @@ report_worst_slack -min -digits 3
 report_tns -max -digits 3
 report_tns -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.txt
+source flow/macro_loads.tcl
+report_macro_loads $reports/5_1_grt_macro_loads.txt
 puts "worst setup paths at the slow corner"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format summary
 puts "worst hold paths at the fast corner"

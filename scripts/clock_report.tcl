@@ -182,6 +182,9 @@ proc latency {pins} {
   return [list [llength $values] $low [expr {$total / [llength $values]}] $high [expr {$high - $low}]]
 }
 
+# Targets of the tree in ns
+set targets [dict create slow {insertion 2.0 skew 0.8 slew 0.25} fast {slew 0.12}]
+
 # Measure each clock
 set trees {}
 set lines {}
@@ -214,9 +217,24 @@ foreach clock $clocks {
   foreach kind {registers macros} pins [list $register_pins $macro_pins] {
     lassign [latency $pins] count low mean high skew
     if {$count} {
-      lappend lines [format "%-11s  %-9s  %6d  %7.3f  %7.3f  %7.3f  %7.3f" $clock $kind $count $low $mean $high $skew]
+      set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+      lappend lines [format "%-11s  %-9s  %6d  %7.3f  %7.3f  %7.3f  %7.3f  %7.3f" $clock $kind $count $low $mean $high $skew $slew]
     } else {
-      lappend lines [format "%-11s  %-9s  %6d  %7s  %7s  %7s  %7s" $clock $kind 0 - - - -]
+      lappend lines [format "%-11s  %-9s  %6d  %7s  %7s  %7s  %7s  %7s" $clock $kind 0 - - - - -]
+      continue
+    }
+    if {$kind ne "registers"} {
+      continue
+    }
+
+    # Hold the tree to its targets
+    # Insertion delay and register skew are held at the slow corner and clock-pin slew at both.
+    set limits [dict get $targets $corner]
+    foreach {figure value} [list insertion $mean skew $skew slew $slew] {
+      if {[dict exists $limits $figure] && $value > [dict get $limits $figure]} {
+        lappend failures [format "%s register %s %.3f ns above the target of %.3f ns at the %s corner" \
+          $clock $figure $value [dict get $limits $figure] $corner]
+      }
     }
   }
 }
@@ -227,6 +245,8 @@ set handle [open $report w]
 puts $handle "Clock report of $database"
 puts $handle "Corner $corner, mode $mode, parasitics $parasitics."
 puts $handle "Latency is the late arrival of the rising clock edge at each pin, with the SDC's derates, in ns."
+puts $handle "Slew is the largest late transition at those pins, in ns."
+puts $handle "Targets: [dict get $targets $corner]"
 puts $handle ""
 puts $handle [format "Utilization of the core: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   $utilization $cell_area $macro_area $core_area]
@@ -237,7 +257,7 @@ foreach line $trees {
   puts $handle $line
 }
 puts $handle ""
-puts $handle [format "%-11s  %-9s  %6s  %7s  %7s  %7s  %7s" clock sinks pins min mean max skew]
+puts $handle [format "%-11s  %-9s  %6s  %7s  %7s  %7s  %7s  %7s" clock sinks pins min mean max skew slew]
 foreach line $lines {
   puts $handle $line
 }

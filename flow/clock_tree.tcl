@@ -1,0 +1,478 @@
+# Clock trees
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc clock_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  if {$input ne "NULL"} {
+    [$inst findITerm A] connect $input
+  }
+  [$inst findITerm X] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+proc centre {points} {
+  set count [llength $points]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double($count)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double($count)}]
+  return [list $x $y]
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Find the net behind a clock gate
+proc gated_net {inst} {
+  if {![regexp {lgcp} [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return [[$inst findITerm GCLK] getNet]
+}
+
+# Move a point off the macros
+# A point inside a macro or its halo goes to the nearest edge of that area that no other macro
+# covers, so that the cell placed there needs no long legalization move.
+set macro_areas {}
+set margin [expr {round(($::env(MACRO_HALO) + 4) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_areas [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+
+proc off_macros {x y} {
+  set block [ord::get_db_block]
+  set boxes $::macro_areas
+  set inside {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      lappend inside $box
+    }
+  }
+  if {![llength $inside]} {
+    return [list $x $y]
+  }
+  set best {}
+  foreach box $inside {
+    lassign $box x1 y1 x2 y2
+    foreach candidate [list [list $x1 $y] [list $x2 $y] [list $x $y1] [list $x $y2]] {
+      lassign $candidate cx cy
+      set free 1
+      foreach other $boxes {
+        lassign $other ox1 oy1 ox2 oy2
+        if {$cx > $ox1 && $cx < $ox2 && $cy > $oy1 && $cy < $oy2} {
+          set free 0
+        }
+      }
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$free && ($best eq "" || $distance < [lindex $best 2])} {
+        set best [list $cx $cy $distance]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "clock_tree: no free place near ([expr {$x / [$block getDbUnitsPerMicron]}], [expr {$y / [$block getDbUnitsPerMicron]}]) um"
+  }
+  return [lrange $best 0 1]
+}
+
+# Take the macro clock pins off the port net
+# The macros get a branch of their own from the port buffer, so that their clocks arrive ahead
+# of the registers that face them.
+set clock_net [[$block findBTerm sample_clk] getNet]
+set macro_pins {}
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  } elseif {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+foreach iterm $macro_pins {
+  $iterm disconnect
+}
+puts "clock_tree: [llength $macro_pins] macro clock pins and [llength $sinks] register and gate clock pins on sample_clk"
+
+# Find the centre of the register sinks
+# A clock gate counts with the registers behind it.
+set points {}
+foreach iterm $sinks {
+  set gated [gated_net [$iterm getInst]]
+  if {$gated eq ""} {
+    lappend points [pin_centre $iterm]
+    continue
+  }
+  foreach load [$gated getITerms] {
+    if {[$load isInputSignal]} {
+      lappend points [pin_centre $load]
+    }
+  }
+}
+lassign [off_macros {*}[centre $points]] root_x root_y
+puts [format "clock_tree: root at (%.1f, %.1f) um, centre of %d register clock pins" \
+  [expr {$root_x / $dbu}] [expr {$root_y / $dbu}] [llength $points]]
+
+# Build the trunk
+# A buffer beside the port drives the trunk to the root buffer at the centre of the registers.
+# The trunk gets twice the width and spacing and runs on Metal5 and TopMetal1, over the middle
+# macro rows.
+set port_box [[lindex [[$block findBTerm sample_clk] getBPins] 0] getBBox]
+set port_x [expr {[$port_box xMax] + round(($::env(CORE_MARGIN) + 4) * $dbu)}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+lassign [off_macros $port_x $port_y] port_x port_y
+set trunk [clock_buffer sample_clk_trunk sg13g2_buf_16 $clock_net $port_x $port_y]
+set root [clock_buffer sample_clk_root sg13g2_buf_16 $trunk $root_x $root_y]
+foreach iterm $sinks {
+  $iterm connect $root
+}
+create_ndr -name clock_trunk -width *2 -spacing *2
+
+# Build the macro branch
+# Each macro gets a buffer beside its clock pins, and the buffers of each lane share one driver
+# that hangs on the trunk at the port.
+set core [$block getCoreArea]
+set macro_net [clock_buffer sample_clk_macro sg13g2_buf_16 $trunk $port_x $port_y]
+set lanes {}
+foreach iterm $macro_pins {
+  set inst [$iterm getInst]
+  set box [$iterm getBBox]
+  set lane [expr {([$box yMin] + [$box yMax]) / 2 > [$core yCenter] ? "a" : "b"}]
+  dict lappend lanes $lane $inst $iterm
+}
+set halo_gap [expr {round(($::env(MACRO_HALO) + 2) * $dbu)}]
+foreach lane [dict keys $lanes] {
+  set pins_by_macro {}
+  foreach {inst iterm} [dict get $lanes $lane] {
+    dict lappend pins_by_macro $inst $iterm
+  }
+  set centres {}
+  foreach inst [dict keys $pins_by_macro] {
+    lassign [centre [lmap iterm [dict get $pins_by_macro $inst] {pin_centre $iterm}]] x y
+    set macro_box [$inst getBBox]
+    if {$y < ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+      set y [expr {[$macro_box yMin] - $halo_gap}]
+    } else {
+      set y [expr {[$macro_box yMax] + $halo_gap}]
+    }
+    lappend centres [list $inst $x $y]
+  }
+  lassign [centre [lmap item $centres {lrange $item 1 2}]] lane_x lane_y
+  set lane_net [clock_buffer sample_clk_macro_lane_$lane sg13g2_buf_16 $macro_net {*}[off_macros $lane_x $lane_y]]
+  set index 0
+  foreach item $centres {
+    lassign $item inst x y
+    set leaf [clock_buffer sample_clk_macro_lane_${lane}_$index sg13g2_buf_8 $lane_net $x $y]
+    foreach iterm [dict get $pins_by_macro $inst] {
+      $iterm connect $leaf
+    }
+    puts [format "clock_tree: macro %s on sample_clk_macro_lane_%s_%d, %d clock pins" [$inst getName] $lane $index \
+      [llength [dict get $pins_by_macro $inst]]]
+    incr index
+  }
+}
+
+# Split a set of points into groups
+# Each group holds at most limit points and spans at most span in either direction. A group that
+# breaks either bound is cut at the median of its longer side.
+proc split_groups {items limit span} {
+  set groups {}
+  set pending [list $items]
+  while {[llength $pending]} {
+    set group [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set xs [lmap item $group {lindex $item 0}]
+    set ys [lmap item $group {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] <= $limit && max($width, $height) <= $span} {
+      lappend groups $group
+      continue
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $group]
+    set half [expr {[llength $sorted] / 2}]
+    lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+  }
+  return $groups
+}
+
+# Drive each group by a buffer at its centre
+# Items are {x y iterm}, and the result lists the new buffers' inputs the same way.
+proc drive_groups {groups prefix master} {
+  set block [ord::get_db_block]
+  set nodes {}
+  set index 0
+  foreach group $groups {
+    lassign [off_macros {*}[centre $group]] x y
+    set net [clock_buffer ${prefix}_$index $master NULL $x $y]
+    foreach item $group {
+      [lindex $item 2] connect $net
+    }
+    set inst [$block findInst ${prefix}_${index}_buffer]
+    lappend nodes [list $x $y [$inst findITerm A]]
+    incr index
+  }
+  return $nodes
+}
+
+# Build a tree level by level
+# Sinks are {x y iterm} and entries are {level x y iterm} for clock gates whose own subtrees
+# end at that level. Every path from the top to a register passes the same number of stages.
+# A clock gate with its buffer stands for two stages, since the gate's weak output and the wire
+# to its buffer take about as long as one buffer stage.
+proc build_levels {name sinks entries leaf_span} {
+  set pool $sinks
+  set level 0
+  while {1} {
+    foreach entry $entries {
+      if {[lindex $entry 0] == $level} {
+        lappend pool [lrange $entry 1 3]
+      }
+    }
+    set pending 0
+    foreach entry $entries {
+      if {[lindex $entry 0] > $level} {
+        incr pending
+      }
+    }
+    if {[llength $pool] <= 8 && !$pending} {
+      return [list $level $pool]
+    }
+    set span [expr {$level == 0 ? $leaf_span : 1e12}]
+    set master [expr {$level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+    set groups [split_groups $pool 8 $span]
+    incr level
+    set pool [drive_groups $groups ${name}_level${level} $master]
+    puts "clock_tree: $name level $level, [llength $pool] buffers"
+  }
+}
+
+# Gather the loads of a clock net
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list {*}[pin_centre $iterm] $iterm]
+    }
+  }
+  return $loads
+}
+
+# Build the register trees
+# A clock gate's registers get a subtree of their own, driven by a buffer beside the gate. The
+# gate then joins the main tree at the level where its subtree ends, so that gated and free
+# registers sit the same number of stages below the root. A leaf cluster spans at most a
+# quarter of a lane's height and every net drives at most 8 loads, the kit's fanout limit.
+set row_height 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set row_height [expr {max($row_height, [[$inst getMaster] getHeight])}]
+  }
+}
+set lane_height [expr {([$core dy] - 4 * $row_height) / double($dbu) / 2 - $::env(MIDDLE_ROW_GAP) / 2.0}]
+set leaf_span [expr {round($lane_height / 4.0 * $dbu)}]
+puts [format "clock_tree: lane height %.1f um, leaf clusters up to %.1f um across" $lane_height [expr {$leaf_span / double($dbu)}]]
+
+set free_sinks {}
+set entries {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set gated [gated_net $inst]
+  if {$gated eq ""} {
+    lappend free_sinks [list {*}[pin_centre $iterm] $iterm]
+    continue
+  }
+  set loads [clock_loads $gated]
+  foreach item $loads {
+    [lindex $item 2] disconnect
+  }
+  set gate_name [regsub -all {[\\.\[\]]+} [$inst getName] _]
+  lassign [build_levels ${gate_name}_clock $loads {} $leaf_span] levels top
+  lassign [off_macros {*}[centre $top]] x y
+  set gate_box [$inst getBBox]
+  set buffer_net [clock_buffer ${gate_name}_clock_top sg13g2_buf_16 $gated [$gate_box xMin] [$gate_box yMin]]
+  foreach item $top {
+    [lindex $item 2] connect $buffer_net
+  }
+  $iterm disconnect
+  lappend entries [list [expr {$levels + 2}] {*}[pin_centre $iterm] $iterm]
+  puts "clock_tree: gate [$inst getName], [llength $loads] registers, joins at level [expr {$levels + 2}]"
+}
+lassign [build_levels sample_clk_tree $free_sinks $entries $leaf_span] levels top
+foreach item $top {
+  [lindex $item 2] connect $root
+}
+set sample_levels $levels
+puts "clock_tree: sample_clk, [llength $free_sinks] free registers, $levels levels below the root"
+
+# Build the APB clock tree
+# A buffer beside the port drives the tree directly, since its registers lie at the east part.
+set apb_net [[$block findBTerm apb_clk] getNet]
+set apb_sinks [clock_loads $apb_net]
+foreach item $apb_sinks {
+  [lindex $item 2] disconnect
+}
+set apb_box [[lindex [[$block findBTerm apb_clk] getBPins] 0] getBBox]
+lassign [build_levels apb_clk_tree $apb_sinks {} $leaf_span] levels top
+lassign [off_macros {*}[centre $top]] x y
+set apb_root [clock_buffer apb_clk_root sg13g2_buf_16 $apb_net $x $y]
+foreach item $top {
+  [lindex $item 2] connect $apb_root
+}
+puts "clock_tree: apb_clk, [llength $apb_sinks] registers, $levels levels below the root"
+
+# Balance the register tree
+# Each node keeps its level, but may move to another parent one level up, so that the mean
+# arrival at the registers below it comes closest to the mean of all registers. A clock gate may
+# move to a parent at any level above it, since its own subtree can be far slower than a buffer. Parents take at
+# most 8 loads and lie within a fifth of the core's width. Two rounds on estimated wires take
+# most of the difference left by unequal wire lengths and by the clock gates.
+proc node_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set output [expr {[regexp {lgcp} [$master getName]] ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+    if {[string match sg13g2_buf_* [$master getName]] || [regexp {lgcp} [$master getName]]} {
+      if {[$output getNet] eq "NULL"} {
+        error "clock_tree: [$inst getName] drives nothing"
+      }
+      lappend registers {*}[node_registers [$output getNet]]
+    } else {
+      lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $registers
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc node_pin {inst side} {
+  set gate [regexp {lgcp} [[$inst getMaster] getName]]
+  if {$side eq "input"} {
+    return [$inst findITerm [expr {$gate ? "CLK" : "A"}]]
+  }
+  return [$inst findITerm [expr {$gate ? "GCLK" : "X"}]]
+}
+
+proc balance_tree {levels nodes_by_level reach} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set target [mean_arrival [node_registers [$block findNet sample_clk_root]]]
+  set moved 0
+  for {set level [expr {$levels - 1}]} {$level >= 1} {incr level -1} {
+    set parents {}
+    set upper {}
+    for {set above [expr {$level + 1}]} {$above <= $levels} {incr above} {
+      foreach inst [dict get $nodes_by_level $above] {
+        if {[regexp {lgcp} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [node_pin $inst output]
+        set net [$output getNet]
+        set pin [get_pins "[$inst getName]/[[$output getMTerm] getName]"]
+        set parent [list $net [get_property $pin arrival_max_rise] {*}[pin_centre $output] [llength [$net getITerms]]]
+        if {$above == $level + 1} {
+          dict set parents [$inst getName] $parent
+        }
+        dict set upper [$inst getName] $parent
+      }
+    }
+    foreach inst [dict get $nodes_by_level $level] {
+      set input [node_pin $inst input]
+      set gate [regexp {lgcp} [[$inst getMaster] getName]]
+      set candidates [expr {$gate ? $upper : $parents}]
+      set output [node_pin $inst output]
+      set registers [node_registers [$output getNet]]
+      if {![llength $registers] || [llength [[$input getNet] getITerms]] <= 2} {
+        continue
+      }
+      set here [get_property [get_pins "[$inst getName]/[[$input getMTerm] getName]"] arrival_max_rise]
+      set below [expr {[mean_arrival $registers] - $here}]
+      lassign [pin_centre $input] x y
+      set best {}
+      dict for {name parent} $candidates {
+        lassign $parent net arrival px py loads
+        set distance [expr {(abs($px - $x) + abs($py - $y)) / double([$block getDbUnitsPerMicron])}]
+        if {($distance > $reach && !$gate) || ($loads >= 9 && $net ne [$input getNet])} {
+          continue
+        }
+        set cost [expr {abs($arrival + 0.0002 * $distance + $below - $target) + 0.0001 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 1]} {
+          set best [list $name $cost]
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      set parent [dict get $candidates [lindex $best 0]]
+      if {[lindex $parent 0] ne [$input getNet]} {
+        $input disconnect
+        $input connect [lindex $parent 0]
+        set parent [lreplace $parent 4 4 [expr {[lindex $parent 4] + 1}]]
+        dict set upper [lindex $best 0] $parent
+        if {[dict exists $parents [lindex $best 0]]} {
+          dict set parents [lindex $best 0] $parent
+        }
+        incr moved
+      }
+    }
+  }
+  return [list $target $moved]
+}
+
+set nodes_by_level [dict create]
+for {set level 1} {$level <= $sample_levels} {incr level} {
+  dict set nodes_by_level $level {}
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^sample_clk_tree_level(\d+)_\d+_buffer$} [$inst getName] -> level]} {
+    dict lappend nodes_by_level $level $inst
+  }
+}
+foreach entry $entries {
+  dict lappend nodes_by_level [lindex $entry 0] [[lindex $entry 3] getInst]
+}
+dict set nodes_by_level [expr {$sample_levels + 1}] [list [$block findInst sample_clk_root_buffer]]
+set reach [expr {[$core dx] / double($dbu) / 5}]
+foreach round {1 2} {
+  lassign [balance_tree [expr {$sample_levels + 1}] $nodes_by_level $reach] target moved
+  puts [format "clock_tree: balance round %d, mean register arrival %.3f ns, %d nodes moved" $round $target $moved]
+}
+
+# Widen the upper levels
+# The trunk, the root and the two levels below it run hundreds of microns, so they take twice
+# the width and spacing, which halves their resistance and coupling.
+set wide 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set level 0
+  regexp {^sample_clk_tree_level(\d+)_\d+$} $name -> level
+  if {[regexp {^sample_clk_(trunk|root)$} $name] || $level >= $sample_levels - 1} {
+    assign_ndr -ndr clock_trunk -net $name
+    incr wide
+  }
+}
+puts "clock_tree: $wide nets at twice the width and spacing"
