@@ -293,11 +293,48 @@ Readout register to port          8.333 - 3.7 - 0.25 = 4.38 ns
                                   output and buffer flops, with no other logic
 APB ports                         20 - 9 - 0.25 = 10.75 ns
 512-word macro read               8.333 - 0.25 - 1.05 x 6.4 = 1.36 ns for the wire to the
-                                  capture register and its setup, gained back by the early
-                                  macro clock
+                                  capture flop, which placement holds beside the macro pin,
+                                  and its setup
 256-word macro read               8.333 - 0.25 - 1.05 x 5.3 = 2.52 ns
 Crossings and asynchronous pins   8.333 ns (set_max_delay), one sample period
 ================================  ===========================================================
+
+Clock tree
+----------
+
+The ``sample_clk`` tree is built by ``flow/clock_tree.tcl`` instead of the stock builder.
+A buffer beside the west-edge port drives the trunk to a root buffer at the centre of the
+register clock pins, about 1,150 um into the core. The trunk, the root net and the two levels
+below it take twice the width and spacing of a plain wire. Below the root, every path passes
+the same number of stages. Leaf clusters hold at most 8 registers, the kit's fanout limit, and
+span at most a quarter of the lane height, 278.27 / 4 = 69.6 um. Each level above groups the
+buffers below it in groups of up to 8, cut at medians of the longer side.
+
+A clock gate's registers get a subtree of their own under a buffer beside the gate, and the
+gate joins the main tree two levels above the top of its subtree, since the gate's weak output
+and the wire to its buffer take about one buffer stage. Two rounds then move each node to the
+parent one level up, or a clock gate to a parent at any level above it, whose arrival brings
+its registers closest to the mean arrival of all registers. No net is split afterwards. The
+macros hang on a branch of their own from the port buffer, so their clocks arrive a little
+ahead of the registers that face them, and their read data is captured by flops that
+placement holds beside the macro pins.
+
+The targets follow from the stage count. The trunk buffer, the root, five levels and a clock
+gate in some branches give at most eight stages of 0.2 to 0.3 ns at the slow corner, and the
+trunk's wire adds about 0.2 ns.
+
+==================================  ==============  ====================================
+Figure                              Target          Measured by
+==================================  ==============  ====================================
+Mean register insertion, slow       2.0 ns          ``make clock-report``
+Register skew (max - min), slow     0.8 ns          ``make clock-report``
+Register clock-pin slew, slow       0.25 ns         ``make clock-report``
+Register clock-pin slew, fast       0.12 ns         ``make clock-report``
+Register clock-pin slew, typical    0.15 ns         sign-off ``clocks``
+==================================  ==============  ====================================
+
+The skew target is a tenth of the period. Setup paths between registers of different gated
+branches lose up to the skew, and hold repair adds delay where a capturing register is late.
 
 Power grid
 ----------
