@@ -140,10 +140,13 @@ $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views $(BUILD)/6_final.gds
 
 # Sign-off from the committed files
 # Every stage is built first, then the sign-off command and the project's own checks run, each
-# even when one before it fails.
+# even when one before it fails. SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).lef
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
