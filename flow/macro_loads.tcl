@@ -9,7 +9,7 @@ proc report_macro_loads {file} {
   foreach macro [get_cells -filter is_memory] {
     foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
       set net [get_nets -quiet -of_objects $pin]
-      if {$net eq ""} {
+      if {$net eq "" || $net eq "NULL"} {
         continue
       }
       utl::teeStringBegin
