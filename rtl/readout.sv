@@ -17,7 +17,7 @@ module readout (
   input  logic [8:0]  bank_base1,
   output logic [1:0]  bank_free,
 
-  // Trace read from the lanes, data three clocks after the request
+  // Trace read from the lanes, data three clocks after the request and zero from the other lane
   output logic        rd_en_a,
   output logic        rd_en_b,
   output logic        rd_bank,
@@ -56,7 +56,6 @@ module readout (
   typedef struct packed {
     logic       valid;
     logic       header;
-    logic       lane_b;
     word_mark_t mark;
   } word_tag_t;
 
@@ -163,7 +162,6 @@ module readout (
     issue_tag        = '0;
     issue_tag.valid      = issue;
     issue_tag.header     = issue_header0 | issue_header1;
-    issue_tag.lane_b     = trace_count[10];
     issue_tag.mark.first = issue_header0;
     issue_tag.mark.last  = (issue_header1 & ~event_traced) | (issue_trace & trace_end);
     issue_tag.mark.free  = issue_trace & trace_end;
@@ -262,13 +260,13 @@ module readout (
   end
 
   // Pick the word that arrives
+  // A lane's read data is zero unless the read was its own, so the two lanes' words merge by OR
+  // and no select has to reach them across the die.
   always_comb begin
     if (tag4.header) begin
       fetch_data = header4_data;
-    end else if (tag4.lane_b) begin
-      fetch_data = rd_data_b;
     end else begin
-      fetch_data = rd_data_a;
+      fetch_data = rd_data_a | rd_data_b;
     end
   end
 

@@ -32,6 +32,8 @@ module trace_writer (
   logic [31:0] words [2];
   logic [1:0]  read_select1;
   logic [1:0]  read_select2;
+  logic        read_valid1;
+  logic        read_valid2;
   logic [31:0] stored [4];
 
   // Stop the delay registers while no pair is in flight
@@ -96,16 +98,21 @@ module trace_writer (
     if (!rst_n) begin
       read_select1 <= 2'd0;
       read_select2 <= 2'd0;
+      read_valid1  <= 1'b0;
+      read_valid2  <= 1'b0;
     end else begin
       read_select1 <= {rd_bank, rd_stream};
       read_select2 <= read_select1;
+      read_valid1  <= rd_en;
+      read_valid2  <= read_valid1;
     end
   end
 
   // Register the read data beside the banks
-  // The word then crosses the die to the readout at the east end in a clock of its own.
+  // The word then crosses the die to the readout at the east end in a clock of its own. It is
+  // zero unless this lane was read, so the readout merges both lanes without a select.
   always_ff @(posedge clk) begin
-    rd_data <= stored[read_select2];
+    rd_data <= read_valid2 ? stored[read_select2] : 32'h0;
   end
 
 endmodule
