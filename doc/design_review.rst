@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again later against the plan as written. Each
+The plan was reviewed before design work against the requirements alone, and
+again later against the plan as written. Each
 row gives a failing case that was shown, its severity, the fix that is now in
 the specification, and the bench run, assertion or script that covers it.
 Bench runs are named by their ``+test`` argument.
@@ -158,3 +158,97 @@ Second review
      - A pending start blocks the next event's first word, and MBIST begins
        only with the output register empty.
      - ``mbist`` (two events queued, start requested during the first)
+
+Closure review
+--------------
+
+The first whole sign-off ended in SIGNOFF FAIL, and the flow was read again
+for the causes. The cases below were found by reading the first pass's
+record, the flow scripts, the constraints and the layout picture, and each
+was then run on the clean rebuild of the scripts as they stood (run
+clean-rebuild) and on the closure run with the fixes (run closure).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The stock tree builder, rooted at the west-edge port and split
+       afterwards, gave the ``sample_clk`` registers 17 levels, a mean
+       insertion delay of 2.66 ns at the slow corner and 0.66 ns of slew at
+       register clock pins hung on long nets (clean-rebuild, clock tree
+       stage).
+     - serious
+     - ``flow/clock_tree.tcl`` builds the tree: a port buffer and a trunk at
+       twice the width and spacing to a root at the register centre, leaf
+       clusters of 8 within a quarter lane, gated subtrees joined two levels
+       above their top, two balancing rounds. Targets are in the plan's
+       Clock tree section.
+     - ``make clock-report`` against the targets, which fails on the
+       clean-rebuild tree; sign-off ``clocks``
+   * - C2
+     - The Via1 to Via3 rail stacks reached 91.9% of the DC limit at 1.25
+       times the workload, and Via4 182% at an SRAM supply pin that the
+       solver models as one node.
+     - serious
+     - Metal4 straps of 4.4 um give 11-cut stacks. Short Via4 crossings get
+       full arrays. The current-density check spreads a macro pin's current
+       over every array on the pin's shapes.
+     - ``make current-density`` and its bad inputs in
+       ``tests/cases/current_density``
+   * - C3
+     - A queue output drove 91 fF against 64 fF, and a trace macro's BIST
+       address input saw 0.861 ns of slew against 0.595 ns, because the
+       BIST bus runs from the controller at the east end to every macro.
+     - moderate
+     - Placement holds each wrapper's capture flops and one BIST buffer per
+       macro and BIST net beside the macro pins. The route and ECO stages
+       report the load on every macro output.
+     - ``5_1_grt_macro_loads.txt`` and ``6_final_macro_loads.txt``; sign-off
+       ``electrical``
+   * - C4
+     - With the crossing bounds in shift, the hop of chain 0 from the
+       ``apb_clk`` flops through the lockup latch into the ``sample_clk``
+       flops had no hold check.
+     - moderate
+     - ``constraints/shift.sdc`` times both clocks in phase. Functional D
+       and GATE pins fed from the other clock keep the crossing bound
+       without hold, since every flop selects its scan input in shift.
+     - sign-off ``slack`` in shift, the hop's paths in the closure record
+   * - C5
+     - Five nets broke the antenna ratio after the ECO's second route.
+     - moderate
+     - The ECO repairs antennas after its own route.
+     - sign-off ``antenna``
+   * - C6
+     - The worst setup path ran from a lane's trace read select to the
+       readout buffer at the east end (-0.070 ns in clean-rebuild).
+     - moderate
+     - A register holds each lane's read word beside its banks, zero unless
+       the read was its own, and the readout merges the lanes by OR. The
+       prefetch is 7 words deep.
+     - ``workload`` (FIGURE event_clocks, limit 2,060) and
+       ``backpressure``; sign-off ``slack``
+   * - C7
+     - The scan shift simulation ran on the placed netlist only.
+     - moderate
+     - ``make scan-sim`` shifts all four chains of the final netlist, with
+       its clock tree, hold and repair buffers, in ``make signoff``.
+     - ``make scan-sim``
+   * - C8
+     - runs/signoff.csv had no row.
+     - minor
+     - ``make signoff SIGNOFF_ARGS=--record`` writes the row.
+     - runs/signoff.csv
+   * - C9
+     - The documents spoke of ten taps per rail, and ``own-checks`` looked
+       for ``scan-sim`` by searching the Makefile.
+     - minor
+     - Each rail has five taps, ten in all. ``own-checks`` runs a plain
+       list of the checks.
+     - ``make own-checks``
