@@ -8,3 +8,8 @@ first-pass,route,-1.031,-48.374,-0.075,0,0,1612059
 first-pass,eco,-0.021,-0.026,0.017,0,0,1619077
 first-pass,signoff,0.013,,-1.468,0,0,1619077
 first-pass,signoff-timing,0.013,,0.051,0,0,1619077
+clean-rebuild,place,0.147,0.000,-0.706,0,,1549740
+clean-rebuild,cts,0.109,0.000,0.048,,,1607372
+clean-rebuild,global-route,-0.123,-0.509,0.030,0,,1619380
+clean-rebuild,route,-1.953,-54.072,-0.167,0,0,1619380
+clean-rebuild,signoff,-0.070,,0.051,0,0,1620840
