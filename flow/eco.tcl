@@ -24,25 +24,38 @@ foreach corner {slow fast} {
 # As in the clock tree stage, the checks and repairs cover the test enables and the shift paths.
 unset_case_analysis [get_ports {test_mode test_scan_en}]
 
-# Find what is left
-puts "routed, extracted"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -max -digits 3
-report_tns -min -digits 3
-foreach corner {slow fast} {
-  report_checks -path_delay max -scenes $corner -group_path_count 10 -format summary > $reports/5_route_setup_$corner.txt
-  report_checks -path_delay min -scenes $corner -group_path_count 10 -format summary > $reports/5_route_hold_$corner.txt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_route_electrical.txt
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]
-puts [format "setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violations" \
-  $setup_slack $hold_slack $electrical]
+# Repair in rounds
+# Each round reads the extracted wires of the layout before it, repairs what is left and routes
+# the changes. Wires that a round routes anew are extracted in a separate process, since
+# extraction in this session would drop the router's patches. Two rounds at most are taken.
+set block [ord::get_db_block]
+set round 0
+while {1} {
+  incr round
+  set label [expr {$round == 1 ? "5_route" : "6_eco_[expr {$round - 1}]"}]
 
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+  # Find what is left
+  puts "round $round, extracted"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -max -digits 3
+  report_tns -min -digits 3
+  foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -format summary > $reports/${label}_setup_$corner.txt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -format summary > $reports/${label}_hold_$corner.txt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${label}_electrical.txt
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  puts [format "setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violations" \
+    $setup_slack $hold_slack $electrical]
+
+  if {($setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0) || $round > 2} {
+    break
+  }
+
   # Record cells and their pins
   # A net is routed again only where a pin on it changed, moved or was resized.
   set block [ord::get_db_block]
@@ -71,7 +84,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
   remove_fillers
   global_route -start_incremental
   if {$electrical > 0} {
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin 20 -cap_margin 20
   }
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -max_passes 5
@@ -134,6 +147,14 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
   filler_placement $fill
   global_connect
   check_placement -verbose
+
+  # Extract the repaired layout
+  write_db $out/6_eco_$round.odb
+  exec env STAGE=6_eco_$round openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/extract.tcl \
+    >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/6_eco_${round}_$corner.spef
+  }
 }
 
 # Report macro output loads
