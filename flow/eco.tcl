@@ -24,6 +24,57 @@ foreach corner {slow fast} {
 # As in the clock tree stage, the checks and repairs cover the test enables and the shift paths.
 unset_case_analysis [get_ports {test_mode test_scan_en}]
 
+# Split wide nets
+# A net may drive at most 8 loads. A buffer that drives more, such as a BIST data buffer that
+# reaches all data pins of one macro, gets copies on the same input, each at the centre of up to
+# 8 of the loads taken in order of position.
+proc split_wide_nets {} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list {*}[lrange [$iterm getAvgXY] 1 2] $iterm]
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
+    set groups [expr {int(ceil([llength $loads] / 8.0))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set name [$buffer getName]_split_$group
+      set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $output
+      set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      foreach member $members {
+        [lindex $member 2] disconnect
+        [lindex $member 2] connect $output
+      }
+    }
+    puts "eco: [$net getName] drove [llength $loads] loads, split over $groups buffers"
+    incr split
+  }
+  return $split
+}
+
 # Repair in rounds
 # Each round reads the extracted wires of the layout before it, repairs what is left and routes
 # the changes. Wires that a round routes anew are extracted in a separate process, since
@@ -83,6 +134,8 @@ while {1} {
   # Repair on the routed design
   remove_fillers
   global_route -start_incremental
+  split_wide_nets
+
   if {$electrical > 0} {
     repair_design -slew_margin 20 -cap_margin 20
   }
