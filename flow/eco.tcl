@@ -55,7 +55,11 @@ proc split_wide_nets {} {
     set size [expr {int(ceil([llength $loads] / double($groups)))}]
     for {set group 1} {$group < $groups} {incr group} {
       set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-      set name [$buffer getName]_split_$group
+      set index $group
+      while {[$block findInst [$buffer getName]_split_$index] ne "NULL"} {
+        incr index
+      }
+      set name [$buffer getName]_split_$index
       set copy [odb::dbInst_create $block [$buffer getMaster] $name]
       set output [odb::dbNet_create $block ${name}_net]
       [$copy findITerm A] connect $input
