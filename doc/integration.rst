@@ -107,12 +107,15 @@ other in functional use. The budgets above count from the mean arrival of each
 clock at the block's registers, not from the clock pin. At the pins each
 budget is therefore later by the block's insertion delay.
 
-==============  ==============================  ==============================
-Clock           Mean arrival, slow              Mean arrival, fast
-==============  ==============================  ==============================
-``sample_clk``  {FIGURE sample_clk_mean_slow}   {FIGURE sample_clk_mean_fast}
-``apb_clk``     {FIGURE apb_clk_mean_slow}      {FIGURE apb_clk_mean_fast}
-==============  ==============================  ==============================
+==============  ==================  ==================
+Clock           Mean arrival, slow  Mean arrival, fast
+==============  ==================  ==================
+``sample_clk``  1.565 ns            0.731 ns
+``apb_clk``     0.495 ns            0.205 ns
+==============  ==================  ==================
+
+These and the ranges below come from the Liberty views of the closure run
+(runs/closure.rst), printed by ``make view-check``.
 
 The Liberty views carry the port timing from the clock pins. Each
 clock-to-output arc includes the block's clock tree, and each setup and hold
@@ -122,14 +125,12 @@ arc of an input is measured against the edge at the clock pin. The arcs
 inside the block, which your clock tree can balance against. The comment of
 each Liberty library gives the mean arrival of both clocks at its corner.
 
-==============  ====================================  ====================================
-Clock           Insertion range, slow                 Insertion range, fast
-==============  ====================================  ====================================
-``sample_clk``  {FIGURE sample_clk_min_slow} to       {FIGURE sample_clk_min_fast} to
-                {FIGURE sample_clk_max_slow}          {FIGURE sample_clk_max_fast}
-``apb_clk``     {FIGURE apb_clk_min_slow} to          {FIGURE apb_clk_min_fast} to
-                {FIGURE apb_clk_max_slow}             {FIGURE apb_clk_max_fast}
-==============  ====================================  ====================================
+==============  =====================  =====================
+Clock           Insertion range, slow  Insertion range, fast
+==============  =====================  =====================
+``sample_clk``  0.901 to 2.422 ns      0.377 to 1.273 ns
+``apb_clk``     0.473 to 0.523 ns      0.195 to 0.218 ns
+==============  =====================  =====================
 
 Time the chip with propagated clocks. With ideal clocks OpenSTA takes the
 block's clock tree path off every arc, and the ports then look an insertion

@@ -36,8 +36,9 @@ ABC_DRIVER := sg13g2_buf_4
 ABC_LOAD_FF := 6
 
 # Floorplan
-CORE_ASPECT := 1.5
-CORE_UTILIZATION := 56
+# The outline was frozen at RTL freeze: 1.5:1 at 56% from the first synthesis at ORDER 3.
+CORE_WIDTH := 2010.24
+CORE_HEIGHT := 1341.90
 CORE_MARGIN := 10
 MACRO_HALO := 20
 MACRO_GAP := 40

@@ -56,9 +56,12 @@ puts [format "cells %d, flops %d, cell area at scan size %.0f um2, macro area %.
 set site [$db findMaster sg13g2_inv_1]
 set site_width [expr {[[$site getSite] getWidth] / double($dbu)}]
 set row_height [expr {[[$site getSite] getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width [expr {round(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $::env(CORE_ASPECT) / $row_height) * $row_height}]
+# The core keeps the outline frozen at RTL freeze, so a later netlist changes its utilization,
+# not its size.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+puts [format "utilization %.1f%% with flops at scan size" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

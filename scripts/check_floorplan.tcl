@@ -11,8 +11,8 @@ proc fail {message} {
 
 # Check flow settings
 puts "checking flow settings"
-if {$::env(CORE_UTILIZATION) != 56} {
-  fail "CORE_UTILIZATION is $::env(CORE_UTILIZATION), not 56"
+if {$::env(CORE_WIDTH) != 2010.24 || $::env(CORE_HEIGHT) != 1341.90} {
+  fail "core is $::env(CORE_WIDTH) x $::env(CORE_HEIGHT) um, not the frozen 2010.24 x 1341.90 um"
 }
 if {$::env(MACRO_HALO) < 20 || $::env(MACRO_HALO) > 40} {
   fail "MACRO_HALO is $::env(MACRO_HALO) um, outside 20 to 40 um"
