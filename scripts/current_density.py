@@ -91,6 +91,14 @@ def collect_shapes(block, net, dbu):
             if box.isVia():
                 via = box.getTechVia() or box.getBlockVia()
                 x, y = box.getViaXY()
+                # Count the via's metal pads as shapes of their layers
+                # A stacked via carries its current across the pads of the layers in between,
+                # and the solver puts segments on them.
+                for pad in via.getBoxes():
+                    pad_layer = pad.getTechLayer()
+                    if pad_layer.getType() == "ROUTING":
+                        wires[pad_layer.getName()].add(((pad.xMin() + x) / dbu, (pad.yMin() + y) / dbu,
+                                                        (pad.xMax() + x) / dbu, (pad.yMax() + y) / dbu), "wire")
                 boxes = [b for b in via.getBoxes() if b.getTechLayer().getType() == "CUT"]
                 key = len(via_cuts)
                 via_layer[key] = boxes[0].getTechLayer().getName()
