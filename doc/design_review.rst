@@ -190,7 +190,9 @@ clean-rebuild) and on the closure run with the fixes (run closure).
        above their top, two balancing rounds. Targets are in the plan's
        Clock tree section.
      - ``make clock-report`` against the targets, which fails on the
-       clean-rebuild tree; sign-off ``clocks``
+       clean-rebuild tree; sign-off ``clocks``. Closure: 7 levels, 1.669 ns,
+       62 ps and ``clocks`` passed, but register skew 1.191 ns misses its
+       0.8 ns target (open)
    * - C2
      - The Via1 to Via3 rail stacks reached 91.9% of the DC limit at 1.25
        times the workload, and Via4 182% at an SRAM supply pin that the
@@ -200,7 +202,8 @@ clean-rebuild) and on the closure run with the fixes (run closure).
        full arrays. The current-density check spreads a macro pin's current
        over every array on the pin's shapes.
      - ``make current-density`` and its bad inputs in
-       ``tests/cases/current_density``
+       ``tests/cases/current_density``. Closure: no macro pin over, but Via1
+       stacks at 90.0% and one Via4 array at 92.5% (open)
    * - C3
      - A queue output drove 91 fF against 64 fF, and a trace macro's BIST
        address input saw 0.861 ns of slew against 0.595 ns, because the
@@ -209,8 +212,9 @@ clean-rebuild) and on the closure run with the fixes (run closure).
      - Placement holds each wrapper's capture flops and one BIST buffer per
        macro and BIST net beside the macro pins. The route and ECO stages
        report the load on every macro output.
-     - ``5_1_grt_macro_loads.txt`` and ``6_final_macro_loads.txt``; sign-off
-       ``electrical``
+     - ``5_1_grt_macro_loads.txt`` and ``6_final_macro_loads.txt`` (closure:
+       every macro output at most 10 fF); sign-off ``electrical``, where no
+       macro pin is over in the closure run
    * - C4
      - With the crossing bounds in shift, the hop of chain 0 from the
        ``apb_clk`` flops through the lockup latch into the ``sample_clk``
@@ -223,8 +227,9 @@ clean-rebuild) and on the closure run with the fixes (run closure).
    * - C5
      - Five nets broke the antenna ratio after the ECO's second route.
      - moderate
-     - The ECO repairs antennas after its own route.
-     - sign-off ``antenna``
+     - The ECO repairs antennas after its own route, in each of its rounds.
+     - sign-off ``antenna``: 0 nets in clean-rebuild, one net at 200.99
+       against 200 in closure (open)
    * - C6
      - The worst setup path ran from a lane's trace read select to the
        readout buffer at the east end (-0.070 ns in clean-rebuild).

@@ -209,4 +209,18 @@ MBIST results on the final netlist          the macros' Verilog simulation model
 Open items
 ----------
 
-The block is not signed off. {OPEN items of the release run}
+The block is not signed off. The closure run (runs/closure.rst) ended in
+SIGNOFF FAIL, and these items are open.
+
+* Two ``sample_clk`` tree nets are open in the layout after the ECO, so the
+  clock reaches part of the registers only through the extracted fragments
+  that timing saw. LVS, routing and parasitics fail on them.
+* The closure run's outline is 2,038.08 x 1,368.36 um. The flow now keeps the
+  2,030.40 x 1,364.58 um of this page, and the tap positions above are those of
+  that outline.
+* Register skew is 1.19 ns at the slow corner against a target of 0.8 ns.
+* Ten pins exceed the slew limit and eight the capacitance limit, and one net
+  exceeds the antenna ratio by 0.5%.
+* At 1.25 times the workload's power, the busiest Via1 stacks reach 90% and one
+  Via4 array beside a north VDD tap 92.5% of the DC limit, against 70%. The
+  static drop, 0.44%, is far inside the 2% budget.

@@ -505,6 +505,26 @@ of each rail at the workload's power, and the current-density check gives, for e
 each metal and cut layer, the worst share of the DC limit at 1.25 times that power with the
 place where it lies. The drop map shows where the drop builds up on both rails.
 
+In the closure run (runs/closure.rst) the workload draws 91.76 mW at the typical corner. The
+table gives the worst figures at 1.25 times that power.
+
+==========================  =================  ==========  ===========================
+Figure                      VDD                VSS         Limit
+==========================  =================  ==========  ===========================
+Static drop                 0.44%              0.41%       2%
+Via1 rail stack             90.0%              76.1%       70% of the DC limit
+Via2 and Via3               51.6%              38.8%       70%
+Via4                        92.5%              59.7%       70%
+TopVia1                     24.8%              31.0%       70%
+Metal4 strap                12.3%              16.7%       70%
+TopMetal2                   7.1%               6.2%        70%
+==========================  =================  ==========  ===========================
+
+The drop is far inside its budget, but the busiest rail stacks and one Via4 array beside the
+north VDD tap at x = 1,643 um are still over 70%, so the grid does not yet meet the current
+limit. The stacks over the limit lie in the control area at x = 1,413 um and in lane B at
+x = 392 um, where the cells draw most per micron of rail.
+
 Checks
 ~~~~~~
 

@@ -13,3 +13,9 @@ clean-rebuild,cts,0.109,0.000,0.048,,,1607372
 clean-rebuild,global-route,-0.123,-0.509,0.030,0,,1619380
 clean-rebuild,route,-1.953,-54.072,-0.167,0,0,1619380
 clean-rebuild,signoff,-0.070,,0.051,0,0,1620840
+closure,place,-0.035,-0.035,-0.517,0,,1560905
+closure,cts,0.081,0.000,0.049,,,1609976
+closure,global-route,-0.291,-1.281,0.017,0,,1617108
+closure,route,-0.962,-33.743,-0.081,0,0,1617108
+closure,eco,0.010,0.000,0.005,,,1620534
+outline-fix,place,0.071,0.000,-0.673,0,,1560646
