@@ -14,7 +14,6 @@ module radio_trigger_tb;
   localparam int TRACED_WORDS = 2050;
   localparam int EVENT_CLOCKS_GOAL = 2060;
   localparam int FILL_PAIRS = 320;
-  localparam int APB_TIMEOUT = 40;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // A freed bank may start recording a few pairs either side of the taking edge, as the
@@ -22,113 +21,12 @@ module radio_trigger_tb;
   localparam int FREE_EARLY = 8;
   localparam int FREE_LATE = 8;
 
-  // Register offsets
-  localparam logic [11:0] REG_CTRL = 12'h000;
-  localparam logic [11:0] REG_STATUS = 12'h004;
-  localparam logic [11:0] REG_DELAY = 12'h008;
-  localparam logic [11:0] REG_MU = 12'h00C;
-  localparam logic [11:0] REG_SETTLE = 12'h010;
-  localparam logic [11:0] REG_PFLOOR = 12'h014;
-  localparam logic [11:0] REG_MFLOOR = 12'h018;
-  localparam logic [11:0] REG_THRESH = 12'h01C;
-  localparam logic [11:0] REG_WINDOW = 12'h020;
-  localparam logic [11:0] REG_DEADTIME = 12'h024;
-  localparam logic [11:0] REG_PRETRIG = 12'h028;
-  localparam logic [11:0] REG_LOST = 12'h02C;
-  localparam logic [11:0] REG_MBIST = 12'h030;
-  localparam logic [11:0] REG_COEF_A = 12'h040;
-  localparam logic [11:0] REG_COEF_B = 12'h060;
+  // Resets and reader
+  logic sample_rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
+  logic readout_ready = 1'b0;
 
-  // Control values and status bits
-  localparam logic [31:0] CTRL_ENABLE = 32'h0000_0001;
-  localparam logic [31:0] CTRL_SYNC_START = 32'h0000_0002;
-  localparam logic [31:0] CTRL_ADAPT = 32'h0000_0004;
-  localparam logic [31:0] CTRL_MBIST_START = 32'h0000_0100;
-  localparam logic [31:0] CTRL_DEFAULT = 32'h0000_000C;
-  localparam int STATUS_RUNNING = 0;
-  localparam int STATUS_SETTLED = 1;
-  localparam int STATUS_MBIST_BUSY = 2;
-  localparam int STATUS_MBIST_DONE = 3;
-  localparam int STATUS_MBIST_FAIL = 4;
-  localparam int STATUS_PPS_SEEN = 5;
-  localparam int STATUS_BANK0_FROZEN = 6;
-  localparam int STATUS_BANK1_FROZEN = 7;
-
-  // Ports
-  logic        sample_clk = 1'b0;
-  logic        sample_rst_n = 1'b1;
-  logic [11:0] adc_a_sample0 = '0;
-  logic [11:0] adc_a_sample1 = '0;
-  logic [11:0] adc_b_sample0 = '0;
-  logic [11:0] adc_b_sample1 = '0;
-  logic        trig_out;
-  logic [31:0] readout_data;
-  logic        readout_valid;
-  logic        readout_last;
-  logic        readout_ready = 1'b0;
-  logic        apb_clk = 1'b0;
-  logic        apb_rst_n = 1'b1;
-  logic        apb_sel = 1'b0;
-  logic        apb_enable = 1'b0;
-  logic        apb_write = 1'b0;
-  logic [11:0] apb_addr = '0;
-  logic [31:0] apb_wdata = '0;
-  logic [31:0] apb_rdata;
-  logic        apb_ready;
-  logic        apb_slverr;
-  logic        pps_in = 1'b0;
-  logic        test_mode = 1'b0;
-  logic        test_scan_en = 1'b0;
-  logic [3:0]  test_scan_in = '0;
-  logic [3:0]  test_scan_out;
-  logic        test_mbist_en = 1'b0;
-  logic        test_mbist_done;
-  logic        test_mbist_fail;
-
-  radio_trigger dut (
-    .sample_clk      (sample_clk),
-    .sample_rst_n    (sample_rst_n),
-    .adc_a_sample0   (adc_a_sample0),
-    .adc_a_sample1   (adc_a_sample1),
-    .adc_b_sample0   (adc_b_sample0),
-    .adc_b_sample1   (adc_b_sample1),
-    .trig_out        (trig_out),
-    .readout_data    (readout_data),
-    .readout_valid   (readout_valid),
-    .readout_last    (readout_last),
-    .readout_ready   (readout_ready),
-    .apb_clk         (apb_clk),
-    .apb_rst_n       (apb_rst_n),
-    .apb_sel         (apb_sel),
-    .apb_enable      (apb_enable),
-    .apb_write       (apb_write),
-    .apb_addr        (apb_addr),
-    .apb_wdata       (apb_wdata),
-    .apb_rdata       (apb_rdata),
-    .apb_ready       (apb_ready),
-    .apb_slverr      (apb_slverr),
-    .pps_in          (pps_in),
-    .test_mode       (test_mode),
-    .test_scan_en    (test_scan_en),
-    .test_scan_in    (test_scan_in),
-    .test_scan_out   (test_scan_out),
-    .test_mbist_en   (test_mbist_en),
-    .test_mbist_done (test_mbist_done),
-    .test_mbist_fail (test_mbist_fail)
-  );
-
-  // Clocks
-  real sample_period = 8.333;
-
-  initial begin
-    void'($value$plusargs("period_ns=%f", sample_period));
-    forever #(sample_period / 2.0) sample_clk = ~sample_clk;
-  end
-
-  initial begin
-    #3.1;
-    forever #10.0 apb_clk = ~apb_clk;
-  end
+  `include "tb/radio_trigger_harness.svh"
 
   longint edge_count = 0;
 
@@ -237,11 +135,6 @@ module radio_trigger_tb;
 
   function automatic longint trigger_pair(input int index);
     return longint'(case_trigger_words[index][19:0]);
-  endfunction
-
-  function automatic string access_name(input bit write);
-    if (write) return "write";
-    return "read";
   endfunction
 
   function automatic string reset_name(input int kind);
@@ -803,69 +696,6 @@ module radio_trigger_tb;
     apb_ready_before = apb_ready;
   end
 
-  // One APB transfer, entered at a falling apb_clk edge
-  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                              output logic [31:0] read_data, output bit error, output bit completed);
-    int waited;
-    completed = 0;
-    error = 0;
-    read_data = '0;
-    if (!apb_rst_n) return;
-    apb_sel = 1'b1;
-    apb_enable = 1'b0;
-    apb_write = write;
-    apb_addr = address;
-    apb_wdata = data;
-    @(negedge apb_clk);
-    if (!apb_rst_n) return;
-    apb_enable = 1'b1;
-    waited = 0;
-    forever begin
-      if (!apb_rst_n) return;
-      if (apb_ready) begin
-        read_data = apb_rdata;
-        error = apb_slverr;
-        completed = 1;
-        @(negedge apb_clk);
-        apb_sel = 1'b0;
-        apb_enable = 1'b0;
-        return;
-      end
-      waited++;
-      if (waited > APB_TIMEOUT) begin
-        fail($sformatf("apb_ready never rose for %s of 0x%03h", access_name(write), address));
-        apb_sel = 1'b0;
-        apb_enable = 1'b0;
-        return;
-      end
-      @(negedge apb_clk);
-    end
-  endtask
-
-  task automatic apb_write_register(input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] ignored;
-    bit error;
-    bit completed;
-    @(negedge apb_clk);
-    apb_transfer(1'b1, address, data, ignored, error, completed);
-    if (completed && error) fail($sformatf("write of 0x%08h to 0x%03h ended with apb_slverr", data, address));
-  endtask
-
-  task automatic apb_read_register(input logic [11:0] address, output logic [31:0] data);
-    bit error;
-    bit completed;
-    @(negedge apb_clk);
-    apb_transfer(1'b0, address, '0, data, error, completed);
-    if (completed && error) fail($sformatf("read of 0x%03h ended with apb_slverr", address));
-  endtask
-
-  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
-    logic [31:0] data;
-    apb_read_register(address, data);
-    if (data !== expected) fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, data,
-                                          expected));
-  endtask
-
   // Resets
   task automatic check_outputs_in_reset(input bit sample, input bit apb);
     if (sample && (trig_out || readout_valid || test_mbist_done || test_mbist_fail)) begin
@@ -1314,6 +1144,27 @@ module radio_trigger_tb;
     high = lost_before(to_edge + 1);
   endtask
 
+  // Start case full with the reader stalled
+  task automatic start_stalled();
+    load_case("full");
+    allow_lost = 1;
+    ready_mode = READY_LOW;
+    start_case(-1);
+  endtask
+
+  // Stream the case until count triggers are lost
+  task automatic wait_lost(input int count, output bit found);
+    found = 0;
+    while (lost_before(edge_count) < count) begin
+      @(negedge sample_clk);
+      if (edge_count > m0 + case_pairs) begin
+        fail($sformatf("fewer than %0d triggers lost with the reader stalled", count));
+        return;
+      end
+    end
+    found = 1;
+  endtask
+
   // full: stalled reader, full queue, lost triggers
   task automatic test_full();
     logic [31:0] status;
@@ -1329,20 +1180,13 @@ module radio_trigger_tb;
     int queued_at_stall;
     int first_lost;
     longint resume_edge;
+    bit found;
     reset_both();
-    load_case("full");
-    allow_lost = 1;
-    ready_mode = READY_LOW;
-    start_case(-1);
+    start_stalled();
 
     // Stall until triggers are lost
-    while (lost_before(edge_count) < 6) begin
-      @(negedge sample_clk);
-      if (edge_count > m0 + case_pairs) begin
-        fail("no triggers lost with the reader stalled");
-        return;
-      end
-    end
+    wait_lost(6, found);
+    if (!found) return;
     queued_at_stall = trigger_count;
     note($sformatf("%0d events queued before the first lost trigger", queued_at_stall));
     if (queued_at_stall < 256 || queued_at_stall > 259) begin
@@ -1871,8 +1715,8 @@ module radio_trigger_tb;
     logic [31:0] previous_value;
     bit error;
     bit completed;
-    int total;
-    longint weights [ORDER];
+    bit found;
+    int lost_index;
     reset_both();
     ready_mode = READY_HIGH;
     check_reset_values("reset values");
@@ -1923,17 +1767,9 @@ module radio_trigger_tb;
     note("unmapped addresses answer with slverr");
 
     // Count LOST, hold it after a stop, clear it
-    load_case("full");
-    allow_lost = 1;
-    ready_mode = READY_LOW;
-    start_case(-1);
-    while (lost_before(edge_count) < 3) begin
-      @(negedge sample_clk);
-      if (edge_count > m0 + case_pairs) begin
-        fail("no triggers lost with the reader stalled");
-        return;
-      end
-    end
+    start_stalled();
+    wait_lost(3, found);
+    if (!found) return;
     apb_write_register(REG_CTRL, case_config[9] & ~CTRL_ENABLE);
     wait_sample(20);
     apb_read_register(REG_STATUS, value);
@@ -1947,6 +1783,30 @@ module radio_trigger_tb;
     apb_write_register(REG_LOST, 32'h0000_1234);
     apb_expect(REG_LOST, 32'h0, "LOST after a write");
     note($sformatf("LOST counted %0d and cleared", previous_value));
+
+    // Reset the sample domain between the loss of a trigger and its count
+    // The case starts again with the reader still stalled, so every trigger after the first lost one
+    // is lost too. A loss is decided at the push edge, six clocks after its pair, and counted one clock later.
+    apb_write_register(REG_CTRL, case_config[9] | CTRL_ENABLE | CTRL_SYNC_START);
+    send_pps(1);
+    wait_lost(1, found);
+    if (!found) return;
+    lost_index = 0;
+    while (lost_index < case_triggers && m0 + trigger_pair(lost_index) + 6 <= edge_count) lost_index++;
+    if (lost_index >= case_triggers) begin
+      fail("no trigger left to lose after the restart");
+      return;
+    end
+    wait_edge(m0 + trigger_pair(lost_index) + 6);
+    note($sformatf("sample reset as trigger %0d is lost at edge %0d", lost_index, edge_count));
+
+    // Step off the falling edge, where the monitor judges the outputs in reset
+    #1;
+    assert_resets(1, 0);
+    #99.5;
+    release_resets();
+    wait_sample(20);
+    check_reset_values("after a sample reset at a lost trigger");
     allow_lost = 0;
     abandon_segment();
 
@@ -1957,19 +1817,9 @@ module radio_trigger_tb;
     start_case(-1);
     wait_edge(m0 + 20);
     for (int k = 0; k < ORDER; k++) apb_expect(REG_COEF_A + 12'(4 * k), 32'h0, "COEF_A at the start");
-    total = case_pairs + int'(register_image(REG_DELAY, case_config[0])) / 2 + 32;
     run_to_end(100000);
     finish_segment();
-    wait_edge(m0 + total + 16);
-    for (int lane = 0; lane < 2; lane++) begin
-      expected_coefficients(lane, total, weights);
-      for (int k = 0; k < ORDER; k++) begin
-        apb_expect((lane == 0 ? REG_COEF_A : REG_COEF_B) + 12'(4 * k), 32'(weights[k]),
-                   $sformatf("coefficient w%0d of lane %s", k + 1, (lane == 0) ? "A" : "B"));
-      end
-      note($sformatf("lane %s coefficients %0d %0d %0d", (lane == 0) ? "A" : "B", weights[0], weights[1],
-                     weights[2]));
-    end
+    check_coefficients();
   endtask
 
   // Run selection

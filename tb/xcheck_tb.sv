@@ -4,89 +4,20 @@
 
 module xcheck_tb;
 
-  localparam real SAMPLE_PERIOD = 8.333;
-  localparam real APB_PERIOD = 20.0;
   localparam real RESET_NS = 100.0;
   localparam int IDLE_CLOCKS = 64;
   localparam int ACTIVE_CLOCKS = 1000;
   localparam int BURST_EVERY = 300;
   localparam int MBIST_CLOCKS = 12000;
-  localparam int APB_TIMEOUT = 40;
   localparam int MAX_ERRORS = 10;
 
-  // Clocks
-  logic sample_clk = 1'b0;
-  logic apb_clk = 1'b0;
-
-  always #(SAMPLE_PERIOD / 2.0) sample_clk = ~sample_clk;
-
-  initial begin
-    #3.1;
-    forever #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
-  end
-
-  // Ports
+  // Resets and reader
   // The resets start unknown, as at power-up, so that only their pulse brings the design out of X.
-  logic        sample_rst_n = 1'bx;
-  logic        apb_rst_n = 1'bx;
-  logic [11:0] adc_a_sample0 = '0;
-  logic [11:0] adc_a_sample1 = '0;
-  logic [11:0] adc_b_sample0 = '0;
-  logic [11:0] adc_b_sample1 = '0;
-  logic        readout_ready = 1'b1;
-  logic        apb_sel = 1'b0;
-  logic        apb_enable = 1'b0;
-  logic        apb_write = 1'b0;
-  logic [11:0] apb_addr = '0;
-  logic [31:0] apb_wdata = '0;
-  logic        pps_in = 1'b0;
-  logic        test_mode = 1'b0;
-  logic        test_scan_en = 1'b0;
-  logic [3:0]  test_scan_in = '0;
-  logic        test_mbist_en = 1'b0;
+  logic sample_rst_n = 1'bx;
+  logic apb_rst_n = 1'bx;
+  logic readout_ready = 1'b1;
 
-  logic        trig_out;
-  logic [31:0] readout_data;
-  logic        readout_valid;
-  logic        readout_last;
-  logic [31:0] apb_rdata;
-  logic        apb_ready;
-  logic        apb_slverr;
-  logic [3:0]  test_scan_out;
-  logic        test_mbist_done;
-  logic        test_mbist_fail;
-
-  radio_trigger dut (
-    .sample_clk     (sample_clk),
-    .sample_rst_n   (sample_rst_n),
-    .adc_a_sample0  (adc_a_sample0),
-    .adc_a_sample1  (adc_a_sample1),
-    .adc_b_sample0  (adc_b_sample0),
-    .adc_b_sample1  (adc_b_sample1),
-    .trig_out       (trig_out),
-    .readout_data   (readout_data),
-    .readout_valid  (readout_valid),
-    .readout_last   (readout_last),
-    .readout_ready  (readout_ready),
-    .apb_clk        (apb_clk),
-    .apb_rst_n      (apb_rst_n),
-    .apb_sel        (apb_sel),
-    .apb_enable     (apb_enable),
-    .apb_write      (apb_write),
-    .apb_addr       (apb_addr),
-    .apb_wdata      (apb_wdata),
-    .apb_rdata      (apb_rdata),
-    .apb_ready      (apb_ready),
-    .apb_slverr     (apb_slverr),
-    .pps_in         (pps_in),
-    .test_mode      (test_mode),
-    .test_scan_en   (test_scan_en),
-    .test_scan_in   (test_scan_in),
-    .test_scan_out  (test_scan_out),
-    .test_mbist_en  (test_mbist_en),
-    .test_mbist_done(test_mbist_done),
-    .test_mbist_fail(test_mbist_fail)
-  );
+  `include "tb/radio_trigger_harness.svh"
 
   // Reporting
   int errors = 0;
@@ -102,6 +33,11 @@ module xcheck_tb;
     if (errors == 0) $display("XCHECK PASS");
     else $display("XCHECK FAIL");
     $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    note({"ERROR ", message});
   endtask
 
   // Control output check
@@ -172,46 +108,6 @@ module xcheck_tb;
     if (unknown_input != "") note($sformatf("%s driven unknown", unknown_input));
   endtask
 
-  // APB transfer, entered after a falling apb_clk edge
-  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                              output logic [31:0] read_data, output logic error);
-    int waited;
-    @(negedge apb_clk);
-    apb_sel = 1'b1;
-    apb_enable = 1'b0;
-    apb_write = write;
-    apb_addr = address;
-    apb_wdata = data;
-    @(negedge apb_clk);
-    apb_enable = 1'b1;
-    waited = 0;
-    while (apb_ready !== 1'b1 && waited < APB_TIMEOUT) begin
-      @(negedge apb_clk);
-      waited++;
-    end
-    read_data = apb_rdata;
-    error = apb_slverr;
-    if (waited >= APB_TIMEOUT) begin
-      errors++;
-      note($sformatf("ERROR apb_ready never rose for address 0x%03h", address));
-    end
-    @(negedge apb_clk);
-    apb_sel = 1'b0;
-    apb_enable = 1'b0;
-    apb_write = 1'b0;
-  endtask
-
-  task automatic apb_write_register(input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] ignored;
-    logic error;
-    apb_transfer(1'b1, address, data, ignored, error);
-  endtask
-
-  task automatic apb_read_register(input logic [11:0] address, output logic [31:0] data);
-    logic error;
-    apb_transfer(1'b0, address, '0, data, error);
-  endtask
-
   // ADC stimulus
   // Noise of a few LSB with a short burst on both polarizations every BURST_EVERY pairs, so
   // that the coincidence fires and events reach the readout.
@@ -246,6 +142,8 @@ module xcheck_tb;
   // Sequence
   string skip_reset = "";
   logic [31:0] status;
+  bit apb_error;
+  bit apb_completed;
 
   initial begin
     void'($value$plusargs("skip_reset=%s", skip_reset));
@@ -277,14 +175,14 @@ module xcheck_tb;
     phase = "activity";
     drive_unknown();
     adc_running = 1;
-    apb_write_register(12'h008, 32'd16);
-    apb_write_register(12'h010, 32'd32);
-    apb_write_register(12'h01C, 32'h18);
-    apb_write_register(12'h020, 32'd4);
-    apb_write_register(12'h024, 32'd64);
-    apb_write_register(12'h028, 32'd400);
-    apb_write_register(12'h000, 32'h0000_000D);
-    apb_read_register(12'h004, status);
+    apb_write_register(REG_DELAY, 32'd16);
+    apb_write_register(REG_SETTLE, 32'd32);
+    apb_write_register(REG_THRESH, 32'h18);
+    apb_write_register(REG_WINDOW, 32'd4);
+    apb_write_register(REG_DEADTIME, 32'd64);
+    apb_write_register(REG_PRETRIG, 32'd400);
+    apb_write_register(REG_CTRL, CTRL_DEFAULT | CTRL_ENABLE);
+    apb_read_register(REG_STATUS, status);
     note($sformatf("path enabled, STATUS 0x%08h", status));
     ready_random = 1;
 
@@ -298,9 +196,13 @@ module xcheck_tb;
         pps_in <= #2 1'b0;
       end
       repeat (8) begin
-        apb_read_register(12'h004, status);
-        apb_read_register(12'h0FC, status);
-        apb_write_register(12'h02C, 32'h0);
+        apb_read_register(REG_STATUS, status);
+
+        // Read an unmapped address, answered with apb_slverr
+        @(negedge apb_clk);
+        apb_transfer(1'b0, 12'h0FC, '0, status, apb_error, apb_completed);
+
+        apb_write_register(REG_LOST, 32'h0);
         repeat (40) @(negedge apb_clk);
       end
     join
