@@ -110,9 +110,15 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
 	$(call stamp,$(BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl flow/macro_loads.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(FLOW_SDC))
 
+# The ECO's result must pass sign-off's routing check before anything is built on it, since the
+# router reports neither open nets nor minimum-area shapes. A failed result is kept aside.
 $(BUILD)/6_final.odb: $(STAMPS)/eco
 	$(call run_stage,5_extract,STAGE=5_route $(OPENROAD) flow/extract.tcl)
 	$(call run_stage,6_eco,$(OPENROAD) flow/eco.tcl)
+	@echo "== 6_eco_routing"
+	@signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only routing -j $(THREADS) --out $(BUILD)/eco_routing \
+	  2>&1 | tee $(LOGS)/6_eco_routing.log \
+	  || { cp $@ $(BUILD)/6_final_failed.odb; echo "eco: sign-off's routing check failed on the ECO's result"; exit 1; }
 
 # GDS
 $(STAMPS)/gds: $(BUILD)/6_final.odb FORCE
@@ -146,7 +152,7 @@ SIGNOFF_ARGS ?=
 
 signoff: $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).lef
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"

@@ -127,8 +127,8 @@ puts [format "clock_tree: root at (%.1f, %.1f) um, centre of %d register clock p
 
 # Build the trunk
 # A buffer beside the port drives the trunk to the root buffer at the centre of the registers.
-# The trunk gets twice the width and spacing and runs on Metal5 and TopMetal1, over the middle
-# macro rows.
+# No clock net takes a wider rule: in an earlier run the ECO's detailed route ripped up wide
+# clock nets beside its changes and left two of them open.
 set port_box [[lindex [[$block findBTerm sample_clk] getBPins] 0] getBBox]
 set port_x [expr {[$port_box xMax] + round(($::env(CORE_MARGIN) + 4) * $dbu)}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
@@ -138,13 +138,15 @@ set root [clock_buffer sample_clk_root sg13g2_buf_16 $trunk $root_x $root_y]
 foreach iterm $sinks {
   $iterm connect $root
 }
-create_ndr -name clock_trunk -width *2 -spacing *2
 
 # Build the macro branch
 # Each macro gets a buffer beside its clock pins, and the buffers of each lane share one driver
 # that hangs on the trunk at the port.
 set core [$block getCoreArea]
-set macro_net [clock_buffer sample_clk_macro sg13g2_buf_16 $trunk $port_x $port_y]
+# The macro branch's driver stands two strap pitches from the trunk buffer, so that the two
+# largest clock loads draw from different rail bays.
+set macro_net [clock_buffer sample_clk_macro sg13g2_buf_16 $trunk \
+  {*}[off_macros $port_x [expr {$port_y + round(50.4 * $dbu)}]]]
 set lanes {}
 foreach iterm $macro_pins {
   set inst [$iterm getInst]
@@ -185,8 +187,10 @@ foreach lane [dict keys $lanes] {
 }
 
 # Split a set of points into groups
-# Each group holds at most limit points and spans at most span in either direction. A group that
-# breaks either bound is cut at the median of its longer side.
+# Each group holds at most limit points and spans at most span in either direction. A group with
+# too many points is cut across its longer side into parts that each hold a whole number of full
+# groups, so that the leaves fill up to the limit. A group that only spans too far is cut at the
+# median of its longer side.
 proc split_groups {items limit span} {
   set groups {}
   set pending [list $items]
@@ -202,7 +206,13 @@ proc split_groups {items limit span} {
       continue
     }
     set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $group]
-    set half [expr {[llength $sorted] / 2}]
+    set count [llength $sorted]
+    set parts [expr {($count + $limit - 1) / $limit}]
+    if {$parts > 1} {
+      set half [expr {int(ceil($count * ($parts / 2) / double($parts)))}]
+    } else {
+      set half [expr {$count / 2}]
+    }
     lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
   }
   return $groups
@@ -228,6 +238,10 @@ proc drive_groups {groups prefix master} {
 }
 
 # Build a tree level by level
+# Leaf buffers drive up to 8 registers, and buffers above them up to 4 buffers. A clock buffer
+# draws its load's switching current from the one rail bay between two Metal4 straps that it
+# sits in. Upper buffers with 8 loads drove up to 400 fF of wire spread over hundreds of microns,
+# drew up to 107 uW and took the Via1 stacks of their bay to 90% of the current limit.
 # Sinks are {x y iterm} and entries are {level x y iterm} for clock gates whose own subtrees
 # end at that level. Every path from the top to a register passes the same number of stages.
 # A clock gate with its buffer stands for two stages, since the gate's weak output and the wire
@@ -247,12 +261,12 @@ proc build_levels {name sinks entries leaf_span} {
         incr pending
       }
     }
-    if {[llength $pool] <= 8 && !$pending} {
+    if {[llength $pool] <= 4 && !$pending} {
       return [list $level $pool]
     }
     set span [expr {$level == 0 ? $leaf_span : 1e12}]
     set master [expr {$level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
-    set groups [split_groups $pool 8 $span]
+    set groups [split_groups $pool [expr {$level == 0 ? 8 : 4}] $span]
     incr level
     set pool [drive_groups $groups ${name}_level${level} $master]
     puts "clock_tree: $name level $level, [llength $pool] buffers"
@@ -300,7 +314,14 @@ foreach iterm $sinks {
   }
   set gate_name [regsub -all {[\\.\[\]]+} [$inst getName] _]
   lassign [build_levels ${gate_name}_clock $loads {} $leaf_span] levels top
+
+  # Move the gate to its registers
+  # Placement puts a gate beside the logic of its enable. Its registers can lie across the
+  # whole core, as the MBIST capture registers beside every macro do, and the wire from the gate
+  # to its subtree then made those registers the latest of the tree. The gate moves to the centre
+  # of its subtree, and only its enable wire grows.
   lassign [off_macros {*}[centre $top]] x y
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
   set gate_box [$inst getBBox]
   set buffer_net [clock_buffer ${gate_name}_clock_top sg13g2_buf_16 $gated [$gate_box xMin] [$gate_box yMin]]
   foreach item $top {
@@ -337,7 +358,7 @@ puts "clock_tree: apb_clk, [llength $apb_sinks] registers, $levels levels below 
 # Each node keeps its level, but may move to another parent one level up, so that the mean
 # arrival at the registers below it comes closest to the mean of all registers. A clock gate may
 # move to a parent at any level above it, since its own subtree can be far slower than a buffer. Parents take at
-# most 8 loads and lie within a fifth of the core's width. Two rounds on estimated wires take
+# most 4 loads and lie within a fifth of the core's width. Two rounds on estimated wires take
 # most of the difference left by unequal wire lengths and by the clock gates.
 proc node_registers {net} {
   set registers {}
@@ -416,7 +437,7 @@ proc balance_tree {levels nodes_by_level reach} {
       dict for {name parent} $candidates {
         lassign $parent net arrival px py loads
         set distance [expr {(abs($px - $x) + abs($py - $y)) / double([$block getDbUnitsPerMicron])}]
-        if {($distance > $reach && !$gate) || ($loads >= 9 && $net ne [$input getNet])} {
+        if {($distance > $reach && !$gate) || ($loads >= 5 && $net ne [$input getNet])} {
           continue
         }
         set cost [expr {abs($arrival + 0.0002 * $distance + $below - $target) + 0.0001 * $distance}]
@@ -462,17 +483,89 @@ foreach round {1 2} {
   puts [format "clock_tree: balance round %d, mean register arrival %.3f ns, %d nodes moved" $round $target $moved]
 }
 
-# Widen the upper levels
-# The trunk, the root and the two levels below it run hundreds of microns, so they take twice
-# the width and spacing, which halves their resistance and coupling.
-set wide 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  set level 0
-  regexp {^sample_clk_tree_level(\d+)_\d+$} $name -> level
-  if {[regexp {^sample_clk_(trunk|root)$} $name] || $level >= $sample_levels - 1} {
-    assign_ndr -ndr clock_trunk -net $name
-    incr wide
+# Split heavy clock drivers
+# A clock buffer draws its load's switching current from the rail bay it sits in. In an earlier
+# run single buffers that drove 300 to 400 fF drew up to 107 uW and took the Via1 stacks of
+# their bay to 90% of the current limit. A buffer whose estimated load is above 200 fF at the slow
+# corner therefore hands the far half of its loads to a copy at their centre, driven from the
+# same net, in two passes. A copy of a buffer fed by the port, by a clock gate or by the trunk
+# stands two strap pitches east of the original instead, since a copy far away would hang a
+# long wire on the port, on the gate's weak output or on the trunk.
+proc split_heavy_drivers {limit} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set heavy {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(sample_clk|apb_clk|.*_clock_).*_buffer$} [$inst getName]]} {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    set near [expr {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] \
+      || [$inst getName] eq "sample_clk_root_buffer"}]
+    set net [[$inst findITerm X] getNet]
+    set load [sta::Net_capacitance [sta::find_net [$net getName]] [sta::find_scene slow] max]
+    set loads [clock_loads $net]
+    if {$load > $limit && [llength $loads] >= 2} {
+      lappend heavy [list $inst $net $loads $near]
+    }
+  }
+  foreach item $heavy {
+    lassign $item inst net loads near
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
+    set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set name [regsub {_buffer$} [$inst getName] {}]_split
+    while {[$block findNet $name] ne "NULL"} {
+      append name _1
+    }
+    if {$near} {
+      lassign [$inst getLocation] x y
+      lassign [off_macros [expr {$x + round(50.4 * [$block getDbUnitsPerMicron])}] $y] x y
+    } else {
+      lassign [off_macros {*}[centre $far]] x y
+    }
+    set copy [clock_buffer $name [[$inst getMaster] getName] [[$inst findITerm A] getNet] $x $y]
+    foreach load $far {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $copy
+    }
+  }
+  return [llength $heavy]
+}
+
+foreach pass {1 2} {
+  set split [split_heavy_drivers 200e-15]
+  puts "clock_tree: split pass $pass, $split drivers above 200 fF"
+}
+
+# Balance again with the copies
+# Each copy stands at the level of the buffer that it was split from.
+foreach inst [$block getInsts] {
+  if {[regexp {^sample_clk_tree_level(\d+)_\d+_split[_\d]*_buffer$} [$inst getName] -> level]} {
+    dict lappend nodes_by_level $level $inst
   }
 }
-puts "clock_tree: $wide nets at twice the width and spacing"
+lassign [balance_tree [expr {$sample_levels + 1}] $nodes_by_level $reach] target moved
+puts [format "clock_tree: balance after the split, mean register arrival %.3f ns, %d nodes moved" $target $moved]
+
+# Report the leaf fill
+set fill {}
+foreach inst [$block getInsts] {
+  if {![regexp {_level1_\d+_buffer$} [$inst getName]]} {
+    continue
+  }
+  set loads [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}]
+  dict incr fill $loads
+}
+set leaves [tcl::mathop::+ {*}[dict values $fill]]
+set total 0
+dict for {loads count} $fill {
+  incr total [expr {$loads * $count}]
+}
+puts [format "clock_tree: %d leaf buffers, %.2f clock pins each" $leaves [expr {$total / double($leaves)}]]
+foreach loads [lsort -integer [dict keys $fill]] {
+  puts [format "clock_tree: %5d leaves with %d loads" [dict get $fill $loads] $loads]
+}

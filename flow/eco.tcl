@@ -24,6 +24,78 @@ foreach corner {slow fast} {
 # As in the clock tree stage, the checks and repairs cover the test enables and the shift paths.
 unset_case_analysis [get_ports {test_mode test_scan_en}]
 
+# Keep the clock trees
+# The ECO leaves the built trees alone. Their buffers, gates and nets are dont-touch for the
+# repairs, and the cells are fixed for legalization. The detailed router's repair passes may
+# still rip up and route again any wire near a changed net, clock nets included, with the same
+# rule as before. Every round reports which clock nets it routed again and stops on a clock net
+# left without wire, and sign-off's routing check on the ECO's result proves them connected.
+proc clock_tree_parts {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set insts {}
+  set pending [lmap port {sample_clk apb_clk} {[$block findBTerm $port] getNet}]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output ""
+      if {[string match sg13g2_buf_* $master]} {
+        set output [$inst findITerm X]
+      } elseif {[regexp {lgcp} $master]} {
+        set output [$inst findITerm GCLK]
+      }
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        dict set insts [$inst getName] $inst
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return [list $nets $insts]
+}
+
+proc clock_wires {nets} {
+  set signature {}
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    dict set signature $name [expr {$wire eq "NULL" ? "none" : "[$wire count] [$wire length]"}]
+  }
+  return $signature
+}
+
+proc check_clock_wires {nets reference} {
+  set changed {}
+  dict for {name wires} [clock_wires $nets] {
+    if {$wires eq "none"} {
+      error "eco: clock net $name has no wire after the detailed route"
+    }
+    if {$wires ne [dict get $reference $name]} {
+      lappend changed $name
+    }
+  }
+  puts "eco: the detailed route routed [llength $changed] clock nets again: [lrange $changed 0 9]"
+}
+
+lassign [clock_tree_parts] clock_nets clock_insts
+dict for {name net} $clock_nets {
+  $net setDoNotTouch 1
+}
+dict for {name inst} $clock_insts {
+  $inst setDoNotTouch 1
+  $inst setPlacementStatus FIRM
+}
+set clock_reference [clock_wires $clock_nets]
+puts "eco: [dict size $clock_insts] clock cells and [dict size $clock_nets] clock nets kept"
+
 # Split wide nets
 # A net may drive at most 8 loads. A buffer that drives more, such as a BIST data buffer that
 # reaches all data pins of one macro, gets copies on the same input, each at the centre of up to
@@ -32,7 +104,7 @@ proc split_wide_nets {} {
   set block [ord::get_db_block]
   set split 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $::clock_nets [$net getName]]} {
       continue
     }
     set driver [$net getFirstOutput]
@@ -40,21 +112,29 @@ proc split_wide_nets {} {
       continue
     }
     set loads {}
+    set kept 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getInst] isDoNotTouch]} {
+        incr kept
+      } else {
         lappend loads [list {*}[lrange [$iterm getAvgXY] 1 2] $iterm]
       }
     }
-    if {[llength $loads] <= 8} {
+    if {[llength $loads] + $kept <= 8} {
       continue
     }
     set buffer [$driver getInst]
     set input [[$buffer findITerm A] getNet]
     set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
-    set groups [expr {int(ceil([llength $loads] / 8.0))}]
-    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set first [expr {max(0, 8 - $kept)}]
+    set rest [lrange $loads $first end]
+    set groups [expr {int(ceil([llength $rest] / 8.0)) + 1}]
+    set size [expr {int(ceil([llength $rest] / double($groups - 1)))}]
     for {set group 1} {$group < $groups} {incr group} {
-      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set members [lrange $rest [expr {($group - 1) * $size}] [expr {$group * $size - 1}]]
       set index $group
       while {[$block findInst [$buffer getName]_split_$index] ne "NULL"} {
         incr index
@@ -79,10 +159,35 @@ proc split_wide_nets {} {
   return $split
 }
 
+# Read the router's and the antenna checker's counts
+proc check_router_markers {report} {
+  if {![file exists $report]} {
+    return
+  }
+  set markers [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $report]]]
+  if {$markers > 0} {
+    error "eco: the detailed route left $markers markers, see $report"
+  }
+}
+
+proc antenna_nets {report} {
+  utl::teeStringBegin
+  check_antennas -report_file $report
+  set text [utl::teeStringEnd]
+  if {[regexp {Found (\d+) net violations} $text -> nets]} {
+    return $nets
+  }
+  if {![file exists $report]} {
+    error "eco: check_antennas printed no count and wrote no report"
+  }
+  return [llength [regexp -all -inline -line {^Net:} [exec cat $report]]]
+}
+
 # Repair in rounds
 # Each round reads the extracted wires of the layout before it, repairs what is left and routes
 # the changes. Wires that a round routes anew are extracted in a separate process, since
-# extraction in this session would drop the router's patches. Two rounds at most are taken.
+# extraction in this session would drop the router's patches. Each round ends with its antenna
+# repair, so the next round measures the diodes' load too. Three rounds at most are taken.
 set block [ord::get_db_block]
 set round 0
 while {1} {
@@ -107,7 +212,7 @@ while {1} {
   puts [format "setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violations" \
     $setup_slack $hold_slack $electrical]
 
-  if {($setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0) || $round > 2} {
+  if {($setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0) || $round > 3} {
     break
   }
 
@@ -187,16 +292,21 @@ while {1} {
   # Route the changes
   global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
   detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 40 -verbose 1
+  check_clock_wires $clock_nets $clock_reference
+  check_router_markers $reports/6_eco_drc.rpt
 
   # Repair antennas of the new routes
-  # The repair takes a single pass on detailed routes, and its diodes are routed in.
-  utl::teeStringBegin
-  check_antennas -report_file $reports/6_eco_antenna.txt
-  set antenna_text [utl::teeStringEnd]
-  if {[regexp {Found (\d+) net violations} $antenna_text -> antenna_nets] && $antenna_nets > 0} {
+  # Each pass puts diodes on the nets still over and routes them in. The ECO stops if a net is
+  # still over after three passes, so no antenna miss reaches sign-off.
+  set pass 0
+  while {[antenna_nets $reports/6_eco_antenna.txt] > 0} {
+    if {[incr pass] > 3} {
+      error "eco: antenna violations remain after three repairs, see $reports/6_eco_antenna.txt"
+    }
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 40 -verbose 1
-    check_antennas -report_file $reports/6_eco_antenna.txt
+    check_clock_wires $clock_nets $clock_reference
+    check_router_markers $reports/6_eco_drc.rpt
   }
 
   # Place fill again

@@ -303,9 +303,12 @@ foreach {net_name type} {VDD POWER VSS GROUND} {
 
 # Place taps
 # Each rail has three taps on the north edge and two on the south edge, each on the strap
-# nearest to an even share of the edge.
-foreach net_name {VDD VSS} {
-  foreach fraction {0.1667 0.5 0.8333} {
+# nearest to an even share of the edge. The east VDD tap on the north edge moves from 0.8333 to
+# 0.9 of the edge. At 0.8333 it landed beside the east edge of a trace bank that reaches the core
+# top, where the core's Metal5 straps run on one side only, and a single Via4 array took 92.5%
+# of its limit. At 0.9 the core grid surrounds the landing.
+foreach {net_name north_taps} {VDD {0.1667 0.5 0.9} VSS {0.1667 0.5 0.8333}} {
+  foreach fraction $north_taps {
     add_tap $net_name north $fraction
   }
   foreach fraction {0.25 0.75} {

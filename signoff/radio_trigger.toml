@@ -4,10 +4,14 @@ include = "signoff/radio_trigger.limits.toml"
 design = "design.json"
 patience = 2
 
+# Build folder, set by the Makefile for a build of its own
+[vars]
+build = "build/radio_trigger"
+
 [files]
-synth = "build/radio_trigger/1_synth.v"
-odb = "build/radio_trigger/6_final.odb"
-gds = "build/radio_trigger/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # Modes
 [[mode]]
