@@ -264,6 +264,13 @@ view-check:
 	VIEWS=$(VIEWS) VIEW_CHECK_OUT=$(VIEW_CHECK) $(OPENROAD) scripts/view_check.tcl
 	VIEWS=$(VIEWS) VIEW_CHECK_OUT=$(VIEW_CHECK) sta -no_init -no_splash -exit scripts/view_check.tcl
 
+# ECO stops on bad inputs
+# The clock-wire and router-marker cases need a routed layout; the antenna case takes a layout
+# with a known violation as ANTENNA_ODB and runs in a session of its own.
+.PHONY: eco-checks
+eco-checks:
+	ROUTED_ODB=$(BUILD)/5_route.odb OUT=$(CHECKS)/eco_checks $(OPENROAD) tests/cases/eco_checks/run.tcl
+
 # Pin table of the final database
 pins:
 	openroad -python -exit scripts/pin_table.py $(FINAL_ODB) doc/pins.rst
