@@ -110,18 +110,31 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
 	$(call stamp,$(BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl flow/macro_loads.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(FLOW_SDC))
 
-# The ECO's result must pass sign-off's routing check before anything is built on it, since the
-# router reports neither open nets nor minimum-area shapes. A failed result is kept aside.
 $(BUILD)/6_final.odb: $(STAMPS)/eco
 	$(call run_stage,5_extract,STAGE=5_route $(OPENROAD) flow/extract.tcl)
 	$(call run_stage,6_eco,$(OPENROAD) flow/eco.tcl)
-	@echo "== 6_eco_routing"
-	@signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only routing -j $(THREADS) --out $(BUILD)/eco_routing \
-	  2>&1 | tee $(LOGS)/6_eco_routing.log \
-	  || { cp $@ $(BUILD)/6_final_failed.odb; echo "eco: sign-off's routing check failed on the ECO's result"; exit 1; }
+
+# Final fixes on the routed database
+# The fix reads the ECO's result in the shift constraints, repairs what is left and writes the
+# result back as 6_final, so it runs again only when the ECO or the fix changes. The result must
+# pass sign-off's routing check before anything is built on it, since the router reports
+# neither open nets nor minimum-area shapes. A failed result is kept aside.
+$(STAMPS)/fix: $(STAMPS)/eco FORCE
+	$(call stamp,$(STAMPS)/eco flow/eco_fix.tcl flow/extract.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES))
+
+$(BUILD)/6_fix.done: $(STAMPS)/fix $(BUILD)/6_final.odb
+	$(call run_stage,6_fix_extract,STAGE=6_final $(OPENROAD) flow/extract.tcl)
+	$(call run_stage,6_fix,$(OPENROAD) flow/eco_fix.tcl)
+	mv $(BUILD)/6_fix.odb $(BUILD)/6_final.odb
+	mv $(BUILD)/6_fix.def $(BUILD)/6_final.def
+	@echo "== 6_fix_routing"
+	@signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only routing -j $(THREADS) --out $(BUILD)/fix_routing \
+	  2>&1 | tee $(LOGS)/6_fix_routing.log \
+	  || { cp $(BUILD)/6_final.odb $(BUILD)/6_final_failed.odb; echo "fix: sign-off's routing check failed on the result"; exit 1; }
+	touch $@
 
 # GDS
-$(STAMPS)/gds: $(BUILD)/6_final.odb FORCE
+$(STAMPS)/gds: $(BUILD)/6_fix.done FORCE
 	$(call stamp,$(BUILD)/6_final.def flow/stream.py,$(CELL_GDS) $(MACRO_GDS))
 
 $(BUILD)/6_final.gds: $(STAMPS)/gds
@@ -129,7 +142,7 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds
 
 # Hand-off views
 # Each Liberty view comes from a session that holds its own corner only.
-$(STAMPS)/views: $(BUILD)/6_final.odb FORCE
+$(STAMPS)/views: $(BUILD)/6_fix.done FORCE
 	$(call stamp,$(BUILD)/6_final.odb flow/finish.tcl flow/extract.tcl flow/timing_view.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB))
 
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views $(BUILD)/6_final.gds

@@ -16,7 +16,7 @@ CONTROL = "readout and control"
 MACROS = "macros"
 GROUPS = (LANE_A, LANE_B, MACROS, CLOCK, CONTROL)
 CLOCK_NAMES = ("clkbuf_*", "clkload*", "delaybuf_*", "sample_clk_*_buffer", "apb_clk_*_buffer",
-               "*_clock_level*_buffer", "*_clock_top_buffer")
+               "*_clock_level*_buffer", "*_clock_top*_buffer")
 CLOCK_CELLS = ("sg13g2_slgcp_*",)
 OUTPUT_PINS = {"X", "Y", "Z", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
