@@ -257,3 +257,123 @@ clean-rebuild) and on the closure run with the fixes (run closure).
      - Each rail has five taps, ten in all. ``own-checks`` runs a plain
        list of the checks.
      - ``make own-checks``
+
+Second closure review
+---------------------
+
+The closure run (runs/closure.rst) ended in SIGNOFF FAIL. Its record, the
+pending list and the layout picture were read again, and the cases below were
+then run where the closure run's layouts still stood, and in the clean run
+(runs/clean-run.rst), which carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Two tree nets with twice the width and spacing,
+       ``sample_clk_tree_level4_0`` and ``_1``, came out of the ECO open,
+       with 10 minimum-area markers, although no pin on them had changed.
+       Run again on the closure run's routed layout, the ECO's first
+       detailed route changed 20 clock nets, among them the wide trunk,
+       root and level-4 nets: the router's repair passes rip up wires beside
+       the changes, and it reports neither opens nor minimum-area shapes.
+     - serious
+     - No clock net takes a wider rule. The ECO makes every clock buffer,
+       gate and net dont-touch, fixes the clock cells before legalization,
+       reports each route's rerouted clock nets and stops on a clock net
+       without wire or on a router marker. ``make eco`` then runs
+       sign-off's ``routing`` check on the ECO's result and stops if it
+       fails.
+     - ``make eco-checks`` (clock-wire and marker stops seen on the closure
+       layouts); the clean run's ECO routing check and sign-off
+       ``routing``, ``drc``, ``lvs`` and ``parasitics``: the ECO's routes ripped up and routed again 7 to 34 leaf clock nets, and routing passed 6 of 6 on the ECO's and the final fix's results; LVS and parasitics passed; DRC passed 3 of 3
+   * - D2
+     - Via1 rail stacks at 90.0% and 76.1% and a Via4 array beside the
+       north VDD tap at 92.5% of the DC limit at 1.25 times the power. Each
+       of the five stacks over 70% sat on the rail bay of a large clock
+       buffer, two of them beside the port, which drew 48 to 107 uW on the
+       workload, 72 to 96% of the bay's current. The Via4 array took the current of a tap that landed beside
+       the east edge of a trace bank, where the core's Metal5 runs on one
+       side only.
+     - serious
+     - Upper tree levels take at most 4 loads, buffers above 200 fF hand
+       half their loads to a copy, and the macro branch's driver stands two
+       strap pitches from the trunk buffer (plan, Clock tree). The east
+       north VDD tap moves from 0.8333 to 0.9 of the edge (plan, Taps).
+     - ``make current-density`` in the clean run: the Via1 stacks on clock-buffer bays are gone, but Via1 reaches 79.4% and Via4 105.2% at other places (open, plan Power grid Results)
+   * - D3
+     - Ten pins over the slew limit and eight over the capacitance limit
+       after the ECO, on diode and split nets that no repair judged after
+       they were added; global routes read setup 0.9 ns better than the
+       extracted layout.
+     - moderate
+     - Each ECO round ends with its antenna repair and the next round
+       measures the diodes' load; up to three rounds. Wire estimates take
+       layer and via values fitted to extraction (plan, Parasitic
+       estimates). A final fix stage reads the ECO's result in the shift
+       constraints, upsizes the drivers of what is left and delays scan
+       data pins that miss shift hold, which the ECO in the functional
+       constraints cannot see.
+     - sign-off ``electrical``: the ECO's three rounds left 3 pins (0.65 ns against 0.595 ns on a queue data pin, 318 and 308 fF against 300 fF), which the final fix stage upsized; 28 of 28 items passed
+   * - D4
+     - ``lane_bist_addr[5]`` at an antenna ratio of 200.99 after the ECO.
+     - moderate
+     - The ECO repairs and routes again until ``check_antennas`` finds no
+       net, and stops after three passes.
+     - ``make eco-checks`` (antenna count); sign-off ``antenna``: passed in the clean run, where the ECO's last check found 0 nets
+   * - D5
+     - The floorplan sized the core from the grown netlist, and the die
+       grew to 2,038.08 x 1,368.36 um.
+     - moderate
+     - The floorplan keeps the frozen core of 2,010.24 x 1,341.90 um.
+     - ``make check-floorplan``; sign-off ``goals``: 5 of 5 passed, die 2,030.40 x 1,364.58 um (2,770,643 um2), core aspect 1.498
+   * - D6
+     - The tree had 1,213 buffers for 4,219 registers, leaves cut by
+       halving held 4.2 registers on average, and the tree took 20.6% of
+       the power.
+     - moderate
+     - Leaf clusters are cut into parts that hold whole clusters, so leaves
+       fill to 8 where the span allows: 848 leaves at 5.06 registers each,
+       where the closure run had 977. The upper levels gained buffers for
+       the current bound of D2, so the tree has 1,168 buffers at the clock
+       tree stage of the clean run. Clock gates move to the centre of their
+       registers, and the register skew at that stage is 0.600 ns on
+       estimated wires (0.742 ns in the closure run).
+     - ``make clock-report``: on extracted wires mean insertion 1.901 ns and skew 1.143 ns at the slow corner, the skew over its 0.8 ns target (open)
+   * - D7
+     - Mutants 15, 29 and 103 survive.
+     - minor
+     - No bench fix kills them (below). The ``apb`` run now also resets the
+       sample domain at the clock a trigger is lost and checks every
+       register's reset value. Mutant 15 leaves the APB request
+       synchronizer's first stage without reset; with the specified reset
+       of 100 ns and both clocks running, the request clears within one APB
+       clock and the stage takes the 0 long before release. Mutant 29 holds
+       the event queue's BIST enable at 0, which only a failing macro would
+       show; a port-only bench has fault-free macro models. Mutant 103
+       leaves ``lost_pulse`` without reset; a trigger cannot be lost during
+       reset, so the pulse clears at the first sample clock of the reset.
+     - sign-off ``mutants`` (28 of 30 caught); ``make mbist-sim`` covers the
+       queue's BIST on the final netlist with a stuck bit in the queue and
+       in a delay line; sign-off ``equiv`` covers the reset connections of
+       15 and 103
+   * - D8
+     - tb/mbist_final_tb.sv repeated the APB driver and port list of the
+       other two benches.
+     - minor
+     - tb/radio_trigger_harness.svh holds the register map, the ports,
+       the clocks and the APB driver, and each bench includes it.
+     - ``duplicates`` finds no repeat between the benches; sign-off
+       ``bench``, ``make xcheck`` and ``make mbist-sim`` pass
+   * - D9
+     - The closure record named no worst path.
+     - minor
+     - Each run record gives the worst setup and hold path of every routed
+       stage.
+     - runs/clean-run.rst

@@ -50,7 +50,7 @@ Rail   Edge   Centre x um   Layer      Width um  y um
 =====  =====  ============  =========  ========  ====================
 VDD    north  303.24        TopMetal2  20.00     1,353.24 to 1,364.58
 VDD    north  973.32        TopMetal2  20.00     1,353.24 to 1,364.58
-VDD    north  1,643.40      TopMetal2  20.00     1,353.24 to 1,364.58
+VDD    north  1,810.92      TopMetal2  20.00     1,353.24 to 1,364.58
 VDD    south  470.76        TopMetal2  20.00     0 to 11.34
 VDD    south  1,475.88      TopMetal2  20.00     0 to 11.34
 VSS    north  387.00        TopMetal2  20.00     1,353.24 to 1,364.58
@@ -110,12 +110,12 @@ budget is therefore later by the block's insertion delay.
 ==============  ==================  ==================
 Clock           Mean arrival, slow  Mean arrival, fast
 ==============  ==================  ==================
-``sample_clk``  1.565 ns            0.731 ns
-``apb_clk``     0.495 ns            0.205 ns
+``sample_clk``  1.786 ns            0.846 ns
+``apb_clk``     0.524 ns            0.217 ns
 ==============  ==================  ==================
 
-These and the ranges below come from the Liberty views of the closure run
-(runs/closure.rst), printed by ``make view-check``.
+These and the ranges below come from the Liberty views of the clean run
+(runs/clean-run.rst), printed by ``make view-check``.
 
 The Liberty views carry the port timing from the clock pins. Each
 clock-to-output arc includes the block's clock tree, and each setup and hold
@@ -128,8 +128,8 @@ each Liberty library gives the mean arrival of both clocks at its corner.
 ==============  =====================  =====================
 Clock           Insertion range, slow  Insertion range, fast
 ==============  =====================  =====================
-``sample_clk``  0.901 to 2.422 ns      0.377 to 1.273 ns
-``apb_clk``     0.473 to 0.523 ns      0.195 to 0.218 ns
+``sample_clk``  0.904 to 2.674 ns      0.433 to 1.440 ns
+``apb_clk``     0.508 to 0.539 ns      0.207 to 0.225 ns
 ==============  =====================  =====================
 
 Time the chip with propagated clocks. With ideal clocks OpenSTA takes the
@@ -209,18 +209,13 @@ MBIST results on the final netlist          the macros' Verilog simulation model
 Open items
 ----------
 
-The block is not signed off. The closure run (runs/closure.rst) ended in
-SIGNOFF FAIL, and these items are open.
+Sign-off passed on the clean run (runs/clean-run.rst), but the block misses
+two of its own targets, so it is not signed off at the requirements' targets. These items are open.
 
-* Two ``sample_clk`` tree nets are open in the layout after the ECO, so the
-  clock reaches part of the registers only through the extracted fragments
-  that timing saw. LVS, routing and parasitics fail on them.
-* The closure run's outline is 2,038.08 x 1,368.36 um. The flow now keeps the
-  2,030.40 x 1,364.58 um of this page, and the tap positions above are those of
-  that outline.
-* Register skew is 1.19 ns at the slow corner against a target of 0.8 ns.
-* Ten pins exceed the slew limit and eight the capacitance limit, and one net
-  exceeds the antenna ratio by 0.5%.
-* At 1.25 times the workload's power, the busiest Via1 stacks reach 90% and one
-  Via4 array beside a north VDD tap 92.5% of the DC limit, against 70%. The
-  static drop, 0.44%, is far inside the 2% budget.
+* Register skew of ``sample_clk`` is 1.143 ns at the slow corner against the
+  block's target of 0.8 ns. The latest registers are the event queue's capture
+  flops. Every path meets setup and hold with this skew.
+* At 1.25 times the workload's power, the busiest Via1 stacks reach 79.4% and
+  two Via4 arrays 94.2% and 105.2% of the DC limit, against 70%. They lie
+  beside the clock port, at the feet of two macro channels and under the east
+  north VDD tap. The static drop, 0.42%, is far inside the 2% budget.

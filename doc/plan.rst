@@ -299,28 +299,73 @@ APB ports                         20 - 9 - 0.25 = 10.75 ns
 Crossings and asynchronous pins   8.333 ns (set_max_delay), one sample period
 ================================  ===========================================================
 
+Parasitic estimates
+-------------------
+
+Placement, the clock tree and global routing time the design on estimated wires, and the ECO
+and sign-off on wires extracted with the kit's rules. ``flow/parasitics.tcl`` sets the
+estimates from a comparison of both on the closure run's final layout (runs/closure.rst),
+net by net for the placement estimate and layer by layer for global routes, with the
+extracted capacitance and resistance of 49,504 signal nets fitted against their routed length
+on each layer and their via count.
+
+=============  ===================  ==================  ==============  ==========================
+Layer          Extracted C fF/um    Platform C fF/um    Extracted R     Platform R ohm/um
+=============  ===================  ==================  ==============  ==========================
+Metal2         0.158                0.189               0.44 ohm/um     2.54
+Metal3         0.188                0.205               0.44 ohm/um     1.54
+Metal4         0.171                0.186               0.43 ohm/um     0.63
+Metal5         0.202                0.096               0.44 ohm/um     0.68
+TopMetal1      0.146                0.124               not resolved    0.013
+Via1 to Via4                                            20 ohm a cut    2 ohm a cut
+=============  ===================  ==================  ==============  ==========================
+
+Capacitances are at the slow corner (nominal times 1.12). Detailed routes are 0.82 times as
+long as global routes on nets over 100 um, so the global-route estimate takes 0.44 x 0.82 =
+0.36 ohm/um on Metal2 to Metal5, 20 ohm a cut on Via1 to Via4 as the technology LEF gives,
+and the platform's capacitance times 0.82, 0.88, 0.80, 2.0 and 1.2 on Metal2 to TopMetal1.
+On nets over 100 um the placement estimate read the wire capacitance 16% low and the
+resistance a third high, so it takes the platform's per-um values times 1.10 (capacitance)
+and 0.75 (resistance) on signal nets and 1.2 and 0.7 on clock nets.
+
+The ratios correct the averages, not the route of each net. In the comparison a single net's
+detour on global routes still moved the worst slack by more than a nanosecond, which is why
+the ECO repairs on extracted wires. All figures in this section are estimates from one layout.
+
 Clock tree
 ----------
 
 The ``sample_clk`` tree is built by ``flow/clock_tree.tcl`` instead of the stock builder.
 A buffer beside the west-edge port drives the trunk to a root buffer at the centre of the
-register clock pins, about 1,150 um into the core. The trunk, the root net and the two levels
-below it take twice the width and spacing of a plain wire. Below the root, every path passes
-the same number of stages. Leaf clusters hold at most 8 registers, the kit's fanout limit, and
-span at most a quarter of the lane height, 278.27 / 4 = 69.6 um. Each level above groups the
-buffers below it in groups of up to 8, cut at medians of the longer side.
+register clock pins, about 1,150 um into the core. No clock net takes a wider rule than a plain
+wire. Below the root, every path passes the same number of stages. Leaf clusters hold at most
+8 registers, the kit's fanout limit, and span at most a quarter of the lane height,
+278.27 / 4 = 69.6 um. A cluster with too many registers is cut across its longer side into
+parts that each hold a whole number of full clusters, so the leaves fill up to 8 unless the
+span cuts them. The levels above the leaves group the buffers below them in groups of up to 4.
+
+Each clock buffer draws the switching current of its load from the one rail bay that it sits
+in, between two Metal4 straps. In the closure run, upper buffers that drove 8 loads over
+hundreds of microns drew up to 107 uW each and took the Via1 stacks of their bay to 90% of
+the current limit (Power grid, Results). So the upper levels take at most 4 loads, and after
+the tree is built every buffer whose estimated load is above 200 fF at the slow corner hands
+the far half of its loads to a copy at their centre, in two passes. A copy of a buffer fed by
+the port, a clock gate or the trunk stands two strap pitches east of the original instead, and
+so does the macro branch's driver beside the trunk buffer.
 
 A clock gate's registers get a subtree of their own under a buffer beside the gate, and the
 gate joins the main tree two levels above the top of its subtree, since the gate's weak output
-and the wire to its buffer take about one buffer stage. Two rounds then move each node to the
-parent one level up, or a clock gate to a parent at any level above it, whose arrival brings
-its registers closest to the mean arrival of all registers. No net is split afterwards. The
-macros hang on a branch of their own from the port buffer, so their clocks arrive a little
-ahead of the registers that face them, and their read data is captured by flops that
-placement holds beside the macro pins.
+and the wire to its buffer take about one buffer stage. Each gate moves to the centre of its
+subtree first. Placement puts a gate beside its enable logic, and the MBIST capture registers,
+which sit beside every macro, were the latest of the tree while their gate stayed there. Two
+rounds then move each node to the parent one level up, or a clock gate to a parent at any level
+above it, whose arrival brings its registers closest to the mean arrival of all registers, and
+one more round follows the split of heavy buffers. The macros hang on a branch of their own
+from the port buffer, so their clocks arrive a little ahead of the registers that face them,
+and their read data is captured by flops that placement holds beside the macro pins.
 
-The targets follow from the stage count. The trunk buffer, the root, five levels and a clock
-gate in some branches give at most eight stages of 0.2 to 0.3 ns at the slow corner, and the
+The targets follow from the stage count. The trunk buffer, the root, six levels and a clock
+gate in some branches give at most nine stages of 0.2 to 0.3 ns at the slow corner, and the
 trunk's wire adds about 0.2 ns.
 
 ==================================  ==============  ====================================
@@ -457,7 +502,10 @@ Taps
 ~~~~
 
 Each rail has three taps on the north edge and two on the south edge, each on the TopMetal1
-strap nearest to an even share of the edge. A tap is a 20 um wide TopMetal2 pin in the margin
+strap nearest to an even share of the edge. The east VDD tap of the north edge stands at 0.9 of
+the edge, x = 1,810.92 um, instead of 0.8333. There it had landed beside the east edge of a
+trace bank that reaches the core top, where the core's Metal5 straps run on one side only, and
+one Via4 array below it took 92.5% of the current limit in the closure run. A tap is a 20 um wide TopMetal2 pin in the margin
 between the die edge and the core. From the pin a TopMetal2 stub runs into the core to the
 first TopMetal2 strap of its own net. Where a strap of the other net lies in the way, that
 strap is cut 5 um either side of the stub, and it stays fed from the TopMetal1 straps it
@@ -505,25 +553,31 @@ of each rail at the workload's power, and the current-density check gives, for e
 each metal and cut layer, the worst share of the DC limit at 1.25 times that power with the
 place where it lies. The drop map shows where the drop builds up on both rails.
 
-In the closure run (runs/closure.rst) the workload draws 91.76 mW at the typical corner. The
-table gives the worst figures at 1.25 times that power.
+In the clean run (runs/clean-run.rst) the workload draws 90.69 mW at the typical corner, 18.38
+mW of it in the clock trees. The table gives the worst figures at 1.25 times that power.
 
 ==========================  =================  ==========  ===========================
 Figure                      VDD                VSS         Limit
 ==========================  =================  ==========  ===========================
-Static drop                 0.44%              0.41%       2%
-Via1 rail stack             90.0%              76.1%       70% of the DC limit
-Via2 and Via3               51.6%              38.8%       70%
-Via4                        92.5%              59.7%       70%
-TopVia1                     24.8%              31.0%       70%
-Metal4 strap                12.3%              16.7%       70%
-TopMetal2                   7.1%               6.2%        70%
+Static drop                 0.42%              0.41%       2%
+Via1 rail stack             74.4%              79.4%       70% of the DC limit
+Via2 and Via3               37.7%              46.6%       70%
+Via4                        94.2%              105.2%      70%
+TopVia1                     24.1%              29.6%       70%
+Metal4 strap                12.8%              16.6%       70%
+TopMetal2                   7.1%               6.3%        70%
 ==========================  =================  ==========  ===========================
 
-The drop is far inside its budget, but the busiest rail stacks and one Via4 array beside the
-north VDD tap at x = 1,643 um are still over 70%, so the grid does not yet meet the current
-limit. The stacks over the limit lie in the control area at x = 1,413 um and in lane B at
-x = 392 um, where the cells draw most per micron of rail.
+The drop is far inside its budget, but the grid does not meet the current limit. The closure
+run had Via1 stacks at 90.0% and 76.1%, each on the rail bay of a large clock buffer. With the
+lighter clock drivers of the present tree the worst stacks stand at 74.4% at the west edge
+beside the clock port (x = 27 um) and 79.4% at the foot of the north channel between two trace
+banks (x = 1,199 um). The cells on their rail bays were not listed in this run. The Via4 arrays
+over 70% lie beside macro edges, under the moved east VDD tap (94.2% at x = 1,818 um, where the
+old place gave 92.5%) and at the foot of the south channel (VSS, 105.2% at x = 722 um). Their
+currents were not traced strap by strap. The check judges an array by its worst resistor, which
+in the closure run's Via1 stacks carried 1.6 to 2.8 times the mean of their cuts. These figures
+rest on the typical corner's power.
 
 Checks
 ~~~~~~

@@ -19,3 +19,11 @@ closure,global-route,-0.291,-1.281,0.017,0,,1617108
 closure,route,-0.962,-33.743,-0.081,0,0,1617108
 closure,eco,0.010,0.000,0.005,,,1620534
 outline-fix,place,0.071,0.000,-0.673,0,,1560646
+clean-run,place,0.071,0.000,-0.673,0,,1560646
+clean-run,cts,-0.018,-0.018,0.049,,,1606982
+clean-run,global-route,-0.098,-0.941,0.030,0,,1616867
+clean-run,route,-0.698,-23.566,-0.061,0,0,1616867
+clean-run,eco-1,-0.113,-0.215,0.003,,0,
+clean-run,eco-2,0.009,0.000,-0.000,,0,
+clean-run,eco-3,0.011,0.000,0.021,,0,1618946
+clean-run,fix,0.149,0.000,0.039,,0,
