@@ -69,6 +69,7 @@
       "+test=full",
       "+test=resets",
       "+test=mbist",
+      "+test=mbist_stuck +queue_stuck_bit=37",
       "+test=pps",
       "+test=settle",
       "+test=apb"

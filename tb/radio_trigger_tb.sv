@@ -1017,6 +1017,9 @@ module radio_trigger_tb;
     end
   endtask
 
+  // MBIST flag of the event queue's macro
+  localparam logic [31:0] MBIST_QUEUE_ONLY = 32'h0000_0400;
+
   // MBIST helpers
   task automatic wait_mbist_done(input int limit, input string what);
     int waited;
@@ -1598,6 +1601,50 @@ module radio_trigger_tb;
     if (value[8]) fail("CTRL.MBIST_START reads 1");
   endtask
 
+  // Check a run that fails the event queue's macro alone
+  task automatic check_mbist_queue_fail(input string what);
+    logic [31:0] status;
+    logic [31:0] result;
+    if (!test_mbist_done || !test_mbist_fail) fail($sformatf("%s: done %0d fail %0d", what, test_mbist_done,
+                                                             test_mbist_fail));
+    apb_read_register(REG_MBIST, result);
+    if (result !== MBIST_QUEUE_ONLY) fail($sformatf("%s: MBIST reads 0x%08h, expected 0x%08h", what, result,
+                                                    MBIST_QUEUE_ONLY));
+    apb_read_register(REG_STATUS, status);
+    if (status[STATUS_MBIST_BUSY] || !status[STATUS_MBIST_DONE] || !status[STATUS_MBIST_FAIL]) begin
+      fail($sformatf("%s: STATUS 0x%08h after MBIST", what, status));
+    end
+    note($sformatf("%s: MBIST 0x%03h, STATUS 0x%08h, test_mbist_fail %0d", what, result[10:0], status,
+                   test_mbist_fail));
+  endtask
+
+  // mbist_stuck: a stuck read data bit fails the event queue's macro alone
+  task automatic test_mbist_stuck();
+    int stuck_bit;
+    reset_both();
+    ready_mode = READY_HIGH;
+
+    // Find the stuck bit that the macro model applies in BIST
+    if (!$value$plusargs("queue_stuck_bit=%d", stuck_bit)) begin
+      fail("no +queue_stuck_bit for the event queue's macro model");
+      return;
+    end
+    note($sformatf("event queue macro read data bit %0d stuck at 1 in BIST", stuck_bit));
+
+    // Request MBIST via the pin
+    @(negedge sample_clk);
+    test_mbist_en = 1'b1;
+    wait_mbist_done(12000, "MBIST via the pin");
+    test_mbist_en = 1'b0;
+    check_mbist_queue_fail("MBIST via the pin");
+
+    // Repeat via APB
+    apb_write_register(REG_CTRL, CTRL_DEFAULT | CTRL_MBIST_START);
+    if (test_mbist_done) fail("test_mbist_done did not fall when the second run started");
+    wait_mbist_done(12000, "MBIST via APB");
+    check_mbist_queue_fail("MBIST via APB");
+  endtask
+
   // pps: no 1PPS and an early second one
   task automatic test_pps();
     logic [31:0] status;
@@ -1841,6 +1888,7 @@ module radio_trigger_tb;
       "full": test_full();
       "resets": test_resets();
       "mbist": test_mbist();
+      "mbist_stuck": test_mbist_stuck();
       "pps": test_pps();
       "settle": test_settle();
       "apb": test_apb();
