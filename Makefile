@@ -105,25 +105,28 @@ $(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(call run_stage,5_route,$(OPENROAD) flow/route.tcl)
+	@$(MAKE) --no-print-directory clock-report FINAL_ODB=$(BUILD)/5_1_grt.odb CLOCK_SPEF=$(BUILD)/5_1_grt_ \
+	  CHECKS=$(BUILD)/reports/5_1_grt 2>&1 | tee $(LOGS)/5_1_grt_clock.log \
+	  || echo "route: the clock tree misses its targets on global routes (reports/5_1_grt/clock_report.txt)"
 
 # Timing ECO on extracted parasitics
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl flow/macro_loads.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(FLOW_SDC))
+	$(call stamp,$(BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_procs.tcl flow/macro_loads.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(DONT_USE))
 
 $(BUILD)/6_final.odb: $(STAMPS)/eco
 	$(call run_stage,5_extract,STAGE=5_route $(OPENROAD) flow/extract.tcl)
 	$(call run_stage,6_eco,$(OPENROAD) flow/eco.tcl)
 
 # Final fixes on the routed database
-# The fix reads the ECO's result in the shift constraints, repairs what is left and writes the
-# result back as 6_final, so it runs again only when the ECO or the fix changes. The result must
-# pass sign-off's routing check before anything is built on it, since the router reports
-# neither open nets nor minimum-area shapes. A failed result is kept aside.
+# The fix reads the ECO's result with the ECO's last parasitics in every mode, repairs what the
+# ECO's round limit left and writes the result back as 6_final, so it runs again only when the
+# ECO or the fix changes. The result must pass sign-off's routing check before anything is built
+# on it, since the router reports neither open nets nor minimum-area shapes. A failed result is
+# kept aside.
 $(STAMPS)/fix: $(STAMPS)/eco FORCE
-	$(call stamp,$(STAMPS)/eco flow/eco_fix.tcl flow/extract.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES))
+	$(call stamp,$(STAMPS)/eco flow/eco_fix.tcl flow/eco_procs.tcl flow/parasitics.tcl $(SDC),)
 
 $(BUILD)/6_fix.done: $(STAMPS)/fix $(BUILD)/6_final.odb
-	$(call run_stage,6_fix_extract,STAGE=6_final $(OPENROAD) flow/extract.tcl)
 	$(call run_stage,6_fix,$(OPENROAD) flow/eco_fix.tcl)
 	mv $(BUILD)/6_fix.odb $(BUILD)/6_final.odb
 	mv $(BUILD)/6_fix.def $(BUILD)/6_final.def

@@ -342,7 +342,19 @@ wire. Below the root, every path passes the same number of stages. Leaf clusters
 8 registers, the kit's fanout limit, and span at most a quarter of the lane height,
 278.27 / 4 = 69.6 um. A cluster with too many registers is cut across its longer side into
 parts that each hold a whole number of full clusters, so the leaves fill up to 8 unless the
-span cuts them. The levels above the leaves group the buffers below them in groups of up to 4.
+span cuts them. A cluster of one or two registers that the span leaves behind joins the nearest
+cluster with room, as long as the joined cluster spans at most twice the limit, since a leaf
+that drives one register runs early and its buffer serves no bound. The levels above the
+leaves group the buffers below them in groups of up to 4.
+
+The tree's upper nets are long. In the release 1.0 run, global routing assigned them to
+Metal2 to Metal4, whose extracted resistance is about 0.44 ohm/um, and a single wire of 300 fF
+there took 0.2 ns and slowed the edge at its far end to 0.4 ns. The registers behind two such
+wires in a row arrived 1.1 ns after the earliest. Global routing therefore assigns layers by
+resistance, and long clock and critical nets take the upper layers. The tree is judged on the
+parasitics of the global routes, where the release tree's skew read 1.1 ns with congestion-led
+layers and 0.52 ns with resistance-led ones. Placement estimates read 0.6 ns for the same tree
+and cannot tell the two apart.
 
 Each clock buffer draws the switching current of its load from the one rail bay that it sits
 in, between two Metal4 straps. In the closure run, upper buffers that drove 8 loads over
@@ -351,7 +363,12 @@ the current limit (Power grid, Results). So the upper levels take at most 4 load
 the tree is built every buffer whose estimated load is above 200 fF at the slow corner hands
 the far half of its loads to a copy at their centre, in two passes. A copy of a buffer fed by
 the port, a clock gate or the trunk stands two strap pitches east of the original instead, and
-so does the macro branch's driver beside the trunk buffer.
+so does the macro branch's driver beside the trunk buffer. The bound of 200 fF keeps a buffer's
+switching current near 40 uW on the workload, below which no clock buffer took a Via1 stack
+over 59% in the closure run. The balance round after the split may hang a node on a parent
+that is near the bound, and the buffers at the top, fed by the port or the trunk, keep their
+long wires, so the run record lists every driver above the bound on global routes. The port's
+buffers stand one Metal4 pitch inside the core, so that each has a strap pair on both sides.
 
 A clock gate's registers get a subtree of their own under a buffer beside the gate, and the
 gate joins the main tree two levels above the top of its subtree, since the gate's weak output

@@ -128,9 +128,12 @@ puts [format "clock_tree: root at (%.1f, %.1f) um, centre of %d register clock p
 # Build the trunk
 # A buffer beside the port drives the trunk to the root buffer at the centre of the registers.
 # No clock net takes a wider rule: in an earlier run the ECO's detailed route ripped up wide
-# clock nets beside its changes and left two of them open.
+# clock nets beside its changes and left two of them open. The port's buffers stand one Metal4
+# pitch inside the core, since a buffer west of the first strap pair draws its whole current
+# through the one Via1 stack of that strap; in the release run that stack reached 74.4% of
+# its limit.
 set port_box [[lindex [[$block findBTerm sample_clk] getBPins] 0] getBBox]
-set port_x [expr {[$port_box xMax] + round(($::env(CORE_MARGIN) + 4) * $dbu)}]
+set port_x [expr {[$port_box xMax] + round(($::env(CORE_MARGIN) + 4 + 25.2) * $dbu)}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 lassign [off_macros $port_x $port_y] port_x port_y
 set trunk [clock_buffer sample_clk_trunk sg13g2_buf_16 $clock_net $port_x $port_y]
@@ -218,6 +221,51 @@ proc split_groups {items limit span} {
   return $groups
 }
 
+# Fold small groups into their neighbours
+# A cut at the median of a short row of points leaves groups of one or two, and each then takes
+# a leaf buffer of its own that drives almost nothing and runs early. Such a group joins the
+# nearest group that has room, as long as the joined group spans at most twice the span.
+proc merge_small_groups {groups limit span} {
+  set large {}
+  set small {}
+  foreach group $groups {
+    if {[llength $group] <= 2} {
+      lappend small $group
+    } else {
+      lappend large $group
+    }
+  }
+  set kept {}
+  foreach group $small {
+    lassign [centre $group] x y
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach other $large {
+      if {[llength $other] + [llength $group] <= $limit} {
+        set joined [concat $other $group]
+        set xs [lmap item $joined {lindex $item 0}]
+        set ys [lmap item $joined {lindex $item 1}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        lassign [centre $other] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {max($width, $height) <= 2 * $span && ($best < 0 || $distance < $best_distance)} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    if {$best < 0} {
+      lappend kept $group
+    } else {
+      lset large $best [concat [lindex $large $best] $group]
+    }
+  }
+  return [concat $large $kept]
+}
+
 # Drive each group by a buffer at its centre
 # Items are {x y iterm}, and the result lists the new buffers' inputs the same way.
 proc drive_groups {groups prefix master} {
@@ -267,6 +315,9 @@ proc build_levels {name sinks entries leaf_span} {
     set span [expr {$level == 0 ? $leaf_span : 1e12}]
     set master [expr {$level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
     set groups [split_groups $pool [expr {$level == 0 ? 8 : 4}] $span]
+    if {$level == 0} {
+      set groups [merge_small_groups $groups 8 $span]
+    }
     incr level
     set pool [drive_groups $groups ${name}_level${level} $master]
     puts "clock_tree: $name level $level, [llength $pool] buffers"
@@ -489,8 +540,9 @@ foreach round {1 2} {
 # their bay to 90% of the current limit. A buffer whose estimated load is above 200 fF at the slow
 # corner therefore hands the far half of its loads to a copy at their centre, driven from the
 # same net, in two passes. A copy of a buffer fed by the port, by a clock gate or by the trunk
-# stands two strap pitches east of the original instead, since a copy far away would hang a
-# long wire on the port, on the gate's weak output or on the trunk.
+# stands two strap pitches east of the original instead, and a second copy of the same buffer
+# two more, since a copy far away would hang a long wire on the port, on the gate's weak output
+# or on the trunk, and two copies in one rail bay would draw twice the current through its stacks.
 proc split_heavy_drivers {limit} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -518,12 +570,14 @@ proc split_heavy_drivers {limit} {
     set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
     set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
     set name [regsub {_buffer$} [$inst getName] {}]_split
+    set copies 1
     while {[$block findNet $name] ne "NULL"} {
       append name _1
+      incr copies
     }
     if {$near} {
       lassign [$inst getLocation] x y
-      lassign [off_macros [expr {$x + round(50.4 * [$block getDbUnitsPerMicron])}] $y] x y
+      lassign [off_macros [expr {$x + round($copies * 50.4 * [$block getDbUnitsPerMicron])}] $y] x y
     } else {
       lassign [off_macros {*}[centre $far]] x y
     }

@@ -1,9 +1,13 @@
 # Power grid
 
-set out $::env(BUILD)
-set_thread_count $::env(THREADS)
-
-read_db $out/2_1_floorplan.odb
+# Read the floorplan unless a block is loaded
+# scripts/grid_estimate.tcl sources this file on a routed block whose supply wiring it has
+# removed, so the stage databases are read and written only when no block is loaded.
+set stage [expr {[ord::get_db_block] eq "NULL"}]
+if {$stage} {
+  set_thread_count $::env(THREADS)
+  read_db $::env(BUILD)/2_1_floorplan.odb
+}
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -45,7 +49,12 @@ set metal4_pitch 25.2
 add_pdn_stripe -grid core -layer Metal4 -width $metal4_width -pitch $metal4_pitch \
   -offset [quarter_offset $metal4_pitch]
 
-set metal5_width 3.0
+# Metal5 is as wide as Metal4, so a Via4 array between them has 81 cuts instead of the 54 of a
+# 3 um strap. In a lane the Metal4 straps carry a large share of the current that runs along
+# TopMetal1, and where they end at a macro halo or meet a tap's current they hand it to Metal5
+# through one array beside the landing. With 3 um straps such arrays reached 105.2% of the limit
+# in the clean run.
+set metal5_width 4.4
 set metal5_pitch 25.2
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
   -offset [quarter_offset $metal5_pitch]
@@ -57,6 +66,14 @@ set top1_width 10.0
 set top1_pitch [even_pitch $core_width 12]
 add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch \
   -offset [quarter_offset $top1_pitch]
+
+# Add a narrower pair between each two pairs
+# The extra straps halve the distance between landings and take a larger part of the current
+# in the lanes off the Metal4 straps. They lie half way between the tapped straps, so the taps
+# keep their places.
+set top1_extra_width 6.0
+add_pdn_stripe -grid core -layer TopMetal1 -width $top1_extra_width -pitch $top1_pitch \
+  -offset [expr {2 * [quarter_offset $top1_pitch]}] -starts_with POWER
 
 # TopMetal2 straps are 10 um wide, so the VDD and VSS straps keep far more than the 5 um that
 # TM2.bR asks of wide lines running side by side.
@@ -223,10 +240,13 @@ proc add_tap {net_name edge fraction} {
   set outer [expr {$north ? [$die yMax] : [$die yMin]}]
   set inner [expr {$north ? [$core yMax] : [$core yMin]}]
 
-  # Pick the nearest strap
+  # Pick the nearest full-width strap
   set target [expr {[$core xMin] + $fraction * [$core dx]}]
   set strap {}
   foreach box [strap_boxes $net $top_metal1] {
+    if {[$box getDX] != round($::top1_width * $dbu)} {
+      continue
+    }
     if {[$box yMax] < [$core yMax] && $north || [$box yMin] > [$core yMin] && !$north} {
       continue
     }
@@ -320,4 +340,6 @@ foreach {net_name north_taps} {VDD {0.1667 0.5 0.9} VSS {0.1667 0.5 0.8333}} {
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name -floorplanning
 }
-write_db $out/2_2_pdn.odb
+if {$stage} {
+  write_db $::env(BUILD)/2_2_pdn.odb
+}

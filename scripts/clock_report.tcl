@@ -123,7 +123,7 @@ proc trace_clock {clock} {
   foreach pin [all_registers -clock $clock -clock_pins] {
     dict set registers [get_full_name $pin] 1
   }
-  set trace [dict create buffers 0 gates 0 levels 0 register_pins {} macro_pins {} other_pins {}]
+  set trace [dict create buffers 0 gates 0 levels 0 register_pins {} macro_pins {} other_pins {} stages {} leaves {}]
   set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
   set nets [list [list [get_nets [$port_net getName]] 0]]
   while {[llength $nets]} {
@@ -139,6 +139,9 @@ proc trace_clock {clock} {
         }
         if {[dict exists $registers [get_full_name $pin]]} {
           dict lappend trace register_pins $pin
+          set leaves [dict get $trace leaves]
+          dict incr leaves [get_full_name $net]
+          dict set trace leaves $leaves
           continue
         }
         set kind [cell_kind [$master getName]]
@@ -148,6 +151,9 @@ proc trace_clock {clock} {
         }
         dict incr trace [expr {$kind eq "gate" ? "gates" : "buffers"}]
         dict set trace levels [expr {max([dict get $trace levels], $level + 1)}]
+        set stages [dict get $trace stages]
+        dict incr stages [expr {$level + 1}]
+        dict set trace stages $stages
         foreach output [get_pins -of_objects $cell -filter "direction==output"] {
           # Dummy loads from clock tree synthesis leave their outputs open
           set output_net [get_nets -quiet -of_objects $output]
@@ -187,6 +193,7 @@ set targets [dict create slow {insertion 2.0 skew 0.8 slew 0.25} fast {slew 0.12
 
 # Measure each clock
 set trees {}
+set shapes {}
 set lines {}
 set failures {}
 foreach clock $clocks {
@@ -214,6 +221,22 @@ foreach clock $clocks {
   }
   puts "clock_report: $clock: $buffers buffers and inverters, $gates clock gates, $levels levels, $others other loads"
   lappend trees [format "%-11s  %7d  %5d  %6d  %11d" $clock $buffers $gates $levels $others]
+
+  # Count buffers by stage and registers by leaf
+  # A stage counts buffers and gates by their distance from the port. A leaf is any cell that
+  # drives a register clock pin.
+  set stages [dict get $trace stages]
+  lappend shapes "$clock cells by stage from the port: [join [lmap stage [lsort -integer [dict keys $stages]] {format %d:%d $stage [dict get $stages $stage]}] {, }]"
+  set fill {}
+  dict for {leaf count} [dict get $trace leaves] {
+    dict incr fill $count
+  }
+  set leaf_count [dict size [dict get $trace leaves]]
+  if {$leaf_count} {
+    lappend shapes [format "%s leaves: %d, %.2f registers each; registers per leaf: %s" $clock $leaf_count \
+      [expr {double([llength $register_pins]) / $leaf_count}] \
+      [join [lmap count [lsort -integer [dict keys $fill]] {format %d:%d $count [dict get $fill $count]}] {, }]]
+  }
   foreach kind {registers macros} pins [list $register_pins $macro_pins] {
     lassign [latency $pins] count low mean high skew
     if {$count} {
@@ -226,6 +249,26 @@ foreach clock $clocks {
     if {$kind ne "registers"} {
       continue
     }
+
+    # Trace the latest register's branch
+    set latest [lindex [lsort -real -index 1 [lmap pin $pins {list $pin [get_property $pin arrival_max_rise]}]] end 0]
+    set branch {}
+    set net [get_nets -of_objects $latest]
+    while {$net ne ""} {
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+      if {$driver eq ""} {
+        break
+      }
+      set cell [get_full_name [get_cells -of_objects $driver]]
+      set load [sta::Net_capacitance $net [sta::find_scene $corner] max]
+      lappend branch [format "%s %.3f ns %.0f fF" $cell [get_property $driver arrival_max_rise] [expr {$load * 1e15}]]
+      set input [get_pins -quiet $cell/CLK]
+      if {$input eq ""} {
+        set input [get_pins -quiet $cell/A]
+      }
+      set net [expr {$input eq "" ? "" : [get_nets -quiet -of_objects $input]}]
+    }
+    lappend shapes "$clock latest register [get_full_name $latest], its drivers from the leaf up: [join $branch {; }]"
 
     # Hold the tree to its targets
     # Insertion delay and register skew are held at the slow corner and clock-pin slew at both.
@@ -259,6 +302,10 @@ foreach line $trees {
 puts $handle ""
 puts $handle [format "%-11s  %-9s  %6s  %7s  %7s  %7s  %7s  %7s" clock sinks pins min mean max skew slew]
 foreach line $lines {
+  puts $handle $line
+}
+puts $handle ""
+foreach line $shapes {
   puts $handle $line
 }
 if {[llength $failures]} {

@@ -1,25 +1,7 @@
 # ECO stops on bad inputs
 
 # Read the ECO's own procedures
-# They are taken from flow/eco.tcl as they stand, so the cases test the stage's code.
-set source [open flow/eco.tcl]
-set text [read $source]
-close $source
-foreach name {clock_tree_parts clock_wires check_clock_wires check_router_markers antenna_nets} {
-  set start [string first "proc $name " $text]
-  if {$start < 0} {
-    puts "eco checks: FAIL: flow/eco.tcl has no proc $name"
-    exit 1
-  }
-  set body ""
-  foreach line [split [string range $text $start end] "\n"] {
-    append body $line "\n"
-    if {[info complete $body]} {
-      break
-    }
-  }
-  eval $body
-}
+source flow/eco_procs.tcl
 
 set out $::env(OUT)
 file mkdir $out
@@ -49,6 +31,11 @@ if {[info exists ::env(ROUTED_ODB)]} {
   set victim [dict get $clock_nets sample_clk_root]
   odb::dbWire_destroy [$victim getWire]
   expect_error clock_wire {check_clock_wires $clock_nets $reference} {sample_clk_root has no wire}
+
+  # Scene without constraints
+  # Every mode gets its scenes but no SDC, so no scene times a path.
+  define_modes
+  expect_error unconstrained_scene {check_scenes} {times no path}
 }
 
 # Router marker left

@@ -1,0 +1,563 @@
+# ECO procedures
+
+# Modes and scenes
+set eco_modes {func mbist shift}
+
+proc scene_name {mode corner} {
+  if {$mode eq "func"} {
+    return $corner
+  }
+  return ${mode}_$corner
+}
+
+proc mode_scenes {mode} {
+  return [list [scene_name $mode slow] [scene_name $mode fast]]
+}
+
+# Define the scenes
+# The first set_mode renames the default mode and leaves any scene made before it without
+# constraints, so the libraries are read without corners and every scene comes after it.
+proc define_modes {} {
+  set slow_libs [concat $::env(CELL_SLOW_LIB) $::env(MACRO_SLOW_LIB)]
+  set fast_libs [concat $::env(CELL_FAST_LIB) $::env(MACRO_FAST_LIB)]
+  foreach lib [concat $slow_libs $fast_libs] {
+    read_liberty $lib
+  }
+  set_thread_count $::env(THREADS)
+  foreach mode $::eco_modes {
+    if {![file exists constraints/$mode.sdc]} {
+      error "eco: mode $mode has no constraints/$mode.sdc"
+    }
+    set_mode $mode
+    define_scene [scene_name $mode slow] -mode $mode -liberty $slow_libs
+    define_scene [scene_name $mode fast] -mode $mode -liberty $fast_libs
+  }
+}
+
+# Copy the wire estimates
+proc copy_wire_estimates {} {
+  set tech [ord::get_db_tech]
+  foreach mode [lrange $::eco_modes 1 end] {
+    foreach corner {slow fast} {
+      set from [sta::find_scene $corner]
+      set to [scene_name $mode $corner]
+      foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+        set layer [$tech findLayer $name]
+        set_layer_rc -corner $to -layer $name \
+          -resistance [expr {[est::layer_resistance $layer $from] * 1e-9}] \
+          -capacitance [expr {[est::layer_capacitance $layer $from] * 1e6}]
+      }
+      set_wire_rc -corner $to -signal \
+        -resistance [expr {[est::wire_signal_resistance $from] * 1e-9}] \
+        -capacitance [expr {[est::wire_signal_capacitance $from] * 1e6}]
+      set_wire_rc -corner $to -clock \
+        -resistance [expr {[est::wire_clk_resistance $from] * 1e-9}] \
+        -capacitance [expr {[est::wire_clk_capacitance $from] * 1e6}]
+    }
+  }
+}
+
+# Read extracted parasitics
+proc read_parasitics {stage} {
+  foreach mode $::eco_modes {
+    foreach corner {slow fast} {
+      read_spef -corner [scene_name $mode $corner] $::env(BUILD)/${stage}_$corner.spef
+    }
+  }
+}
+
+# Read every mode
+proc read_modes {odb stage} {
+  define_modes
+  read_db $odb
+  source flow/parasitics.tcl
+  copy_wire_estimates
+  set_dont_use $::env(DONT_USE)
+
+  # Read the constraints
+  # read_sdc -mode writes into the mode of the command scene, so that is set first. The SDC helper
+  # of sign-off refuses a second reference-pin input delay on a port across the whole session,
+  # so its record is emptied for each mode. The SPEF is read again after the SDC, since port
+  # loads set after it are timed wrongly until then.
+  set ::clock_tree_built 1
+  read_parasitics $stage
+  foreach mode $::eco_modes {
+    sta::set_cmd_scene [scene_name $mode slow]
+    if {[info exists ::clock_arrival::referenced]} {
+      set ::clock_arrival::referenced {}
+    }
+    read_sdc -mode $mode constraints/$mode.sdc
+  }
+  sta::set_cmd_scene [scene_name func slow]
+  read_parasitics $stage
+}
+
+# Find the clock trees
+# The trees' buffers, gates and nets stay dont-touch and their cells fixed. The router may still
+# route a clock net again beside a change, so each route lists those nets and stops on one left
+# without wire.
+proc clock_tree_parts {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set insts {}
+  set pending [lmap port {sample_clk apb_clk} {[$block findBTerm $port] getNet}]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output ""
+      if {[string match sg13g2_buf_* $master]} {
+        set output [$inst findITerm X]
+      } elseif {[regexp {lgcp} $master]} {
+        set output [$inst findITerm GCLK]
+      }
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        dict set insts [$inst getName] $inst
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return [list $nets $insts]
+}
+
+# Clock wire signatures
+proc clock_wires {nets} {
+  set signature {}
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    dict set signature $name [expr {$wire eq "NULL" ? "none" : "[$wire count] [$wire length]"}]
+  }
+  return $signature
+}
+
+# Check the clock wires
+proc check_clock_wires {nets reference} {
+  set changed {}
+  dict for {name wires} [clock_wires $nets] {
+    if {$wires eq "none"} {
+      error "eco: clock net $name has no wire after the detailed route"
+    }
+    if {$wires ne [dict get $reference $name]} {
+      lappend changed $name
+    }
+  }
+  puts "eco: the detailed route routed [llength $changed] clock nets again: [lrange $changed 0 9]"
+}
+
+# Fix the clock trees
+proc keep_clock_trees {} {
+  global clock_nets clock_insts clock_reference
+  lassign [clock_tree_parts] clock_nets clock_insts
+  dict for {name net} $clock_nets {
+    $net setDoNotTouch 1
+  }
+  dict for {name inst} $clock_insts {
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus FIRM
+  }
+  set clock_reference [clock_wires $clock_nets]
+  puts "eco: [dict size $clock_insts] clock cells and [dict size $clock_nets] clock nets kept"
+}
+
+# Worst slack of a scene
+proc slack_ns {scene min_max} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $min_max]]
+}
+
+# Pins over an electrical limit
+proc electrical_pins {scenes file {checks {-max_slew -max_capacitance -max_fanout}}} {
+  report_check_types -scenes $scenes {*}$checks -violators > $file
+  set pins {}
+  foreach line [split [exec cat $file] "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+      dict set pins $pin 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+# Check every scene is timed
+# A scene that times no path stops the ECO, since its mode was read wrongly and would pass.
+proc check_scenes {} {
+  foreach mode $::eco_modes {
+    foreach scene [mode_scenes $mode] {
+      if {[slack_ns $scene max] > 1e6} {
+        error "eco: scene $scene of mode $mode times no path"
+      }
+    }
+  }
+}
+
+# Measure every mode
+proc measure {label} {
+  set reports $::env(BUILD)/reports
+  check_scenes
+  report_tns -max -digits 3
+  report_tns -min -digits 3
+  set setup 1e30
+  set hold 1e30
+  set electrical {}
+  set modes {}
+  foreach mode $::eco_modes {
+    # Worst paths by scene
+    set line [format "eco: %s %-5s" $label $mode]
+    set mode_setup 1e30
+    set mode_hold 1e30
+    foreach corner {slow fast} {
+      set scene [scene_name $mode $corner]
+      report_checks -path_delay max -scenes $scene -group_path_count 10 -format summary \
+        > $reports/${label}_${mode}_setup_$corner.txt
+      report_checks -path_delay min -scenes $scene -group_path_count 10 -format summary \
+        > $reports/${label}_${mode}_hold_$corner.txt
+      set scene_setup [slack_ns $scene max]
+      set scene_hold [slack_ns $scene min]
+      set mode_setup [expr {min($mode_setup, $scene_setup)}]
+      set mode_hold [expr {min($mode_hold, $scene_hold)}]
+      append line [format "  %s setup %+.3f hold %+.3f" $corner $scene_setup $scene_hold]
+    }
+    # Electrical misses by mode
+    set pins [electrical_pins [mode_scenes $mode] $reports/${label}_${mode}_electrical.txt]
+    puts "$line  electrical [llength $pins]"
+    dict set modes $mode [dict create setup $mode_setup hold $mode_hold electrical $pins]
+    set setup [expr {min($setup, $mode_setup)}]
+    set hold [expr {min($hold, $mode_hold)}]
+    lappend electrical {*}$pins
+  }
+  set electrical [lsort -unique $electrical]
+  puts [format "eco: %s setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout pins" \
+    $label $setup $hold [llength $electrical]]
+  return [dict create setup $setup hold $hold electrical $electrical modes $modes]
+}
+
+# Split nets over 8 loads
+proc split_wide_nets {} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $::clock_nets [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    set kept 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getInst] isDoNotTouch]} {
+        incr kept
+      } else {
+        lappend loads [list {*}[lrange [$iterm getAvgXY] 1 2] $iterm]
+      }
+    }
+    if {[llength $loads] + $kept <= 8} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
+    set first [expr {max(0, 8 - $kept)}]
+    set rest [lrange $loads $first end]
+    set groups [expr {int(ceil([llength $rest] / 8.0)) + 1}]
+    set size [expr {int(ceil([llength $rest] / double($groups - 1)))}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set members [lrange $rest [expr {($group - 1) * $size}] [expr {$group * $size - 1}]]
+      set index $group
+      while {[$block findInst [$buffer getName]_split_$index] ne "NULL"} {
+        incr index
+      }
+      set name [$buffer getName]_split_$index
+      set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $output
+      set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      foreach member $members {
+        [lindex $member 2] disconnect
+        [lindex $member 2] connect $output
+      }
+    }
+    puts "eco: [$net getName] drove [llength $loads] loads, split over $groups buffers"
+    incr split
+  }
+  return $split
+}
+
+# Repair every mode
+proc repair_modes {left label} {
+  foreach pass {1 2} {
+    # Repair limits mode by mode
+    # repair_design works only in the mode of the command scene, unlike hold repair, which
+    # covers every mode in one call.
+    foreach mode $::eco_modes {
+      if {[llength [dict get $left modes $mode electrical]]} {
+        puts "eco: repair_design in $mode"
+        sta::set_cmd_scene [scene_name $mode slow]
+        repair_design -slew_margin 20 -cap_margin 20
+      }
+    }
+    # Repair setup and hold
+    # Setup is repaired in func. mbist has the same constraints, and shift runs both clocks at
+    # 50 ns with the same bounds on crossings and asynchronous pins.
+    sta::set_cmd_scene [scene_name func slow]
+    if {$pass == 1 && [dict get $left setup] < 0} {
+      repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -max_passes 5
+    }
+    if {[dict get $left hold] < 0} {
+      repair_timing -hold -hold_margin 0.02
+    }
+    # Check every mode again
+    set left [measure ${label}_repaired$pass]
+    if {[dict get $left hold] >= 0 && ![llength [dict get $left electrical]]} {
+      break
+    }
+  }
+}
+
+# Next larger cell size
+proc next_size {master} {
+  if {![regexp {^(.*_)(\d+)$} $master -> base size]} {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells -quiet */${base}*] {
+    set name [get_name $cell]
+    if {[regexp "^${base}(\\d+)\$" $name -> other] && $other > $size \
+        && [lsearch $::env(DONT_USE) $name] < 0 && ($best eq "" || $other < [lindex $best 1])} {
+      set best [list $name $other]
+    }
+  }
+  return [lindex $best 0]
+}
+
+# Find a reported pin
+# Names from reports carry brackets, which get_pins reads as patterns unless escaped.
+proc find_pin {name} {
+  set slash [string last / $name]
+  if {$slash < 0} {
+    foreach pattern [list $name [string map {[ {\[} ] {\]}} $name]] {
+      set port [get_ports -quiet $pattern]
+      if {$port ne ""} {
+        return $port
+      }
+    }
+    return ""
+  }
+  set inst [string map {[ {\[} ] {\]}} [string range $name 0 [expr {$slash - 1}]]]
+  set port [string range $name [expr {$slash + 1}] end]
+  foreach pattern [list $inst/$port $inst/[string map {[ {\[} ] {\]}} $port]] {
+    set pin [get_pins -quiet $pattern]
+    if {$pin ne ""} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Upsize drivers of electrical misses
+# repair_design can count a slew or capacitance miss as repaired without changing a cell, so the
+# driver of each pin still over takes the next larger size of its own cell.
+proc upsize_drivers {label} {
+  set reports $::env(BUILD)/reports
+  set drivers {}
+  foreach mode $::eco_modes {
+    set file $reports/${label}_${mode}_left_electrical.txt
+    foreach name [electrical_pins [mode_scenes $mode] $file {-max_slew -max_capacitance}] {
+      set pin [find_pin $name]
+      if {$pin eq ""} {
+        puts "eco: no pin $name to upsize a driver for"
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] == 1} {
+        set cell [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $cell] $cell
+      }
+    }
+  }
+  set upsized 0
+  dict for {name cell} $drivers {
+    set master [get_name [get_lib_cells -of_objects $cell]]
+    set larger [next_size $master]
+    if {[[sta::sta_to_db_inst $cell] isDoNotTouch] || $larger eq ""} {
+      puts "eco: $name ($master) is kept or has no larger size"
+      continue
+    }
+    replace_cell $cell $larger
+    puts "eco: $name from $master to $larger"
+    incr upsized
+  }
+  return $upsized
+}
+
+# Scan pins missing hold
+proc hold_misses {file} {
+  report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0 \
+    -format end > $file
+  set misses {}
+  foreach line [split [exec cat $file] "\n"] {
+    if {[regexp {^(\S+/SCD) \(\S+\)\s.*\(VIOLATED\)} $line -> pin]} {
+      lappend misses $pin
+    }
+  }
+  return [lsort -unique $misses]
+}
+
+# Delay scan data pins
+# Hold repair can leave a few endpoints. A scan data pin among them, which only shift uses, gets a
+# delay cell in front, and a second one where the first is not enough.
+proc delay_scan_pins {prefix} {
+  set reports $::env(BUILD)/reports
+  set inserted 0
+  foreach pass {1 2} {
+    foreach name [hold_misses $reports/${prefix}_hold_misses_$pass.txt] {
+      set pin [find_pin $name]
+      if {$pin eq ""} {
+        error "eco: no pin $name"
+      }
+      incr inserted
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+        -buffer_name ${prefix}_hold_$inserted -net_name ${prefix}_hold_${inserted}_net
+      puts "eco: delay cell before $name"
+    }
+  }
+  return $inserted
+}
+
+# Pins of a net
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return [lsort $pins]
+}
+
+# Record cells and their pins
+proc record_layout {} {
+  set block [ord::get_db_block]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set pins {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins [$net getName] [net_pins $net]
+    }
+  }
+  return [dict create masters $masters pins $pins]
+}
+
+# Place new and resized cells
+proc place_changed {record} {
+  set block [ord::get_db_block]
+  set masters [dict get $record masters]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Count router markers
+proc check_router_markers {report} {
+  if {![file exists $report]} {
+    return
+  }
+  set markers [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $report]]]
+  if {$markers > 0} {
+    error "eco: the detailed route left $markers markers, see $report"
+  }
+}
+
+# Count antenna nets
+proc antenna_nets {report} {
+  utl::teeStringBegin
+  check_antennas -report_file $report
+  set text [utl::teeStringEnd]
+  if {[regexp {Found (\d+) net violations} $text -> nets]} {
+    return $nets
+  }
+  if {![file exists $report]} {
+    error "eco: check_antennas printed no count and wrote no report"
+  }
+  return [llength [regexp -all -inline -line {^Net:} [exec cat $report]]]
+}
+
+# Route the changed nets
+proc route_changed {record stage} {
+  global clock_nets clock_reference
+  set reports $::env(BUILD)/reports
+
+  # Remove wires of changed nets
+  set block [ord::get_db_block]
+  set pins [dict get $record pins]
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
+    }
+  }
+  puts "eco: nets routed again: $changed"
+
+  # Route and check
+  # Layers go by resistance, as in the routing stage.
+  global_route -end_incremental -resistance_aware -congestion_report_file $reports/${stage}_congestion.rpt
+  if {$changed} {
+    detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 40 -verbose 1
+    check_clock_wires $clock_nets $clock_reference
+    check_router_markers $reports/${stage}_drc.rpt
+
+    # Repair antennas
+    set pass 0
+    while {[antenna_nets $reports/${stage}_antenna.txt] > 0} {
+      if {[incr pass] > 3} {
+        error "eco: antenna violations remain after three repairs, see $reports/${stage}_antenna.txt"
+      }
+      repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+      detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 40 -verbose 1
+      check_clock_wires $clock_nets $clock_reference
+      check_router_markers $reports/${stage}_drc.rpt
+    }
+  }
+
+  # Place fill again
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  return $changed
+}
