@@ -197,14 +197,7 @@ def check_net(path, block, tech, limits, cut_limit, dbu):
             listed[layer].append((ratio, where, detail))
 
     for number, row in enumerate(rows[1:], start=2):
-        try:
-            layer0, x0, y0, layer1, x1, y1, current = (
-                row[0].strip(), float(row[1]), float(row[2]), row[3].strip(),
-                float(row[4]), float(row[5]), abs(float(row[6])))
-        except (ValueError, IndexError):
-            fail(f"{path}:{number}: cannot read {row}")
-        if not all(math.isfinite(value) for value in (x0, y0, x1, y1, current)):
-            fail(f"{path}:{number}: cannot read {row}")
+        layer0, x0, y0, layer1, x1, y1, current = read_row(path, number, row)
         if layer0 == layer1:
             if layer0 not in limits:
                 fail(f"{path}:{number}: layer {layer0} has no DCCURRENTDENSITY")
@@ -296,21 +289,20 @@ def check_net(path, block, tech, limits, cut_limit, dbu):
     return sum(over.values()), worst
 
 
-def main():
-    if len(sys.argv) < 4:
-        fail("usage: openroad -python -exit scripts/current_density.py LAYOUT.odb TECH.lef NET.current.csv ...")
-    layout, lef_path, tables = sys.argv[1], sys.argv[2], sys.argv[3:]
-    for path in [layout, lef_path] + tables:
-        if not os.path.isfile(path):
-            fail(f"{path} does not exist")
+def read_row(path, number, row):
+    # Read one resistor of a current table
+    try:
+        layer0, x0, y0, layer1, x1, y1, current = (
+            row[0].strip(), float(row[1]), float(row[2]), row[3].strip(),
+            float(row[4]), float(row[5]), abs(float(row[6])))
+    except (ValueError, IndexError):
+        fail(f"{path}:{number}: cannot read {row}")
+    if not all(math.isfinite(value) for value in (x0, y0, x1, y1, current)):
+        fail(f"{path}:{number}: cannot read {row}")
+    return layer0, x0, y0, layer1, x1, y1, current
 
-    limits = read_limits(lef_path)
-    database = odb.dbDatabase.create()
-    odb.read_db(database, layout)
-    block = database.getChip().getBlock()
-    tech = database.getTech()
-    dbu = block.getDbUnitsPerMicron()
 
+def read_cut_limits(tech, limits, dbu):
     # Read the cut layers' limits
     # The LEF gives them without a unit. Read as mA per cut and as mA per um2 of cut area, the
     # smaller current per cut is taken.
@@ -330,6 +322,25 @@ def main():
         cut_limit[name] = min(per_cut, per_area)
         print(f"current_density: {name}: {limits[name]} read as {per_cut:.4f} mA per cut or "
               f"{per_area:.4f} mA per {area:.4f} um2 cut, {cut_limit[name]:.4f} mA taken")
+    return cut_limit
+
+
+def main():
+    if len(sys.argv) < 4:
+        fail("usage: openroad -python -exit scripts/current_density.py LAYOUT.odb TECH.lef NET.current.csv ...")
+    layout, lef_path, tables = sys.argv[1], sys.argv[2], sys.argv[3:]
+    for path in [layout, lef_path] + tables:
+        if not os.path.isfile(path):
+            fail(f"{path} does not exist")
+
+    limits = read_limits(lef_path)
+    database = odb.dbDatabase.create()
+    odb.read_db(database, layout)
+    block = database.getChip().getBlock()
+    tech = database.getTech()
+    dbu = block.getDbUnitsPerMicron()
+
+    cut_limit = read_cut_limits(tech, limits, dbu)
 
     over = 0
     results = {}
@@ -354,4 +365,5 @@ def main():
           f"at {SCALE} times the power")
 
 
-main()
+if __name__ == "__main__":
+    main()

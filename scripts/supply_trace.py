@@ -1,6 +1,5 @@
 # Supply current trace
 
-import ast
 import csv
 import math
 import os
@@ -19,44 +18,11 @@ def fail(message):
     sys.exit(1)
 
 
-def load_density_check():
-    # Load the current-density check without its main call
-    # scripts/current_density.py calls main() at module level, so a plain import would run the
-    # check on this script's arguments. Its source is compiled without that one statement.
-    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "current_density.py")
-    if not os.path.isfile(path):
-        fail(f"{path} does not exist")
-    with open(path) as handle:
-        tree = ast.parse(handle.read(), path)
-    tree.body = [node for node in tree.body
-                 if not (isinstance(node, ast.Expr) and isinstance(node.value, ast.Call)
-                         and getattr(node.value.func, "id", "") == "main")]
-    module = {"__name__": "current_density", "__file__": path}
-    exec(compile(tree, path, "exec"), module)
-    for name in ("read_limits", "collect_shapes", "pin_arrays", "cut_layer_between", "HEADER", "SCALE"):
-        if name not in module:
-            fail(f"{path} has no {name}")
-    return module
+# Take the current-density check's own reading
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import current_density as density  # noqa: E402
 
-
-density = load_density_check()
-SCALE = density["SCALE"]
-
-
-def cut_limits(tech, limits, dbu):
-    # Take the smaller reading of each cut limit, as the check does
-    result = {}
-    for layer in tech.getLayers():
-        name = layer.getName()
-        if layer.getType() != "CUT" or name not in limits:
-            continue
-        via = next((v for v in tech.getVias() if any(b.getTechLayer() == layer for b in v.getBoxes())), None)
-        if via is None:
-            fail(f"no via of the technology LEF has a cut on {name}")
-        cut = next(b for b in via.getBoxes() if b.getTechLayer() == layer)
-        area = (cut.xMax() - cut.xMin()) * (cut.yMax() - cut.yMin()) / dbu / dbu
-        result[name] = min(limits[name], limits[name] * area)
-    return result
+SCALE = density.SCALE
 
 
 def read_power(path):
@@ -87,24 +53,17 @@ def read_resistors(path, net_name, tech, wires, cuts):
     # within 5 um of either node. Resistors on macro supply pins are left out.
     with open(path) as handle:
         rows = list(csv.reader(handle))
-    if not rows or [field.strip() for field in rows[0]] != density["HEADER"]:
-        fail(f"{path}: header is not {','.join(density['HEADER'])}")
+    if not rows or [field.strip() for field in rows[0]] != density.HEADER:
+        fail(f"{path}: header is not {','.join(density.HEADER)}")
     if len(rows) < 2:
         fail(f"{path}: no segments")
     groups = defaultdict(list)
     unmatched = 0
     for number, row in enumerate(rows[1:], start=2):
-        try:
-            layer0, x0, y0, layer1, x1, y1, current = (
-                row[0].strip(), float(row[1]), float(row[2]), row[3].strip(),
-                float(row[4]), float(row[5]), abs(float(row[6])))
-        except (ValueError, IndexError):
-            fail(f"{path}:{number}: cannot read {row}")
-        if not all(math.isfinite(value) for value in (x0, y0, x1, y1, current)):
-            fail(f"{path}:{number}: cannot read {row}")
+        layer0, x0, y0, layer1, x1, y1, current = density.read_row(path, number, row)
         if layer0 == layer1:
             continue
-        cut_layer = density["cut_layer_between"](tech, layer0, layer1)
+        cut_layer = density.cut_layer_between(tech, layer0, layer1)
         if cut_layer is None:
             fail(f"{path}:{number}: {layer0} and {layer1} are not adjacent")
         owners = {owner for layer, x, y in ((layer0, x0, y0), (layer1, x1, y1))
@@ -261,7 +220,7 @@ def trace_net(path, block, tech, dbu, limits, power):
     if net is None:
         fail(f"{path}: the layout has no net {net_name}")
     print(f"supply_trace: {net_name}: reading shapes")
-    wires, cuts, via_cuts, via_layer = density["collect_shapes"](block, net, dbu)
+    wires, cuts, via_cuts, via_layer = density.collect_shapes(block, net, dbu)
     groups = read_resistors(path, net_name, tech, wires, cuts)
 
     figures = defaultdict(list)
@@ -317,7 +276,7 @@ def main():
         if not os.path.isfile(path):
             fail(f"{path} does not exist")
 
-    limits = density["read_limits"](lef_path)
+    limits = density.read_limits(lef_path)
     database = odb.dbDatabase.create()
     odb.read_db(database, layout)
     block = database.getChip().getBlock() if database.getChip() else None
@@ -325,7 +284,7 @@ def main():
         fail(f"{layout} holds no block")
     tech = database.getTech()
     dbu = block.getDbUnitsPerMicron()
-    limits.update(cut_limits(tech, limits, dbu))
+    limits.update(density.read_cut_limits(tech, limits, dbu))
     power = read_power(power_path)
 
     results = {}
@@ -344,4 +303,5 @@ def main():
     print(f"supply_trace: wrote {out_path}")
 
 
-main()
+if __name__ == "__main__":
+    main()
