@@ -32,7 +32,7 @@ while {1} {
   global_route -start_incremental
   split_wide_nets
   repair_modes $left 6_eco_$round
-  upsize_drivers 6_eco_$round
+  strengthen_drivers 6_eco_$round eco$round
   delay_scan_pins eco${round}
 
   # Place and route the changes

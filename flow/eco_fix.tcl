@@ -5,8 +5,8 @@ source flow/eco_procs.tcl
 set out $::env(BUILD)
 
 # Read the ECO's result
-# The ECO's rounds already upsize drivers and delay scan pins in every mode. This stage remains for
-# misses that the ECO's round limit left, and for sign-off's routing check on the final layout.
+# The ECO's rounds already strengthen drivers and delay scan pins in every mode. This stage
+# remains for misses that the ECO's round limit left, and for sign-off's routing check.
 read_modes $out/6_final.odb 6_final
 keep_clock_trees
 
@@ -23,7 +23,7 @@ if {[dict get $left hold] >= 0 && ![llength [dict get $left electrical]]} {
 set record [record_layout]
 remove_fillers
 global_route -start_incremental
-upsize_drivers 6_fix
+strengthen_drivers 6_fix fix
 delay_scan_pins fix
 
 # Place and route the changes

@@ -369,40 +369,60 @@ proc find_pin {name} {
   return ""
 }
 
-# Upsize drivers of electrical misses
+# Strengthen drivers of electrical misses
 # repair_design can count a slew or capacitance miss as repaired without changing a cell, so the
-# driver of each pin still over takes the next larger size of its own cell.
-proc upsize_drivers {label} {
+# driver of each pin still over takes the next larger size of its own cell. A driver that has no
+# larger size gets a buffer at its output instead.
+proc strengthen_drivers {label prefix} {
   set reports $::env(BUILD)/reports
+
+  # Find the drivers
   set drivers {}
   foreach mode $::eco_modes {
     set file $reports/${label}_${mode}_left_electrical.txt
     foreach name [electrical_pins [mode_scenes $mode] $file {-max_slew -max_capacitance}] {
       set pin [find_pin $name]
       if {$pin eq ""} {
-        puts "eco: no pin $name to upsize a driver for"
+        puts "eco: no pin $name to strengthen a driver for"
         continue
       }
       set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
       if {[llength $driver] == 1} {
-        set cell [get_cells -of_objects $driver]
-        dict set drivers [get_full_name $cell] $cell
+        dict set drivers [get_full_name $driver] $driver
       }
     }
   }
-  set upsized 0
-  dict for {name cell} $drivers {
+
+  # Upsize or buffer each
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set resized {}
+  set changed 0
+  dict for {name driver} $drivers {
+    set cell [get_cells -of_objects $driver]
+    set cell_name [get_full_name $cell]
     set master [get_name [get_lib_cells -of_objects $cell]]
-    set larger [next_size $master]
-    if {[[sta::sta_to_db_inst $cell] isDoNotTouch] || $larger eq ""} {
-      puts "eco: $name ($master) is kept or has no larger size"
+    if {[dict exists $resized $cell_name]} {
       continue
     }
-    replace_cell $cell $larger
-    puts "eco: $name from $master to $larger"
-    incr upsized
+    if {[[sta::sta_to_db_inst $cell] isDoNotTouch] || ![string match sg13g2_* $master]} {
+      puts "eco: $cell_name ($master) is kept"
+      continue
+    }
+    set larger [next_size $master]
+    if {$larger ne ""} {
+      replace_cell $cell $larger
+      dict set resized $cell_name 1
+      puts "eco: $cell_name from $master to $larger"
+    } else {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name ${prefix}_drive -net_name ${prefix}_drive_net
+      puts "eco: $name ($master) has no larger size, buffered"
+    }
+    incr changed
   }
-  return $upsized
+  return $changed
 }
 
 # Scan pins missing hold
