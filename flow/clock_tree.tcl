@@ -144,10 +144,8 @@ foreach iterm $sinks {
 
 # Build the macro branch
 # Each macro gets a buffer beside its clock pins, and the buffers of each lane share one driver
-# that hangs on the trunk at the port.
+# that hangs on the trunk.
 set core [$block getCoreArea]
-# The macro branch's driver stands two strap pitches from the trunk buffer, so that the two
-# largest clock loads draw from different rail bays.
 set macro_net [clock_buffer sample_clk_macro sg13g2_buf_16 $trunk \
   {*}[off_macros $port_x [expr {$port_y + round(50.4 * $dbu)}]]]
 set lanes {}
@@ -188,6 +186,15 @@ foreach lane [dict keys $lanes] {
     incr index
   }
 }
+
+# Move the macro branch's driver to its lanes
+# Beside the port it drove about 570 fF of wire to both lanes and drew 107 uW through the one
+# Via1 stack of its rail bay. At the centre of the lane buffers it drives two shorter wires,
+# and the trunk runs that way to the root anyway.
+set lane_points [lmap lane [dict keys $lanes] {pin_centre [[$block findInst sample_clk_macro_lane_${lane}_buffer] findITerm A]}]
+lassign [off_macros {*}[centre $lane_points]] x y
+[$block findInst sample_clk_macro_buffer] setLocation [expr {round($x)}] [expr {round($y)}]
+puts [format "clock_tree: macro branch driver at (%.1f, %.1f) um" [expr {$x / $dbu}] [expr {$y / $dbu}]]
 
 # Split a set of points into groups
 # Each group holds at most limit points and spans at most span in either direction. A group with
