@@ -377,3 +377,121 @@ then run where the closure run's layouts still stood, and in the clean run
      - Each run record gives the worst setup and hold path of every routed
        stage.
      - runs/clean-run.rst
+
+Release 1.0 review
+------------------
+
+Release 1.0 (runs/clean-run.rst) ended in SIGNOFF PASS with two of the project's targets
+missed. Its record, the plan's power grid and clock sections, the layout and drop pictures,
+the ECO scripts and the current tables of a rebuild of its commit, whose figures equal the
+release run's, were read again. The cases below were then traced on that rebuild and fixed
+in the release 1.1 run (runs/release-1.1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Via4 arrays at 105.2% (VSS, foot of the south channel) and 94.2%
+       (VDD, under the east north tap) of the DC limit at 1.25 times the
+       power. The Metal4 straps of a lane carry a large share of the
+       current along it and hand it to Metal5 through the one array beside
+       a TopVia1 landing where they end at a macro halo or meet a tap's
+       current: 617 uA through 54 cuts at the first place, fed by a landing
+       of 1.63 mA.
+     - serious
+     - Core Metal5 4.4 um wide (81 cuts an array) and a 6 um TopMetal1 pair
+       half way between the tapped pairs (plan, Landings). Estimated on
+       the release layout and power: Via4 32.8% and 35.3%, drop 0.33% and
+       0.31%. Cutting Metal4, wider Metal4 and larger arrays at the
+       landings were estimated and not taken.
+     - ``make current-density`` in the release 1.1 run: Via4 31.7% (VDD)
+       and 33.3% (VSS), drop 0.31% and 0.29% at 1.25 times 87.69 mW
+   * - E2
+     - Via1 stacks at 79.4% (VSS, foot of the north channel) and 74.4%
+       (VDD, west edge). The first carried 51 uA where its rail segment's
+       cells drew 10 uA, so grid current; the second fed one cell, the
+       macro branch's clock driver at 77.7 uW, with no stack to its west.
+     - serious
+     - The TopMetal1 pairs of E1 take the grid current off the north
+       channel's feet. The port's clock buffers stand one Metal4 pitch
+       inside the core, and a second copy of a buffer fed by the port or
+       the trunk stands two pitches east of the first, not on the same
+       rail bay.
+     - ``make current-density`` and ``scripts/supply_trace.py`` in the
+       release 1.1 run: Via1 68.3% (VDD) and 72.1% (VSS). The stack over
+       the limit feeds only ``sample_clk_macro_buffer`` (107.3 uW, 529 fF
+       on global routes) one pitch inside the port; the tree now moves
+       that driver to the centre of its lane buffers, not yet in a whole
+       run (open)
+   * - E3
+     - Register skew 1.143 ns against 0.8 ns on extracted wires, while the
+       tree stage's estimate read 0.600 ns. Global routing put the tree's
+       upper nets on Metal2 to Metal4 at about 0.44 ohm/um, and single
+       wires of 300 fF there took 0.2 ns each and slowed the edge at
+       their far end to 0.4 ns. Placement estimates cannot see that, and
+       100 leaves drove a single register.
+     - moderate
+     - Global routing assigns layers by resistance. On the release tree
+       this gave 0.52 ns of skew on global routes and 0.54 ns on extracted
+       wires (a rebuild's clock tree stage, routed with the new setting).
+       The tree is judged on global routes after the routing stage
+       (``reports/5_1_grt``). Leaves of one or two registers join a
+       neighbour. The bound of 200 fF a driver and its reason are in the
+       plan (Clock tree).
+     - ``make clock-report`` in the release 1.1 run: register skew 0.485 ns
+       on global routes and 0.497 ns extracted, mean insertion 1.751 ns,
+       923 buffers and 653 leaves at 6.46 registers each (1,168 and 848 at
+       5.06 in release 1.0), 752 delay cells (984)
+   * - E4
+     - The first extraction lost 0.60 ns against global routes, worst from
+       ``u_timestamp.pps_sync`` to ``u_lane_b.delayed1[6]`` (-0.698 ns),
+       and the ECO then needed three rounds. The launching register sat on
+       the late branch of the tree, 0.89 ns after the capturing one, and
+       buffers of the smallest size drove 120 to 230 fF of wire on the
+       path.
+     - moderate
+     - The causes are the tree's and the layer assignment's (E3): with
+       resistance-led layers the same layout's first extraction read
+       +0.057 ns and the path +0.212 ns. No RTL change was made.
+     - The release 1.1 run: global routes +0.009 ns, first extraction
+       -0.065 ns (worst in the lane arithmetic, ``coef_a[39]`` to
+       ``prediction0[7]``); the ECO still took three rounds (1,774, 1,805
+       and 1,097 s), since its first round's result read -0.235 ns when
+       extracted
+   * - E5
+     - The ECO repaired in the functional constraints only, so a shift
+       hold miss (test_scan_in[2] to push_entry[33], -0.156 ns) and three
+       electrical pins were left to a fix stage that repeated the ECO's
+       set-up, clock-tree locking, pin record and routing.
+     - moderate
+     - ``flow/eco_procs.tcl`` holds the ECO's procedures, and the ECO, the
+       fix stage and ``make eco-checks`` source it. The ECO times func,
+       mbist and shift side by side: hold repair acts on every mode at
+       once, ``repair_design`` runs mode by mode, setup is repaired in
+       func, whose budgets are the tightest. The fix stage remains only
+       for misses that the ECO's round limit leaves.
+     - The release 1.1 run: shift hold -0.010 ns at the first extraction
+       and +0.032 ns after the ECO, sign-off ``slack`` 60 of 60. Sign-off
+       ``electrical`` failed (25 of 28): two drivers without a larger size
+       (o21ai_1 and nand2_2) kept 4 slew pins over the limit in every mode
+       through three rounds and the fix stage. The ECO and the fix stage now
+       buffer such a driver's output (commit af846d5). On a copy of the
+       run's ECO result the fix stage then buffered both, and sign-off's
+       timing group on that layout passed, electrical 28 of 28 and slack 60
+       of 60; no whole run carries it yet (open)
+   * - E6
+     - Mutant 29, the event queue's BIST enable held at 0, survived: the
+       benches' macro models never fail.
+     - minor
+     - The bench run ``mbist_stuck`` gives the queue's macro a model that
+       holds one read data bit at 1 during BIST and expects MBIST, by the
+       pin and by APB, to fail that macro alone. Mutants 15 and 103 stay
+       as D7 says.
+     - sign-off ``mutants``: 29 of 30 and 19 of 20 caught, 29 by ``mbist_stuck``;
+       ``bench``, ``gatesim`` and ``macros`` pass

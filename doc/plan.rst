@@ -352,9 +352,10 @@ Metal2 to Metal4, whose extracted resistance is about 0.44 ohm/um, and a single 
 there took 0.2 ns and slowed the edge at its far end to 0.4 ns. The registers behind two such
 wires in a row arrived 1.1 ns after the earliest. Global routing therefore assigns layers by
 resistance, and long clock and critical nets take the upper layers. The tree is judged on the
-parasitics of the global routes, where the release tree's skew read 1.1 ns with congestion-led
-layers and 0.52 ns with resistance-led ones. Placement estimates read 0.6 ns for the same tree
-and cannot tell the two apart.
+parasitics of the global routes after the routing stage. On the release 1.0 tree, rebuilt from
+its commit and routed globally both ways, the skew read 1.1 ns with congestion-led layers and
+0.52 ns with resistance-led ones, while placement estimates read 0.6 ns and cannot tell the two
+apart. In the release 1.1 run the skew read 0.485 ns on global routes and 0.497 ns extracted.
 
 Each clock buffer draws the switching current of its load from the one rail bay that it sits
 in, between two Metal4 straps. In the closure run, upper buffers that drove 8 loads over
@@ -363,7 +364,8 @@ the current limit (Power grid, Results). So the upper levels take at most 4 load
 the tree is built every buffer whose estimated load is above 200 fF at the slow corner hands
 the far half of its loads to a copy at their centre, in two passes. A copy of a buffer fed by
 the port, a clock gate or the trunk stands two strap pitches east of the original instead, and
-so does the macro branch's driver beside the trunk buffer. The bound of 200 fF keeps a buffer's
+so does the second copy, two more pitches east. The macro branch's driver moves to the centre
+of its lane buffers once they are placed. The bound of 200 fF keeps a buffer's
 switching current near 40 uW on the workload, below which no clock buffer took a Via1 stack
 over 59% in the closure run. The balance round after the split may hang a node on a parent
 that is near the bound, and the buffers at the top, fed by the port or the trunk, keep their
@@ -448,16 +450,18 @@ Layer                      Direction   Width um   Pitch of a pair um  Share of t
 =========================  ==========  =========  ==================  =========================
 Metal1 rails               horizontal  0.44       3.78 (cell rows)    cell rails
 Metal4                     vertical    4.4        25.2                35% of the cell area
-Metal5                     horizontal  3.0        25.2                24% of the cell area
+Metal5                     horizontal  4.4        25.2                40% of the cell area
 Metal5 over each SRAM      horizontal  3.0        16.8                36% of the macro area
-TopMetal1                  vertical    10.0       174.36 (12 pairs)   11.5%
+TopMetal1                  vertical    10.0       167.52 (12 pairs)   with the 6 um pairs, 32%
+TopMetal1, between         vertical    6.0        167.52 (12 pairs)   of the tracks
 TopMetal2                  horizontal  10.0       116.24 (12 pairs)   17%
 =========================  ==========  =========  ==================  =========================
 
 TopMetal1 and TopMetal2 set the drop, since the current runs from the north and south edges
 across the whole core. The platform's usual 2.2 um straps at 75.6 um are therefore not used,
 and both layers have twelve pairs of 10 um straps spread evenly over the core, with the first
-strap a quarter pitch from the edge. TopMetal1 is also a signal layer and keeps 88% of its
+strap a quarter pitch from the edge. A pair of 6 um TopMetal1 straps stands half way between
+each two tapped pairs (Landings, below). TopMetal1 is also a signal layer and keeps 68% of its
 tracks.
 
 Metal4 is not set by the drop but by the stacked vias to the rails. A rail is 0.44 um wide and
@@ -515,6 +519,54 @@ them. ``flow/pdn.tcl`` draws both straps out to the full crossing and gives it a
 array. With the present floorplan this happens at two VSS crossings at the foot of the north
 channels, at x = 722 um and x = 1,201 um, which had 6 and 12 cuts.
 
+Landings
+~~~~~~~~
+
+The core's current reaches TopMetal1 only through the TopVia1 arrays where a TopMetal1 strap
+crosses a Metal5 strap, and each landing passes about 0.5 to 1.6 mA. In a lane the Metal4
+straps form a vertical sheet with about 60% of the conductance of TopMetal1 per um of width
+(4.4 um at 0.103 ohm/sq every 25.2 um, against 10 um at 0.021 ohm/sq every 167.52 um), so they
+carry a large share of the current along the lane. Where a Metal4 strap ends at a macro halo,
+or where a tap's current enters beside it, it hands that current to Metal5 through the one
+Via4 array next to the landing. In the release 1.0 layout that array reached 105.2% of the
+limit at the foot of the south channel (617 uA at 1.25 times the power in 54 cuts, fed by a
+landing of 1.63 mA, with the Metal4 strap ending 6.3 um further south), and 94.1% beside the
+moved east VDD tap (307 uA, landing of 1.36 mA 7.3 um west). The Via1 stack at the foot of the
+north channel, at 79.3%, carried 51 uA while the cells on its rail segment drew 10 uA, so it
+too carried grid current. The stack at the west edge, at 73.2%, fed one cell, the macro
+branch's clock driver with 77.7 uW, on a segment with no stack to its west.
+``scripts/supply_trace.py`` writes these tables from a layout, sign-off's current tables and
+its instance power.
+
+Two changes follow. Core Metal5 is as wide as Metal4, 4.4 um, so a Via4 array between them has
+81 cuts instead of 54. A 6 um TopMetal1 pair half way between the tapped pairs halves the
+distance between landings and takes current off the Metal4 sheet. Cutting the Metal4 straps
+between their arrays removed the Via4 hot spots but sent the current along the rails, and
+wider Metal4 or larger arrays at each landing were split unevenly by the solver, so neither
+was taken.
+
+``scripts/grid_estimate.tcl`` removes a routed layout's supply wiring, builds the grid of
+``flow/pdn.tcl`` again, feeds it from the same taps as sign-off, gives each instance its
+sign-off power and runs the drop analysis and the current-density check. On the release 1.0
+layout (a rebuild of its commit, routed, before the ECO, with its own sign-off power of 90.63
+mW against the release run's 90.69 mW) the unchanged grid gave the sign-off figures to 0.1
+point on every layer. The table gives that estimate's worst figures at 1.25 times the power.
+
+==========================  ==============  ==============  ==============  ======================
+Grid                        Via1 VDD / VSS  Via4 VDD / VSS  Drop VDD / VSS  Tracks Metal5 / TM1
+==========================  ==============  ==============  ==============  ======================
+Release 1.0                 73.2 / 79.3%    94.1 / 105.1%   0.42 / 0.41%    27% / 19%
+Metal5 4.4 um               73.7 / 73.0%    48.2 / 54.3%    0.42 / 0.41%    40% / 19%
+Metal5 4.4 um, TM1 pairs    73.6 / 65.8%    32.8 / 35.3%    0.33 / 0.31%    40% / 32%
+==========================  ==============  ==============  ==============  ======================
+
+These are estimates on the release layout's placement and power. With the chosen grid every
+metal layer stays under 22% and every cut layer but Via1 under 48%. The Via1 stacks left over
+60% are set by the cells on their rail segments, the clock drivers beside the clock port, which
+the present tree places one strap pitch further in (Clock tree). With those drivers moved as the
+tree now places them, the estimate gave 65.1% at most, on the rail bay of a macro-branch copy.
+The whole run's figures are in the run record.
+
 Taps
 ~~~~
 
@@ -570,31 +622,32 @@ of each rail at the workload's power, and the current-density check gives, for e
 each metal and cut layer, the worst share of the DC limit at 1.25 times that power with the
 place where it lies. The drop map shows where the drop builds up on both rails.
 
-In the clean run (runs/clean-run.rst) the workload draws 90.69 mW at the typical corner, 18.38
-mW of it in the clock trees. The table gives the worst figures at 1.25 times that power.
+In the release 1.1 run (runs/release-1.1.rst) the workload draws 87.69 mW at the typical
+corner, 15.57 mW of it in the clock trees. The table gives the worst figures at 1.25 times
+that power, beside those of the clean run of release 1.0 (runs/clean-run.rst, 90.69 mW).
 
-==========================  =================  ==========  ===========================
-Figure                      VDD                VSS         Limit
-==========================  =================  ==========  ===========================
-Static drop                 0.42%              0.41%       2%
-Via1 rail stack             74.4%              79.4%       70% of the DC limit
-Via2 and Via3               37.7%              46.6%       70%
-Via4                        94.2%              105.2%      70%
-TopVia1                     24.1%              29.6%       70%
-Metal4 strap                12.8%              16.6%       70%
-TopMetal2                   7.1%               6.3%        70%
-==========================  =================  ==========  ===========================
+==========================  ==================  ==================  ===========================
+Figure                      VDD, 1.1 (1.0)      VSS, 1.1 (1.0)      Limit
+==========================  ==================  ==================  ===========================
+Static drop                 0.31% (0.42%)       0.29% (0.41%)       2%
+Via1 rail stack             68.3% (74.4%)       72.1% (79.4%)       70% of the DC limit
+Via2 and Via3               36.0% (37.7%)       36.0% (46.6%)       70%
+Via4                        31.7% (94.2%)       33.3% (105.2%)      70%
+TopVia1                     24.4% (24.1%)       23.9% (29.6%)       70%
+Metal4 strap                9.8% (12.8%)        12.7% (16.6%)       70%
+TopMetal2                   6.5% (7.1%)         6.1% (6.3%)         70%
+==========================  ==================  ==================  ===========================
 
-The drop is far inside its budget, but the grid does not meet the current limit. The closure
-run had Via1 stacks at 90.0% and 76.1%, each on the rail bay of a large clock buffer. With the
-lighter clock drivers of the present tree the worst stacks stand at 74.4% at the west edge
-beside the clock port (x = 27 um) and 79.4% at the foot of the north channel between two trace
-banks (x = 1,199 um). The cells on their rail bays were not listed in this run. The Via4 arrays
-over 70% lie beside macro edges, under the moved east VDD tap (94.2% at x = 1,818 um, where the
-old place gave 92.5%) and at the foot of the south channel (VSS, 105.2% at x = 722 um). Their
-currents were not traced strap by strap. The check judges an array by its worst resistor, which
-in the closure run's Via1 stacks carried 1.6 to 2.8 times the mean of their cuts. These figures
-rest on the typical corner's power.
+The Via4 arrays beside the landings, which reached 105.2% in release 1.0, stand at a third of
+the limit, and the drop fell by a quarter. One Via1 stack is still over: the VSS stack at
+(41.58, 963.90) um beside the clock port, at 72.1%, whose rail segment feeds a single cell,
+the macro branch's clock driver with 107.3 uW (runs/release-1.1-trace.rst). Moving the port's
+buffers one strap pitch inward gave that driver a strap on both sides, but its current alone
+is more than one stack may carry. The tree now places it at the centre of its lane buffers
+(Clock tree), which no whole run has measured yet. The next stacks, at 69.9% (VSS, beside
+the middle macro row at x = 193 um) and 68.3% (VDD, at the foot of the north channel), carry
+about twice the current that the cells of their rail segments draw, so grid current still
+crowds there, with little margin left. These figures rest on the typical corner's power.
 
 Checks
 ~~~~~~

@@ -27,3 +27,10 @@ clean-run,eco-1,-0.113,-0.215,0.003,,0,
 clean-run,eco-2,0.009,0.000,-0.000,,0,
 clean-run,eco-3,0.011,0.000,0.021,,0,1618946
 clean-run,fix,0.149,0.000,0.039,,0,
+release-1.1,place,0.071,0.000,-0.673,0,,1560646
+release-1.1,cts,0.103,0.000,0.048,,,1602834
+release-1.1,global-route,0.009,0.000,0.030,0,,1605211
+release-1.1,route,-0.065,,-0.010,0,0,
+release-1.1,eco-1,-0.235,,0.034,,0,
+release-1.1,eco-2,0.015,,0.032,,0,
+release-1.1,eco-3,0.015,,0.032,,0,1606127

@@ -12,48 +12,57 @@ APB3 registers and memory BIST.
 
 ## Targets and results
 
-The figures come from the clean run (runs/clean-run.rst), a fresh clone built
-by `make signoff THREADS=8 SIGNOFF_ARGS=--record` at commit b979150 and resumed
-from the final fix stage at commit e7f3531, the commit of release 1.0.
-`signoff` ended in **SIGNOFF PASS**: 28 checks passed, and lock, frozen,
-rebuilt, levels, faults and record had nothing to judge (the record check
-wrote runs/signoff.csv). Two of the project's own checks miss their targets,
-`clock-report` on register skew and `current-density`, so `make signoff`
-ended in FAIL on them; the other five own checks passed.
+The figures come from the release 1.1 run (runs/release-1.1.rst), a fresh
+clone built by `make signoff THREADS=8 SIGNOFF_ARGS=--record` at commit
+df5a523 from an empty build folder and without a stop, to make release 1.1.
+`signoff` ended in **SIGNOFF FAIL** on one check: electrical passed 25 of
+28 items, with 4 slew pins over the Liberty limit in every mode on the
+outputs of two drivers that have no larger size. Every other check passed or
+had nothing to judge. Of the project's own checks, `current-density` missed
+its target at one Via1 stack (72.1% against 70%), and the other six passed,
+the clock tree's skew among them. Release 1.1 was therefore **not made**, and
+release 1.0 stays the project's release.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sample clock, slow corner with OCV | 120 MHz (8.333 ns) | setup +0.149 ns, met in func, mbist and shift at every corner (slack 60 of 60) | clean-run |
-| Hold, fast corner | met | +0.039 ns, met in every mode and corner | clean-run |
-| Clock uncertainty | 250 ps setup, 50 ps hold | in every SDC | clean-run, sdc |
-| Port budgets | ADC 3.3, trigger 4.2, readout 3.7, APB 9 ns | met (clocks 24 of 24) | clean-run |
-| Clock tree | insertion 2.0 ns, skew 0.8 ns (slow), pin slew 150 ps (typical) | 1.901 ns, **1.143 ns**, slew within 150 ps at typical, 66 ps slow | clean-run, clock-report |
+| Sample clock, slow corner with OCV | 120 MHz (8.333 ns) | setup met in func, mbist and shift at every corner (slack 60 of 60), +0.015 ns at the ECO's end | release-1.1 |
+| Hold, fast corner | met | met in every mode and corner, +0.032 ns at the ECO's end | release-1.1 |
+| Clock uncertainty | 250 ps setup, 50 ps hold | in every SDC | release-1.1, sdc |
+| Port budgets | ADC 3.3, trigger 4.2, readout 3.7, APB 9 ns | met (clocks 24 of 24) | release-1.1 |
+| Clock tree | insertion 2.0 ns, skew 0.8 ns (slow), pin slew 150 ps (typical) | 1.751 ns, 0.497 ns, slew 83 ps slow, within 150 ps at typical | release-1.1, clock-report |
 | Trigger latency | within 10 clocks | 8 clocks, checked on every trigger | bench |
 | Coefficient update in use | within 6 clocks | 4 clocks | bench |
 | Sustained readout | at most 2,060 clocks per traced event | 2,050 | bench, workload |
-| Scan | 4 chains within 10% | 4 chains of equal length, shift simulated on the final netlist | clean-run, scan-sim |
-| Outline | die 2,030.40 x 1,364.58 um (frozen) | 2,030.40 x 1,364.58 um | clean-run |
-| Signal layers | Metal1 to Metal5, TopMetal1 | no signal wire on TopMetal2 | clean-run |
-| Static IR drop | 2% at 1.25 times the peak workload | 0.42% (VDD), 0.41% (VSS) at 1.25 x 90.69 mW | clean-run |
-| Current density | under 70% of the DC limit at 1.25 times | **Via1 79.4%, Via4 105.2%** | clean-run, current-density |
-| Routing, LVS | no open, no marker, LVS clean | routing 6 of 6, LVS clean | clean-run |
-| DRC | clean | clean (3 of 3; the deck's density rules were not run) | clean-run |
-| Hand-off views | GDS, LEF, Liberty at two corners, netlists, SPEF, SDC by mode | all written; both tools load them (view-check) | clean-run |
-| Electrical | Liberty slew, capacitance, fanout 8 | met, 28 of 28 | clean-run |
-| Antenna | ratio at most 200 | met | clean-run |
-| MBIST on the final netlist | every macro passes | all 11 pass by the controller's register and `test_mbist_fail`; a stuck bit in one macro's model fails that macro alone | clean-run, mbist-sim |
-| Cells | about 31,000 (62,000 ceiling) | 38,930 after synthesis at ORDER 3 | clean-run |
+| Scan | 4 chains within 10% | 4 chains of 1,073 flops, shift simulated on the final netlist | release-1.1, scan-sim |
+| Outline | die 2,030.40 x 1,364.58 um (frozen) | 2,030.40 x 1,364.58 um | release-1.1 |
+| Signal layers | Metal1 to Metal5, TopMetal1 | no signal wire on TopMetal2 | release-1.1 |
+| Static IR drop | 2% at 1.25 times the peak workload | 0.31% (VDD), 0.29% (VSS) at 1.25 x 87.69 mW | release-1.1 |
+| Current density | under 70% of the DC limit at 1.25 times | **Via1 72.1%** at one stack beside the clock port; Via4 33.3%, every other layer at or below 69.9% | release-1.1, current-density |
+| Routing, LVS | no open, no marker, LVS clean | routing 6 of 6, LVS clean (12 of 12) | release-1.1 |
+| DRC | clean | see runs/release-1.1.rst | release-1.1 |
+| Hand-off views | GDS, LEF, Liberty at two corners, netlists, SPEF, SDC by mode | all written; both tools load them (view-check) | release-1.1 |
+| Electrical | Liberty slew, capacitance, fanout 8 | **4 slew pins over in each mode** (25 of 28) | release-1.1 |
+| Antenna | ratio at most 200 | met | release-1.1 |
+| MBIST on the final netlist | every macro passes | all 11 pass; a stuck bit in one macro's model fails that macro alone | release-1.1, mbist-sim |
+| Cells | about 31,000 (62,000 ceiling) | 38,930 after synthesis at ORDER 3 | release-1.1 |
 
-Release 1.0 is commit e7f3531 with the records of this run. It is made with
-two misses listed plainly, both own checks of the project that sign-off does
-not judge: the register skew of the `sample_clk` tree (1.143 ns against 0.8
-ns, limited by the event queue's capture flops on a branch whose upper stages
-drive about 0.37 pF) and the current density of the grid (Via1 79.4% and Via4
-105.2% against 70%, at the feet of two macro channels, beside the clock port
-and under the east north VDD tap, after three attempts). Both stand in
-signoff/pending. `signoff run --release` was not run, since its bars allow no
-open item, and with these two targets missed the design is **not signed off**
-at the requirements' targets.
+The two misses of this run stand in signoff/pending with their causes, both
+traced to single cells. The slew pins sit on an o21ai_1 and a nand2_2 that
+the ECO could only upsize, and the ECO and the final fix stage now buffer the
+output of such a driver instead (commit af846d5; on a copy of this run's ECO
+result, sign-off's timing group then passed with electrical 28 of 28). The Via1 stack feeds only the macro
+branch's clock driver, 107 uW beside the clock port, and the tree now places
+that driver at the centre of its lane buffers. Neither change has been
+through a whole run. The run fixed the two misses of release 1.0: register
+skew 0.497 ns against 0.8 ns (1.143 ns in release 1.0) and Via4 33.3% (105.2%).
+`signoff run --release` was not run.
+
+Release 1.0 is commit e7f3531 with the records of the clean run
+(runs/clean-run.rst). It passed sign-off with two of the project's targets
+missed, register skew (1.143 ns against 0.8 ns) and current density (Via1
+79.4% and Via4 105.2% against 70%), and was not signed off at the
+requirements' targets. doc/design_review.rst (Release 1.0 review) traces both
+misses to their causes.
 
 ## RTL freeze
 
@@ -89,6 +98,8 @@ view-check`).
 | `make signoff` | every stage to GDS, the final fix and the whole sign-off with the project's own checks; `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
 | `make eco-checks` | shows the ECO's clock-wire and router-marker stops on a routed layout (`ANTENNA_ODB=` adds the antenna count) |
 | `make views` | GDS, LEF, Liberty at both corners, netlists, SPEF and SDC by mode in the build's views folder |
+| `openroad -python -exit scripts/supply_trace.py ...` | traces the worst Via4 arrays and Via1 stacks of each rail to their landings and cells, from a layout, sign-off's current tables and its instance power |
+| `ESTIMATE_ODB=... ESTIMATE_POWER=... ESTIMATE_OUT=... openroad scripts/grid_estimate.tcl` | builds the grid of `flow/pdn.tcl` again on a routed layout and estimates its drop and current density at that layout's power |
 
 `build/` is best made a link to a scratch disk. Every stage is redone only
 when the content of its inputs changes.
