@@ -116,15 +116,20 @@ fix stage's result:
 .. code-block:: text
 
    PASS  slack        60 of 60     PASS  clocks       24 of 24     FAIL  electrical   25 of 28
-   PASS  routing      6 of 6       DRC          (see below)     PASS  lvs          12 of 12
+   PASS  routing      6 of 6       PASS  drc          3 of 3       PASS  lvs          12 of 12
    PASS  antenna      1 of 1       PASS  parasitics   3 of 3       PASS  ir           2 of 2
    PASS  power        4 of 4       PASS  equiv        6 of 6       PASS  gatesim      24 of 24
    PASS  mutants      2 of 2       PASS  coverage     3 of 3       PASS  bench        16 of 16
    FAIL  electrical   slew/{func,mbist,shift}/slow: 4 pins over; worst _67769_/A2 2.727 ns
                       and _67767_/Y 2.725 ns (at most 2.507)
-   SIGNOFF FAIL radio_trigger
+   figures: synth_cells=38930 die_area_um2=2.7706e+06 power_mw=87.685 setup_slack_ns=0.2473
+            hold_slack_ns=0.053972 core_aspect=1.4981 bench_event_clocks=2050
+   SIGNOFF FAIL radio_trigger (not signed off): 27 passed; failed: electrical; not applicable:
+            lock, frozen, rebuilt, levels, faults, record
 
-Sign-off's mutants check caught 29 of 30 and 19 of 20 mutants; mutant 29 now falls to the
+Sign-off took about an hour, 3,404 s of it in DRC, whose note says that the deck's density
+rules were not run. Its record check wrote the run's figures to runs/signoff.csv although the
+run failed. Sign-off's mutants check caught 29 of 30 and 19 of 20 mutants; mutant 29 now falls to the
 ``mbist_stuck`` run, and 15 and 103 survive as before (doc/design_review.rst, D7). The lock
 check has nothing to compare in a clone, which holds no copy of the specification's limits.
 
@@ -200,7 +205,8 @@ Own checks
 
 The project's own checks were run in the clone on the final files: scan-sim, mbist-sim,
 xcheck, clock-report, tm2-spacing and view-check passed, and current-density failed on the one
-Via1 stack above. ``make signoff`` runs them again after sign-off and ends in FAIL on
-sign-off and on current-density. Both misses stand in signoff/pending with their causes, and
+Via1 stack above. ``make signoff`` ran them again after sign-off with the same results,
+ending in ``own-checks: FAIL: current-density`` and ``make signoff: FAIL: signoff
+own-checks``. Both misses stand in signoff/pending with their causes, and
 the fixes committed after this run (af846d5 for the drivers, c019f5b for the macro branch's
 driver) have not been through a whole run.

@@ -34,3 +34,4 @@ release-1.1,route,-0.065,,-0.010,0,0,
 release-1.1,eco-1,-0.235,,0.034,,0,
 release-1.1,eco-2,0.015,,0.032,,0,
 release-1.1,eco-3,0.015,,0.032,,0,1606127
+release-1.1,signoff,0.247,,0.054,,0,
