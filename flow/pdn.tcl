@@ -45,7 +45,12 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # 10.1 uA at 1.25 times the power. The stack then carries 111 uA, enough for the 25.2 um of rail
 # it feeds in rows that draw up to 4.4 uA per um.
 set metal4_width 4.4
-set metal4_pitch 25.2
+
+# Take the pitch from PDN_METAL4_PITCH
+# The release grid has 25.2 um. At 18.9 um every cell lies within 9.45 um of a stack of each
+# net instead of 12.6 um. In the release 1.1 run the Via1 stacks over 60% fed clock buffers of
+# 26 to 70 uW on the next segments of their rail.
+set metal4_pitch $::env(PDN_METAL4_PITCH)
 add_pdn_stripe -grid core -layer Metal4 -width $metal4_width -pitch $metal4_pitch \
   -offset [quarter_offset $metal4_pitch]
 
