@@ -31,9 +31,11 @@ while {1} {
   remove_fillers
   global_route -start_incremental
   split_wide_nets
+  estimate_changes $label $record
   repair_modes $left 6_eco_$round
   strengthen_drivers 6_eco_$round eco$round
   delay_scan_pins eco${round}
+  set estimates [check_estimates $record]
 
   # Place and route the changes
   # A round that changed no net would only repeat itself, so the rounds end there.
@@ -49,6 +51,7 @@ while {1} {
   exec env STAGE=$stage openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/extract.tcl \
     >@ stdout 2>@ stderr
   read_parasitics $stage
+  compare_estimates $estimates $stage
   puts "eco: round $round took [expr {[clock seconds] - $start}] s"
 }
 if {[dict get $left setup] < 0 || [dict get $left hold] < 0 || [llength [dict get $left electrical]]} {

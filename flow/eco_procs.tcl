@@ -485,6 +485,119 @@ proc record_layout {} {
   return [dict create masters $masters pins $pins]
 }
 
+# Nets whose pins changed since the record
+proc changed_nets {record} {
+  set pins [dict get $record pins]
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+
+# Wire capacitance of a net in pF
+proc wire_capacitance {name scene} {
+  set net [sta::find_net $name]
+  if {$net eq "NULL"} {
+    error "eco: the timer has no net $name"
+  }
+  return [expr {[$net wire_capacitance [sta::find_scene $scene] max] * 1e12}]
+}
+
+# Estimate changed nets
+# Every net takes a placement estimate first and the extraction is read over it, so that a net
+# that a repair makes or reconnects gets calibrated wire instead of none, since the kit's Liberty
+# has no wire-load model. The estimator starts only after split_wide_nets, because a database
+# edit after its start fails the next repair (EST-0104) and a single net cannot be estimated
+# before the whole design (the estimator crashes).
+proc estimate_changes {stage record} {
+  estimate_parasitics -placement
+  if {![est::have_estimated_parasitics]} {
+    error "eco: the placement estimate did not run, a scene lacks wire values"
+  }
+  read_parasitics $stage
+  set changed [changed_nets $record]
+  foreach net $changed {
+    set name [$net getName]
+    set sta_net [sta::find_net $name]
+    if {$sta_net eq "NULL"} {
+      error "eco: the timer has no net $name to estimate"
+    }
+    est::estimate_parasitic_net $sta_net
+  }
+  puts "eco: [llength $changed] changed nets estimated, every other net keeps the extraction of $stage"
+}
+
+# Check the estimates of changed nets
+# A changed net whose pins lie apart must carry wire, or the repairs were timed on pins alone.
+proc check_estimates {record} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set estimates {}
+  set missing {}
+  foreach net [changed_nets $record] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set name [$net getName]
+    set capacitance [wire_capacitance $name [scene_name func slow]]
+    dict set estimates $name $capacitance
+    if {$span > 10.0 && $capacitance <= 0.0} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    error "eco: [llength $missing] changed nets have no wire estimate: [lrange $missing 0 4]"
+  }
+  return $estimates
+}
+
+# Compare estimates with extraction
+proc compare_estimates {estimates stage} {
+  set file $::env(BUILD)/reports/${stage}_estimates.txt
+  set report [open $file w]
+  puts $report [format "%-60s %10s %10s" net "estimated" "extracted"]
+  set estimated 0.0
+  set extracted 0.0
+  set worst ""
+  set worst_gap 0.0
+  dict for {name capacitance} $estimates {
+    if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+      continue
+    }
+    set routed [wire_capacitance $name [scene_name func slow]]
+    puts $report [format "%-60s %10.4f %10.4f" $name $capacitance $routed]
+    set estimated [expr {$estimated + $capacitance}]
+    set extracted [expr {$extracted + $routed}]
+    if {abs($routed - $capacitance) > $worst_gap} {
+      set worst_gap [expr {abs($routed - $capacitance)}]
+      set worst [format "%s %.4f pF estimated, %.4f pF extracted" $name $capacitance $routed]
+    }
+  }
+  close $report
+  puts [format "eco: %d changed nets, wire %.3f pF estimated and %.3f pF extracted at the slow corner, widest gap %s" \
+    [dict size $estimates] $estimated $extracted $worst]
+}
+
 # Place new and resized cells
 proc place_changed {record} {
   set block [ord::get_db_block]
@@ -536,21 +649,13 @@ proc route_changed {record stage} {
   set reports $::env(BUILD)/reports
 
   # Remove wires of changed nets
-  set block [ord::get_db_block]
-  set pins [dict get $record pins]
   set changed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
+  foreach net [changed_nets $record] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
-    set name [$net getName]
-    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr changed
-    }
+    incr changed
   }
   puts "eco: nets routed again: $changed"
 

@@ -36,6 +36,24 @@ if {[info exists ::env(ROUTED_ODB)]} {
   # Every mode gets its scenes but no SDC, so no scene times a path.
   define_modes
   expect_error unconstrained_scene {check_scenes} {times no path}
+
+  # Split nets without wire estimates
+  # The split buffers and their nets exist in the database alone, so the timer has no wire on them.
+  set record [record_layout]
+  split_wide_nets
+  expect_error unestimated_nets {check_estimates $record} {changed nets have no wire estimate}
+
+  # Same nets estimated
+  puts "== estimated_nets"
+  source flow/parasitics.tcl
+  copy_wire_estimates
+  estimate_parasitics -placement
+  if {[catch {check_estimates $record} message]} {
+    puts "estimated_nets: the check stopped on estimated nets: $message"
+    lappend failed estimated_nets
+  } else {
+    puts "estimated_nets: passed"
+  }
 }
 
 # Router marker left
