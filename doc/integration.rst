@@ -110,12 +110,12 @@ budget is therefore later by the block's insertion delay.
 ==============  ==================  ==================
 Clock           Mean arrival, slow  Mean arrival, fast
 ==============  ==================  ==================
-``sample_clk``  1.786 ns            0.846 ns
-``apb_clk``     0.524 ns            0.217 ns
+``sample_clk``  1.611 ns            0.713 ns
+``apb_clk``     0.498 ns            0.208 ns
 ==============  ==================  ==================
 
-These and the ranges below come from the Liberty views of the clean run
-(runs/clean-run.rst), printed by ``make view-check``.
+These and the ranges below come from the Liberty views of the release-1.1b run
+(runs/release-1.1b.rst), printed by ``make view-check``.
 
 The Liberty views carry the port timing from the clock pins. Each
 clock-to-output arc includes the block's clock tree, and each setup and hold
@@ -128,8 +128,8 @@ each Liberty library gives the mean arrival of both clocks at its corner.
 ==============  =====================  =====================
 Clock           Insertion range, slow  Insertion range, fast
 ==============  =====================  =====================
-``sample_clk``  0.904 to 2.674 ns      0.433 to 1.440 ns
-``apb_clk``     0.508 to 0.539 ns      0.207 to 0.225 ns
+``sample_clk``  0.855 to 2.004 ns      0.393 to 0.883 ns
+``apb_clk``     0.474 to 0.529 ns      0.197 to 0.221 ns
 ==============  =====================  =====================
 
 Time the chip with propagated clocks. With ideal clocks OpenSTA takes the
@@ -209,13 +209,9 @@ MBIST results on the final netlist          the macros' Verilog simulation model
 Open items
 ----------
 
-Sign-off passed on the clean run (runs/clean-run.rst), but the block misses
-two of its own targets, so it is not signed off at the requirements' targets. These items are open.
-
-* Register skew of ``sample_clk`` is 1.143 ns at the slow corner against the
-  block's target of 0.8 ns. The latest registers are the event queue's capture
-  flops. Every path meets setup and hold with this skew.
-* At 1.25 times the workload's power, the busiest Via1 stacks reach 79.4% and
-  two Via4 arrays 94.2% and 105.2% of the DC limit, against 70%. They lie
-  beside the clock port, at the feet of two macro channels and under the east
-  north VDD tap. The static drop, 0.42%, is far inside the 2% budget.
+Sign-off passed on the release-1.1b run (runs/release-1.1b.rst) and the block meets its own
+targets there: register skew 0.558 ns against 0.8 ns at the slow corner, and at 1.25 times the
+workload's power every layer within 70% of the DC limit, the busiest Via1 stack at 67.8%. No
+item is open. The Via1 stacks at the foot of the north channel and beside the middle macro row
+keep the least margin, and the plan's power grid section gives the grid change that would
+lower them.

@@ -355,22 +355,80 @@ resistance, and long clock and critical nets take the upper layers. The tree is 
 parasitics of the global routes after the routing stage. On the release 1.0 tree, rebuilt from
 its commit and routed globally both ways, the skew read 1.1 ns with congestion-led layers and
 0.52 ns with resistance-led ones, while placement estimates read 0.6 ns and cannot tell the two
-apart. In the release 1.1 run the skew read 0.485 ns on global routes and 0.497 ns extracted.
+apart. In the release-1.1 run the skew read 0.485 ns on global routes and 0.497 ns extracted,
+and in the release-1.1b run 0.497 ns and 0.558 ns.
 
-Each clock buffer draws the switching current of its load from the one rail bay that it sits
-in, between two Metal4 straps. In the closure run, upper buffers that drove 8 loads over
-hundreds of microns drew up to 107 uW each and took the Via1 stacks of their bay to 90% of
-the current limit (Power grid, Results). So the upper levels take at most 4 loads, and after
-the tree is built every buffer whose estimated load is above 200 fF at the slow corner hands
-the far half of its loads to a copy at their centre, in two passes. A copy of a buffer fed by
-the port, a clock gate or the trunk stands two strap pitches east of the original instead, and
-so does the second copy, two more pitches east. The macro branch's driver moves to the centre
-of its lane buffers once they are placed. The bound of 200 fF keeps a buffer's
-switching current near 40 uW on the workload, below which no clock buffer took a Via1 stack
-over 59% in the closure run. The balance round after the split may hang a node on a parent
-that is near the bound, and the buffers at the top, fed by the port or the trunk, keep their
-long wires, so the run record lists every driver above the bound on global routes. The port's
-buffers stand one Metal4 pitch inside the core, so that each has a strap pair on both sides.
+Each clock buffer draws the switching current of its load from the one rail bay that it sits in,
+between two Metal4 straps. In the closure run, upper buffers that drove 8 loads over hundreds of
+microns drew up to 107 uW each and took the Via1 stacks of their bay to 90% of the current limit
+(Power grid, Results). So the upper levels take at most 4 loads, and after the tree is built
+every buffer whose load on placement estimates is above 200 fF at the slow corner hands the far
+half of its loads to a copy at their centre, in two passes. A copy of a buffer fed by the port,
+a clock gate or the trunk stands two strap pitches east of the original instead, and so does the
+second copy, two more pitches east. The macro branch's driver moves to the centre of its lane
+buffers once they are placed. The port's buffers stand one Metal4 pitch inside the core, so that
+each has a strap pair on both sides.
+
+The split does not hold 200 fF at the top of the tree. It stops after its second pass, and a
+copy leaves the wires it drives as long as they were. The trunk from the port's buffer to the
+root is a single wire across about 1,270 um, which holds 254 fF on global routes with the root
+as its only load, and the loads of the macro branch's driver and of levels 4 to 6 lie up to
+1,500 um apart. In the release-1.1b run ten drivers stood above 200 fF on the placement estimates
+of the tree stage's result, and global routes read their loads 3% to 10% lower. The routed tree
+is therefore held to a bound for each level, on global routes at the slow corner.
+
+==================================================  ======  ==================================
+Drivers                                             Bound   Largest in the release-1.1b run
+==================================================  ======  ==================================
+The port's buffer and its copies                    300 fF  276 fF
+The root, the macro branch's driver, levels 4 to 6  400 fF  366 fF
+of the free registers' tree, and their copies
+Levels 1 to 3, the clock gates' subtrees, the       200 fF  195 fF
+macro lanes and the APB tree
+==================================================  ======  ==================================
+
+The bounds come from the current of a buffer's rail bay. On the workload a buf_16 draws about 18
+uW plus 0.165 uW for each fF of its load on global routes at the slow corner. This is a fit of
+the release-1.1 run's sign-off power of its 157 free-running ``sample_clk`` buf_16 buffers against
+their loads, within 1.7 uW rms, and it gives about 51 uW at 200 fF, 67 uW at 300 fF and 84 uW at
+400 fF. Every driver above 200 fF is a buf_16 with Metal4 straps of both rails on both sides.
+Two of them share a rail bay with another clock buffer, the port's first copy with a leaf and
+its second copy with a level 2 buffer. The grid estimate of the release-1.1b run on its global
+routes, with the clock power from this fit and every other cell at its power in the release-1.1 run, 87.4
+mW in all, puts the stacks of the macro branch's driver at 49.4% (VSS) and 48.4% (VDD) of the
+limit at 1.25 times the power. The stacks of the root and of the upper levels are not among the
+ten worst of either rail, so they read under 47.3% (VDD) and 44.5% (VSS). The port's buffers
+stand beside the middle macro row, where the Metal4 straps end 19 to 23 um south of their
+stacks. Their own stacks read 45.2% to 52.9%, and the VSS stack at (192.78, 918.54) um, which
+feeds part of the bay of the port's second copy and a level 2 buffer, reads 66.7%, the worst VSS
+stack of the estimate. So the port's buffers keep the lower bound.
+
+Slew and delay do not limit these drivers. On the global routes of that run a buf_16 takes about
+0.12 ns plus 0.36 ps for each fF, and its output edge is about 21 ps plus 0.39 ps for each fF.
+The heaviest driver, at 366 fF, gave 0.171 ns of slew at its output and 0.194 ns at its farthest
+load, while the register clock pins saw at most 74 ps and the macro clock pins 56 ps. With these
+loads the register skew on global routes was 0.497 ns and the mean insertion 1.721 ns at the
+slow corner.
+
+Eight drivers stood above 200 fF on global routes in the release-1.1b run. Slew is at the driver's
+output at the slow corner, and power is the estimate from the fit above.
+
+===========================================  =========================  ======  =======  =======  ========
+Driver                                       Level                      Cell    Load fF  Slew ns  Power uW
+===========================================  =========================  ======  =======  =======  ========
+``sample_clk_macro_buffer``                  macro branch's driver      buf_16  366      0.171    78
+``sample_clk_root_buffer``                   root                       buf_16  282      0.135    64
+``sample_clk_trunk_split_1_buffer``          port's buffer, 2nd copy    buf_16  276      0.126    63
+``sample_clk_tree_level5_2_split_1_buffer``  level 5, 2nd copy          buf_16  265      0.126    62
+``sample_clk_trunk_buffer``                  port's buffer              buf_16  259      0.119    60
+``sample_clk_trunk_split_buffer``            port's buffer, 1st copy    buf_16  254      0.117    60
+``sample_clk_tree_level4_3_buffer``          level 4                    buf_16  215      0.105    53
+``sample_clk_tree_level6_1_split_buffer``    level 6, 1st copy          buf_16  210      0.106    52
+===========================================  =========================  ======  =======  =======  ========
+
+The Via1 figures above are estimates. The run record lists every driver above its bound on
+global routes, and the current-density check on sign-off's current tables judges the stacks
+themselves.
 
 A clock gate's registers get a subtree of their own under a buffer beside the gate, and the
 gate joins the main tree two levels above the top of its subtree, since the gate's weak output
@@ -502,7 +560,7 @@ Metal5     441,849                 441,838                 18.5%, no overflow
 =========  ======================  ======================  ==========================
 
 These are estimates before the clock tree and detailed routing. Metal4 also has a maximum
-density of 60% in any 200 um window, and the straps take 35% of the cell area, which leaves
+density of 60% over the whole chip, and the straps take 35% of the cell area, which leaves
 the signal wires and fill 25%.
 
 The SRAMs block Metal1 to Metal4, and their VDD!, VDDARRAY! and VSS! strips run upright on
@@ -614,6 +672,151 @@ hundred arrays on every pin, so each cut carries a small fraction of the limit. 
 enters the pin through one array and leaves through another is counted twice in the sum,
 which errs on the safe side.
 
+Rail stacks
+~~~~~~~~~~~
+
+A Via1 stack feeds the rail segment that reaches half way to the next stack of its net on
+either side, 25.2 um of rail at the release pitch. In the release-1.1 run several stacks
+carried about twice what their own segment draws. ``scripts/supply_trace.py`` follows that
+excess. For each rail it walks from the west end to the east end, adds the current of every
+stack from sign-off's current table and takes the current of every cell from sign-off's
+instance power. The walk gives the current along the rail at every point, and it matches the
+solver's own Metal1 currents on the rail. From the end of a stack's own segment the script
+follows the current that leaves it until the cells on the way have drawn it, and lists those
+cells, the stacks passed on the way, and what each of those stacks gives against what its own
+segment draws. A stack is taken to feed its rail unless the walk fails to close at the rail's
+end, and the closure is printed with each stack.
+
+The table gives the stacks of the release-1.1 run whose current leaves their own segment, at
+1.25 times the workload's power.
+
+======================  =====  ====  ==============  =========  =========================================  ======================================
+Stack um                Share  uA    Own segment uA  Leaves uA  Cells it reaches                           Why those cells draw on this stack
+======================  =====  ====  ==============  =========  =========================================  ======================================
+VSS (192.78, 918.54)    69.9%  31.4  20.5            23.9 west  25 cells, 118.7 uW, the clock buffers      their own stacks give 45.2 and 39.6 uA
+                                                                ``sample_clk_trunk_split_1`` (69.3 uW)     for 72.2 and 51.4 uA
+                                                                and ``level2_85`` (48.1 uW)
+VDD (734.58, 1126.44)   68.3%  33.9  16.8            35.1 east  23 cells, 95.0 uW, clock-gate buffers      the stack at 759.78 gives 25.9 uA for
+                                                                of 25.9 and 15.2 uW                        51.9 uA, and the straps beside the
+                                                                                                           channel end 25.0 um north at the halo
+VSS (343.98, 1009.26)   61.5%  35.9  35.1            18.0 east  6 cells, 40.4 uW, ``level3_20`` (38.7 uW)  the stack at 369.18 gives 44.9 uA for
+                                                                                                           96.7 uA
+VDD (154.98, 325.08)    51.3%  30.0  25.0            30.2 east  5 cells, 53.4 uW, ``level3_24`` (37.1 uW)  the stack at 180.18 gives 25.0 uA for
+                                                                                                           65.3 uA
+VDD (129.78, 914.76)    49.9%  45.0  5.3             47.7 east  2 cells, 74.7 uW,                          the stack at 154.98 gives 37.5 uA for
+                                                                ``sample_clk_trunk_split_1``               134.2 uA
+VSS (1049.58, 1122.66)  49.0%  28.6  14.5            12.1 east  22 cells, 42.8 uW                          the stack at 1099.98 gives 9.6 uA for
+                                                                                                           19.7 uA, 8.4 um from the landing on
+                                                                                                           the north tap's TopMetal1 strap
+VSS (1679.58, 1062.18)  44.6%  32.9  7.7             51.0 west  3 cells, 49.6 uW, ``level3_2`` (41.0 uW)   the stack at 1654.38 gives 22.2 uA for
+                                                                                                           61.0 uA
+======================  =====  ====  ==============  =========  =========================================  ======================================
+
+The full tables for both rails are in the trace of the run. None of these stacks feeds a row
+end, a cut strap or a segment without a stack. Row ends lie at most 19 um past the last stack,
+and none of the ten worst stacks of either net is the last one before a row end. The excess
+goes to clock buffers of 26 to 70 uW on the next segments, whose own stacks cannot give them all
+they draw.
+The stack at (734.58, 1126.44) stands on the Metal4 strap that runs up the north channel, 12.7 um
+below a TopMetal1 landing. That strap is stiffer than the straps beside it, which end at the
+halo, so it takes the larger share of the clock-gate buffers under the macro.
+
+The figure the check gives these stacks comes from the solver's split of each 11-cut array into
+resistors. At (192.78, 918.54) the only Metal1 node in the west half of the array meets one
+resistor, which carries 12.7 of the stack's 25.1 uA at the workload's power, while the six
+resistors of the east half carry 2.0 to 2.1 uA each. The check gives each of the 7 resistors 11/7 cuts and reads 69.9%. Spread
+over all 11 cuts, the same stack carries 2.85 uA a cut, 20% of the limit.
+
+Stack spacing
+~~~~~~~~~~~~~
+
+You can lower the current that reaches a stack from the next segments only by putting the
+stacks of each net closer together, since the buffers that draw it are placed after the grid
+is built. ``flow/pdn.tcl`` takes the Metal4 pitch from ``PDN_METAL4_PITCH``. The release grid
+keeps 25.2 um, the default in ``flow/config.mk``, and 18.9 um is the change studied here. You
+build it with ``make place PDN_METAL4_PITCH=18.9``. From a copy of the release-1.1 run's floorplan,
+``make pdn`` with the default gave the same 68,409 supply shapes and pins as the release 1.1
+run's power grid stage, and with 18.9 um the same 86,748 shapes as the estimate below.
+
+At 18.9 um every cell lies within 9.45 um of a stack of each net instead of 12.6 um, and each
+stack's own segment is three quarters as long. With the same loads the stacks in the table
+above would carry about three quarters of their current, 24 uA instead of 31.4 uA at
+(192.78, 918.54) and 25 uA instead of 33.9 uA at (734.58, 1126.44). With the solver's split
+unchanged the worst Via1 figure would fall from 72.1% to about 54%, and Via2 and Via3 from 36%
+to about 27%. The Via4 arrays keep 81 cuts and the TopMetal1 landings stay where they are, so
+Via4, the layers above and the drop should change little. The straps would take 4/3 of their
+Metal4 tracks, about 49% instead of 37%.
+
+``scripts/grid_estimate.tcl`` rebuilt the grid on the release-1.1 run's layout and solved it with the
+run's sign-off power, 87.68 mW. With the release grid it gives the run's sign-off figures on
+every layer of both rails and the same drop, 3.01 mV and 2.77 mV. The table compares the run
+with the estimate at 18.9 um, worst share of the DC limit at 1.25 times the power.
+
+==========  ======================  ======================  =================================
+Layer       Release 1.1 run         Estimate, 18.9 um       Place of the estimate's worst
+            VDD / VSS               VDD / VSS
+==========  ======================  ======================  =================================
+Metal1      18.9 / 18.0%            21.8 / 14.7%
+Via1        68.3 / 72.1%            53.2 / 50.2%            (61.58, 914.76), (1185.38, 1137.78)
+Via2        36.0 / 36.0%            31.3 / 30.0%
+Via3        35.6 / 36.0%            31.3 / 29.9%
+Metal4      9.8 / 12.7%             9.8 / 12.7%
+Via4        31.7 / 33.3%            28.8 / 41.7%            VSS at (733.00, 217.32)
+Metal5      8.0 / 10.0%             8.0 / 9.9%
+TopVia1     24.4 / 23.9%            21.0 / 23.7%
+TopMetal1   4.8 / 5.5%              4.8 / 5.5%
+TopVia2     6.3 / 6.3%              6.3 / 6.3%
+TopMetal2   6.5 / 6.1%              6.5 / 6.1%
+Drop        0.31 / 0.29%            0.30 / 0.28%
+==========  ======================  ======================  =================================
+
+The Via4 array at (733.00, 217.32) sits at the foot of the south channel, where a Metal4 strap
+now runs up the channel beside a TopMetal1 landing. These are estimates on one layout and its
+power. In the estimate's trace the stacks over 45% carry 30.5 to 43.4 uA, and among the ten
+worst stacks of each net the largest mean current per cut falls from 4.77 uA to 4.15 uA.
+
+The other grids estimated on the same layout and power are in the next table.
+
+=========================  ==============  ==============  ==============  ============  ==========================
+Metal4 straps              Via1 VDD / VSS  Via3 VDD / VSS  Via4 VDD / VSS  Drop          Metal4 tracks taken
+=========================  ==============  ==============  ==============  ============  ==========================
+4.4 um at 25.2 (release)   68.3 / 72.1%    35.6 / 36.0%    31.7 / 33.3%    0.31 / 0.29%  37.0%
+5.6 um at 25.2, 13 cuts    70.5 / 72.3%    53.2 / 54.2%    41.1 / 46.0%    0.31 / 0.28%  45.8%
+3.0 um at 16.8, 7 cuts     35.4 / 35.9%    35.4 / 35.9%    43.8 / 108.6%   0.31 / 0.29%  42.1%
+2.2 um at 12.6             no grid         no grid         no grid         no grid       no grid
+4.4 um at 18.9             53.2 / 50.2%    31.3 / 29.9%    28.8 / 41.7%    0.30 / 0.28%  50.0%
+=========================  ==============  ==============  ==============  ============  ==========================
+
+With 2.2 um straps at 12.6 um, pdngen stopped because it could not repair the channels between
+the macros. Wider straps add cuts but the solver splits the wider array the same way, and the
+figure rose.
+With 3.0 um straps the solver models each 7-cut array as one resistor, so the check reads the
+mean current per cut. That mean rose at the worst stack, from 4.77 to 5.18 uA a cut, and the
+Via4 array at the foot of the south channel, with 54 cuts, took 108.6% of its limit.
+
+The denser straps cost routing room. Global routing of the release-1.1 run's clock tree stage, with
+the grid rebuilt and the flow's layer adjustments, gave these figures.
+
+=========  =====================================  =====================================
+Layer      Release grid, resources and usage      18.9 um, resources and usage
+=========  =====================================  =====================================
+Metal2     115,647, 50.2%                         101,776, 53.0%
+Metal3     287,607, 48.3%                         286,811, 50.1%
+Metal4     232,480, 28.9%                         189,806, 36.5%
+Metal5     319,424, 28.1%                         319,724, 32.0%
+Wire       3,426,278 um, no overflow              3,578,054 um, no overflow
+=========  =====================================  =====================================
+
+The stacks' Metal2 pads block 12% of the Metal2 resources, and the global routes grew by 4.4%.
+No supply shape of either grid covers a macro or block signal pin, all of which are on Metal2
+and Metal3. In the densest 800 um window the straps cover 53.1% of Metal4 instead of 39.9%, and
+over the whole die 28.0% instead of 21.0%, without the macros' own Metal4. The kit's deck allows
+at most 60% over the chip and 75% in any 800 um window.
+
+The margin under the bar depends on the solver's split. A stack of 31 uA at 1.25 times the
+power whose array is split like the one at (192.78, 918.54) reads 70%, and the worst stacks
+after the change carry 30.5 to 43.4 uA. No whole run has used the 18.9 um pitch yet.
+
 Results
 ~~~~~~~
 
@@ -622,32 +825,31 @@ of each rail at the workload's power, and the current-density check gives, for e
 each metal and cut layer, the worst share of the DC limit at 1.25 times that power with the
 place where it lies. The drop map shows where the drop builds up on both rails.
 
-In the release 1.1 run (runs/release-1.1.rst) the workload draws 87.69 mW at the typical
-corner, 15.57 mW of it in the clock trees. The table gives the worst figures at 1.25 times
-that power, beside those of the clean run of release 1.0 (runs/clean-run.rst, 90.69 mW).
+Release 1.1 is built by the release-1.1b run (runs/release-1.1b.rst), whose workload draws
+87.64 mW at the typical corner, 15.56 mW of it in the clock trees. The table gives the worst
+figures at 1.25 times that power, beside those of the release-1.1 run (runs/release-1.1.rst,
+87.69 mW) and of the clean run of release 1.0 (runs/clean-run.rst, 90.69 mW). All three have
+the grid of release 1.0 but for the Landings change, which the last two carry.
 
-==========================  ==================  ==================  ===========================
-Figure                      VDD, 1.1 (1.0)      VSS, 1.1 (1.0)      Limit
-==========================  ==================  ==================  ===========================
-Static drop                 0.31% (0.42%)       0.29% (0.41%)       2%
-Via1 rail stack             68.3% (74.4%)       72.1% (79.4%)       70% of the DC limit
-Via2 and Via3               36.0% (37.7%)       36.0% (46.6%)       70%
-Via4                        31.7% (94.2%)       33.3% (105.2%)      70%
-TopVia1                     24.4% (24.1%)       23.9% (29.6%)       70%
-Metal4 strap                9.8% (12.8%)        12.7% (16.6%)       70%
-TopMetal2                   6.5% (7.1%)         6.1% (6.3%)         70%
-==========================  ==================  ==================  ===========================
+==========================  ==========================  ==========================  ===========
+Figure                      VDD, 1.1b (1.1, 1.0)        VSS, 1.1b (1.1, 1.0)        Limit
+==========================  ==========================  ==========================  ===========
+Static drop                 0.32% (0.31%, 0.42%)        0.29% (0.29%, 0.41%)        2%
+Via1 rail stack             67.8% (68.3%, 74.4%)        62.4% (72.1%, 79.4%)        70%
+Via2 and Via3               36.1% (36.0%, 37.7%)        35.1% (36.0%, 46.6%)        70%
+Via4                        31.7% (31.7%, 94.2%)        33.3% (33.3%, 105.2%)       70%
+TopVia1                     24.3% (24.4%, 24.1%)        23.9% (23.9%, 29.6%)        70%
+Metal4 strap                9.8% (9.8%, 12.8%)          12.7% (12.7%, 16.6%)        70%
+TopMetal2                   6.5% (6.5%, 7.1%)           6.1% (6.1%, 6.3%)           70%
+==========================  ==========================  ==========================  ===========
 
-The Via4 arrays beside the landings, which reached 105.2% in release 1.0, stand at a third of
-the limit, and the drop fell by a quarter. One Via1 stack is still over: the VSS stack at
-(41.58, 963.90) um beside the clock port, at 72.1%, whose rail segment feeds a single cell,
-the macro branch's clock driver with 107.3 uW (runs/release-1.1-trace.rst). Moving the port's
-buffers one strap pitch inward gave that driver a strap on both sides, but its current alone
-is more than one stack may carry. The tree now places it at the centre of its lane buffers
-(Clock tree), which no whole run has measured yet. The next stacks, at 69.9% (VSS, beside
-the middle macro row at x = 193 um) and 68.3% (VDD, at the foot of the north channel), carry
-about twice the current that the cells of their rail segments draw, so grid current still
-crowds there, with little margin left. These figures rest on the typical corner's power.
+Every layer is within the limit. The macro branch's clock driver, whose one VSS stack stood
+at 72.1% in the release-1.1 run, now sits at the centre of its lane buffers and its stacks
+read 52.8% (VDD) and 53.9% (VSS). The worst stacks are now the grid-fed ones of Rail stacks,
+the VDD stack at the foot of the north channel at 67.8% and the VSS stack beside the middle
+macro row at 62.4%. They carry about twice what their own segments draw, and the margin
+left at the first is 2.2 points. Stack spacing gives the change that would lower them, which
+waits for a whole run of its own. These figures rest on the typical corner's power.
 
 Checks
 ~~~~~~

@@ -35,3 +35,14 @@ release-1.1,eco-1,-0.235,,0.034,,0,
 release-1.1,eco-2,0.015,,0.032,,0,
 release-1.1,eco-3,0.015,,0.032,,0,1606127
 release-1.1,signoff,0.247,,0.054,,0,
+release-1.1b,place,0.071,0.000,-0.673,0,,1560646
+release-1.1b,cts,0.103,0.000,0.050,,,1601078
+release-1.1b,global-route,0.009,0.000,0.036,0,,1603781
+release-1.1b,route,-0.132,-0.244,0.024,0,0,
+release-1.1b,eco-1,-1.219,-9.452,0.022,,0,
+release-1.1b,eco-2,-0.775,-3.041,0.023,,0,
+release-1.1b,eco-3,0.088,0.000,0.023,,0,1604857
+release-1.1b,signoff,0.279,,0.056,,0,
+eco-estimate,route,-0.065,-0.213,-0.010,,0,
+eco-estimate,eco-1,0.063,0.000,0.032,,0,
+eco-estimate,eco-2,0.063,0.000,0.032,,0,1606516
