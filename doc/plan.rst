@@ -401,7 +401,9 @@ ten worst of either rail, so they read under 47.3% (VDD) and 44.5% (VSS). The po
 stand beside the middle macro row, where the Metal4 straps end 19 to 23 um south of their
 stacks. Their own stacks read 45.2% to 52.9%, and the VSS stack at (192.78, 918.54) um, which
 feeds part of the bay of the port's second copy and a level 2 buffer, reads 66.7%, the worst VSS
-stack of the estimate. So the port's buffers keep the lower bound.
+stack of the estimate. So the port's buffers keep the lower bound. On the run's own routed layout and
+sign-off power the worst stacks read 67.8% (VDD) and 62.4% (VSS), and those of the macro
+branch's driver 52.8% (VDD) and 53.9% (VSS) with 85.9 uW, more than the fit's 78 uW.
 
 Slew and delay do not limit these drivers. On the global routes of that run a buf_16 takes about
 0.12 ns plus 0.36 ps for each fF, and its output edge is about 21 ps plus 0.39 ps for each fF.
