@@ -598,6 +598,8 @@ read again, and the cases below were traced on that run's layouts.
        port's buffers take 300 fF, since their bays beside the middle macro row draw on the
        worst VSS stack of the grid estimate. The root, the macro branch's driver and levels
        4 to 6 take 400 fF, and every other driver 200 fF. The tree is unchanged.
+       No check holds the tree to these bounds yet, and the run record
+       lists the drivers above 200 fF.
      - The release-1.1b run on global routes, with eight drivers above 200 fF and
        largest loads of 276 fF (port's buffers), 366 fF (macro branch's driver) and 195 fF
        below level 4, register skew 0.497 ns and mean insertion 1.721 ns. The grid estimate
