@@ -186,3 +186,20 @@ The project's own checks were run in the clone on the final files while sign-off
 still running, and all seven passed: scan-sim, mbist-sim, xcheck, clock-report,
 current-density, tm2-spacing and view-check. ``make signoff`` then ran them again after sign-off
 with the same results and ended in ``own-checks: PASS`` and ``make signoff: PASS``.
+
+Release run
+-----------
+
+After the records were committed, ``signoff run signoff/radio_trigger.toml -D
+build=build/radio_trigger -j 8 --release --out <own folder>`` ran once on the same build, in
+the run's clone at the record commit with signoff/pending empty:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 (the figures of runs/signoff.csv)
+   figures: power_mw=87.639 setup_slack_ns=0.27897 hold_slack_ns=0.05572
+   SIGNOFF PASS radio_trigger: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every other check gave the same result as in the run. DRC took 1,546 s, and its notes say that
+the deck's density rules were not run and that the kit's extra rules were left out, since the
+design has over 10,000 cells.

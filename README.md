@@ -17,7 +17,9 @@ Release 1.1 is commit 2b94268. Its figures come from the release-1.1b run
 THREADS=8 SIGNOFF_ARGS=--record` from an empty build folder and without a
 stop. `signoff` ended in **SIGNOFF PASS** with 28 checks passed and six with
 nothing to judge, every one of the project's own checks passed, and
-`signoff run --release` on the same build @RELEASE@. The run's records and
+`signoff run --release` on the same build, from a checkout of the record
+commit with signoff/pending empty, ended in **SIGNOFF PASS** with 29 checks
+passed, its record check among them. The run's records and
 two flow changes that no whole run has carried yet were committed after the
 run's commit, a Metal4 pitch variable whose default keeps the release grid and
 the ECO's estimates of changed nets. RTL, benches, constraints and the
