@@ -41,7 +41,7 @@ sign-off configuration are those of the run's commit.
 | Static IR drop | 2% at 1.25 times the peak workload | 0.32% (VDD), 0.29% (VSS) at 1.25 x 87.64 mW | release-1.1b, 2b94268 |
 | Current density | under 70% of the DC limit at 1.25 times | Via1 67.8%, Via2 and Via3 36.1%, Via4 33.3%, TopVia1 24.3%, every metal at or below 20.3% | release-1.1b, 2b94268, current-density |
 | Routing, LVS | no open, no marker, LVS clean | routing 6 of 6, LVS clean (12 of 12) | release-1.1b, 2b94268 |
-| DRC | clean | clean (3 of 3; the deck's density rules were not run) | release-1.1b, 2b94268 |
+| DRC | clean | clean (3 of 3; the deck's density rules were not run, and the kit's extra rules were left out for a design of over 10,000 cells) | release-1.1b, 2b94268 |
 | Hand-off views | GDS, LEF, Liberty at two corners, netlists, SPEF, SDC by mode | all written; both tools load them (view-check) | release-1.1b, 2b94268 |
 | Electrical | Liberty slew, capacitance, fanout 8 | met in every mode (28 of 28) | release-1.1b, 2b94268 |
 | Antenna | ratio at most 200 | met | release-1.1b, 2b94268 |
