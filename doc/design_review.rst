@@ -582,7 +582,12 @@ read again, and the cases below were traced on that run's layouts.
        and the ECO ended after two rounds at +0.063 ns and +0.032 ns with no
        electrical pin. ``make eco-checks`` stops on split nets without
        estimates (case ``unestimated_nets``) and passes them once estimated.
-       No whole run carries the change yet (open)
+       On a copy of the release-1.1b run's routed layout round 1 read
+       +0.028 ns on estimates and -0.208 ns extracted from a start of
+       -0.132 ns (-1.219 ns in that run), with 9.71 pF estimated and 10.01
+       pF extracted on 137 changed nets, so on that layout the round is
+       still worse than its start, on the lane's power-estimate paths, for
+       a cause not yet traced. No whole run carries the change (open)
    * - F3
      - The plan bounded every clock driver at 200 fF at the slow corner, and the tree broke
        the bound at its top. In the release-1.1 run seven drivers stood above it on global

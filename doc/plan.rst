@@ -332,6 +332,19 @@ The ratios correct the averages, not the route of each net. In the comparison a 
 detour on global routes still moved the worst slack by more than a nanosecond, which is why
 the ECO repairs on extracted wires. All figures in this section are estimates from one layout.
 
+The ECO times every net that its repairs leave alone on the extraction of the round before.
+A net that a repair makes or reconnects has no extracted wire, and the kit's Liberty has no
+wire-load model, so without an estimate the timer gives such a net no wire at all. Each round
+therefore estimates every net from placement with the values above, reads the extraction over
+the estimate and estimates the nets changed so far once more. The repairs then estimate each
+net they touch, and the round reports the estimated and extracted wire of the nets it changed.
+In the release-1.1 run, before this step, a new buffer timed at 0.021 pF drove 0.176 pF once
+routed, and the first round's result read -0.235 ns against -0.065 ns at its start. With the
+step, on copies of the routed layouts (runs/eco-estimate.rst), the first round read +0.063 ns
+on the release-1.1 layout and -0.208 ns on the release-1.1b layout (start -0.132 ns, -1.219
+ns in that run), with the changed nets' wire within 3% of extraction in sum. Single nets still
+differ from their estimate by up to 2.4 times, since the estimate knows no detour.
+
 Clock tree
 ----------
 

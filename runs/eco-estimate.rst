@@ -33,3 +33,26 @@ the stage's ``reports/6_eco_1_estimates.txt``.
 
 ``make eco-checks`` passed on the same copy, with the new case ``unestimated_nets`` stopping on
 65 changed nets without wire and ``estimated_nets`` passing.
+
+On the release-1.1b layout
+--------------------------
+
+The ECO of the same commit then ran on a copy of the release-1.1b run's routed layout
+(runs/release-1.1b.rst) on 4 threads, beside that run's release check on 8. Only its first
+round was kept; the stage was stopped after round 1's extraction had been measured.
+
+===================  ========  =======  ========  ===============  ==========  ======
+Round                Setup ns  TNS ns   Hold ns   Electrical pins  Estimate    Time s
+===================  ========  =======  ========  ===============  ==========  ======
+Start (5_route)      -0.132    -0.244   +0.024    18
+Round 1, extracted   -0.208    -0.352   +0.023    1                +0.028      4,117
+===================  ========  =======  ========  ===============  ==========  ======
+
+The release-1.1b run itself read -1.219 ns after round 1 from the same start, without the
+estimates. Round 1 changed 137 nets, whose wire read 9.706 pF on the estimates and 10.007 pF
+extracted, so the estimates of changed nets held in sum. The result was still 0.076 ns worse
+than the start, on the same lane power-estimate paths: ``u_lane_b.sample1[7]`` drove 213 fF
+into a new ``sg13g2_buf_2``, ``fanout17138``, which drove 273 fF to 8 loads, and the path to
+``u_lane_b.u_power.energy[38]`` read +0.028 ns on the round's own timing and -0.208 ns
+extracted. Where the remaining 0.24 ns on that path comes from was not traced, so a first
+round that is no worse than its start is shown on the release-1.1 layout only.

@@ -46,3 +46,5 @@ release-1.1b,signoff,0.279,,0.056,,0,
 eco-estimate,route,-0.065,-0.213,-0.010,,0,
 eco-estimate,eco-1,0.063,0.000,0.032,,0,
 eco-estimate,eco-2,0.063,0.000,0.032,,0,1606516
+eco-estimate-1.1b,route,-0.132,-0.244,0.024,,0,
+eco-estimate-1.1b,eco-1,-0.208,-0.352,0.023,,,
