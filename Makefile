@@ -17,7 +17,7 @@ export MACROS MACRO_LEF MACRO_SLOW_LIB MACRO_FAST_LIB DONT_USE
 export SYNTH_PERIOD_PS SYNTH_DONT_USE ABC_DRIVER ABC_LOAD_FF
 export CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO MACRO_GAP MIDDLE_ROW_GAP PDN_METAL4_PITCH
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SIGNAL_LAYERS CLOCK_LAYERS
-export FLOW_SDC PLACE_DENSITY SETUP_MARGIN
+export FLOW_SDC PLACE_DENSITY SETUP_MARGIN ECO_ESTIMATES
 
 SDC := $(wildcard constraints/*.sdc)
 KIT_SCRIPT := flow/kit.tcl
@@ -111,7 +111,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 
 # Timing ECO on extracted parasitics
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_procs.tcl flow/macro_loads.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(DONT_USE))
+	$(call stamp,$(BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_procs.tcl flow/macro_loads.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(DONT_USE) $(ECO_ESTIMATES))
 
 $(BUILD)/6_final.odb: $(STAMPS)/eco
 	$(call run_stage,5_extract,STAGE=5_route $(OPENROAD) flow/extract.tcl)
@@ -124,7 +124,7 @@ $(BUILD)/6_final.odb: $(STAMPS)/eco
 # on it, since the router reports neither open nets nor minimum-area shapes. A failed result is
 # kept aside.
 $(STAMPS)/fix: $(STAMPS)/eco FORCE
-	$(call stamp,$(STAMPS)/eco flow/eco_fix.tcl flow/eco_procs.tcl flow/parasitics.tcl $(SDC),)
+	$(call stamp,$(STAMPS)/eco flow/eco_fix.tcl flow/eco_procs.tcl flow/parasitics.tcl $(SDC),$(ECO_ESTIMATES))
 
 $(BUILD)/6_fix.done: $(STAMPS)/fix $(BUILD)/6_final.odb
 	$(call run_stage,6_fix,$(OPENROAD) flow/eco_fix.tcl)

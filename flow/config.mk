@@ -51,6 +51,13 @@ PDN_METAL4_PITCH ?= 25.2
 SIGNAL_LAYERS := Metal2-TopMetal1
 CLOCK_LAYERS := Metal2-TopMetal1
 
+# Timing ECO
+# 1 gives every net that a repair changed a placement estimate under the extraction of the
+# others, stops a round on a changed net without wire and compares the estimates with the next
+# extraction (flow/eco_procs.tcl). 0 times changed nets as release 1.1 did, the default, so that
+# the ECO and fix stages rebuild release 1.1's database.
+ECO_ESTIMATES ?= 0
+
 # Placement
 FLOW_SDC := constraints/func.sdc
 PLACE_DENSITY := 0.60

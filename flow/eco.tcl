@@ -9,8 +9,10 @@ keep_clock_trees
 
 # Repair in rounds
 # Each round measures the extracted layout in every mode, repairs it and routes the changes, for
-# three rounds at most. New wires are extracted in a separate process, since extraction in this
-# session would drop the router's patches.
+# three rounds at most. With ECO_ESTIMATES at 1, nets that the round changes are timed on
+# placement estimates; at 0 they carry no wire until the next extraction, as in release 1.1.
+# New wires are extracted in a separate process, since extraction in this session would drop
+# the router's patches.
 set stage 5_route
 set round 0
 while {1} {
@@ -31,11 +33,15 @@ while {1} {
   remove_fillers
   global_route -start_incremental
   split_wide_nets
-  estimate_changes $label $record
+  if {$::env(ECO_ESTIMATES)} {
+    estimate_changes $label $record
+  }
   repair_modes $left 6_eco_$round
   strengthen_drivers 6_eco_$round eco$round
   delay_scan_pins eco${round}
-  set estimates [check_estimates $record]
+  if {$::env(ECO_ESTIMATES)} {
+    set estimates [check_estimates $record]
+  }
 
   # Place and route the changes
   # A round that changed no net would only repeat itself, so the rounds end there.
@@ -51,7 +57,9 @@ while {1} {
   exec env STAGE=$stage openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/extract.tcl \
     >@ stdout 2>@ stderr
   read_parasitics $stage
-  compare_estimates $estimates $stage
+  if {$::env(ECO_ESTIMATES)} {
+    compare_estimates $estimates $stage
+  }
   puts "eco: round $round took [expr {[clock seconds] - $start}] s"
 }
 if {[dict get $left setup] < 0 || [dict get $left hold] < 0 || [llength [dict get $left electrical]]} {

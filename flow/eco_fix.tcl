@@ -23,10 +23,14 @@ if {[dict get $left hold] >= 0 && ![llength [dict get $left electrical]]} {
 set record [record_layout]
 remove_fillers
 global_route -start_incremental
-estimate_changes 6_final $record
+if {$::env(ECO_ESTIMATES)} {
+  estimate_changes 6_final $record
+}
 strengthen_drivers 6_fix fix
 delay_scan_pins fix
-check_estimates $record
+if {$::env(ECO_ESTIMATES)} {
+  check_estimates $record
+}
 
 # Place and route the changes
 place_changed $record
