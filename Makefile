@@ -40,12 +40,13 @@ define stamp
 endef
 
 # Run one stage with its log and run time
+# A third argument names another build folder.
 define run_stage
-	@mkdir -p $(BUILD)/reports $(LOGS)
+	@mkdir -p $(or $(3),$(BUILD))/reports $(or $(3),$(BUILD))/logs
 	@echo "== $(1)"
 	@start=$$(date +%s); \
-	$(2) 2>&1 | tee $(LOGS)/$(1).log; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/stage_times.txt
+	$(2) 2>&1 | tee $(or $(3),$(BUILD))/logs/$(1).log; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(or $(3),$(BUILD))/stage_times.txt
 endef
 
 # Synthesis
@@ -127,21 +128,44 @@ $(STAMPS)/fix: $(STAMPS)/eco FORCE
 	$(call stamp,$(STAMPS)/eco flow/eco_fix.tcl flow/eco_procs.tcl flow/parasitics.tcl $(SDC),$(ECO_ESTIMATES))
 
 $(BUILD)/6_fix.done: $(STAMPS)/fix $(BUILD)/6_final.odb
-	$(call run_stage,6_fix,$(OPENROAD) flow/eco_fix.tcl)
-	mv $(BUILD)/6_fix.odb $(BUILD)/6_final.odb
-	mv $(BUILD)/6_fix.def $(BUILD)/6_final.def
+	$(call fix_stage,$(BUILD),$(DESIGN))
+
+# Fix, routing check, GDS and views of a build folder
+# Arguments: the build folder and the sign-off configuration's name.
+define fix_stage
+	$(call run_stage,6_fix,BUILD=$(1) $(OPENROAD) flow/eco_fix.tcl,$(1))
+	mv $(1)/6_fix.odb $(1)/6_final.odb
+	mv $(1)/6_fix.def $(1)/6_final.def
 	@echo "== 6_fix_routing"
-	@signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only routing -j $(THREADS) --out $(BUILD)/fix_routing \
-	  2>&1 | tee $(LOGS)/6_fix_routing.log \
-	  || { cp $(BUILD)/6_final.odb $(BUILD)/6_final_failed.odb; echo "fix: sign-off's routing check failed on the result"; exit 1; }
+	@signoff run signoff/$(2).toml -D build=$(1) --only routing -j $(THREADS) --out $(1)/fix_routing \
+	  2>&1 | tee $(1)/logs/6_fix_routing.log \
+	  || { cp $(1)/6_final.odb $(1)/6_final_failed.odb; echo "fix: sign-off's routing check failed on the result"; exit 1; }
 	touch $@
+endef
+
+define gds_stage
+	$(call run_stage,6_gds,BUILD=$(1) klayout -zz -r flow/stream.py,$(1))
+endef
+
+define views_stage
+	@mkdir -p $(1)/views
+	$(call run_stage,6_finish,BUILD=$(1) $(OPENROAD) flow/finish.tcl,$(1))
+	$(call run_stage,6_extract,BUILD=$(1) STAGE=6_final $(OPENROAD) flow/extract.tcl,$(1))
+	$(call run_stage,6_view_slow,BUILD=$(1) CORNER=slow MODE=func $(OPENROAD) flow/timing_view.tcl,$(1))
+	$(call run_stage,6_view_fast,BUILD=$(1) CORNER=fast MODE=func $(OPENROAD) flow/timing_view.tcl,$(1))
+	$(call run_stage,6_view_mbist,BUILD=$(1) CORNER=slow MODE=mbist $(OPENROAD) flow/timing_view.tcl,$(1))
+	$(call run_stage,6_view_shift,BUILD=$(1) CORNER=slow MODE=shift $(OPENROAD) flow/timing_view.tcl,$(1))
+	cp $(1)/6_final_slow.spef $(1)/views/$(DESIGN)_slow.spef
+	cp $(1)/6_final_fast.spef $(1)/views/$(DESIGN)_fast.spef
+	cp $(1)/6_final.gds $(1)/views/$(DESIGN).gds
+endef
 
 # GDS
 $(STAMPS)/gds: $(BUILD)/6_fix.done FORCE
 	$(call stamp,$(BUILD)/6_final.def flow/stream.py,$(CELL_GDS) $(MACRO_GDS))
 
 $(BUILD)/6_final.gds: $(STAMPS)/gds
-	$(call run_stage,6_gds,klayout -zz -r flow/stream.py)
+	$(call gds_stage,$(BUILD))
 
 # Hand-off views
 # Each Liberty view comes from a session that holds its own corner only.
@@ -149,29 +173,121 @@ $(STAMPS)/views: $(BUILD)/6_fix.done FORCE
 	$(call stamp,$(BUILD)/6_final.odb flow/finish.tcl flow/extract.tcl flow/timing_view.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB))
 
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views $(BUILD)/6_final.gds
-	@mkdir -p $(VIEWS)
-	$(call run_stage,6_finish,$(OPENROAD) flow/finish.tcl)
-	$(call run_stage,6_extract,STAGE=6_final $(OPENROAD) flow/extract.tcl)
-	$(call run_stage,6_view_slow,CORNER=slow MODE=func $(OPENROAD) flow/timing_view.tcl)
-	$(call run_stage,6_view_fast,CORNER=fast MODE=func $(OPENROAD) flow/timing_view.tcl)
-	$(call run_stage,6_view_mbist,CORNER=slow MODE=mbist $(OPENROAD) flow/timing_view.tcl)
-	$(call run_stage,6_view_shift,CORNER=slow MODE=shift $(OPENROAD) flow/timing_view.tcl)
-	cp $(BUILD)/6_final_slow.spef $(VIEWS)/$(DESIGN)_slow.spef
-	cp $(BUILD)/6_final_fast.spef $(VIEWS)/$(DESIGN)_fast.spef
-	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	$(call views_stage,$(BUILD))
+
+# ECO 1, NOISE_A and NOISE_B
+# The RTL and bench changes are patches applied to a copy in the ECO's build folder, which
+# eco/eco1/design.json names. The edit works on release 1.1's routed database and writes its
+# routed result as 5_route.odb of the ECO's folder, so that the timing ECO, the final fix, the GDS
+# and the views run there with release 1.1's scripts.
+ECO_BUILD := build/$(DESIGN)_eco1
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_SRC := $(ECO_BUILD)/src
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO_RTL = $(shell jq -r '.files[]' eco/eco1/design.json)
+
+.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-lef
+
+$(ECO_STAMPS)/src: FORCE
+	$(call stamp,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*),)
+
+$(ECO_SRC)/patched: $(ECO_STAMPS)/src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do echo "eco1: applying $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch; done
+	touch $@
+
+eco1-src: $(ECO_SRC)/patched
+
+# Synthesize the patched copy with the frozen script
+$(ECO_STAMPS)/synth: $(ECO_SRC)/patched FORCE
+	$(call stamp,$(ECO_RTL) flow/synth.tcl,$(ORDER) $(SYNTH_PERIOD_PS) $(SYNTH_DONT_USE) $(ABC_DRIVER) $(ABC_LOAD_FF) $(CELL_SLOW_LIB) $(MACRO_SLOW_LIB))
+
+$(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth
+	$(call run_stage,1_synth,BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" yosys -q -l $(ECO_BUILD)/logs/1_synth.yosys.log -c flow/synth.tcl,$(ECO_BUILD))
+
+eco1-synth: $(ECO_BUILD)/1_synth.v
+
+# Edit release 1.1's routed database
+# The edit starts from release 1.1's extracted parasitics, copied beside it as 6_base.
+$(ECO_STAMPS)/edit: $(ECO_BUILD)/1_synth.v $(BUILD)/6_fix.done FORCE
+	$(call stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef scripts/eco_cones.py eco/eco1/registers.txt flow/eco1.tcl flow/eco_procs.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(DONT_USE))
+
+$(ECO_BUILD)/5_route.odb: $(ECO_STAMPS)/edit
+	cp $(BUILD)/6_final_slow.spef $(ECO_BUILD)/6_base_slow.spef
+	cp $(BUILD)/6_final_fast.spef $(ECO_BUILD)/6_base_fast.spef
+	$(call run_stage,6_eco1_edit,BUILD=$(ECO_BUILD) BASE=$(BUILD) $(OPENROAD) flow/eco1.tcl,$(ECO_BUILD))
+
+# Repair timing on the edit
+$(ECO_STAMPS)/eco: $(ECO_BUILD)/5_route.odb FORCE
+	$(call stamp,$(ECO_BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_procs.tcl flow/macro_loads.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(DONT_USE) $(ECO_ESTIMATES))
+
+$(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/eco
+	$(call run_stage,5_extract,BUILD=$(ECO_BUILD) STAGE=5_route $(OPENROAD) flow/extract.tcl,$(ECO_BUILD))
+	$(call run_stage,6_eco,BUILD=$(ECO_BUILD) $(OPENROAD) flow/eco.tcl,$(ECO_BUILD))
+
+$(ECO_STAMPS)/fix: $(ECO_STAMPS)/eco FORCE
+	$(call stamp,$(ECO_STAMPS)/eco flow/eco_fix.tcl flow/eco_procs.tcl flow/parasitics.tcl $(SDC),$(ECO_ESTIMATES))
+
+$(ECO_BUILD)/6_fix.done: $(ECO_STAMPS)/fix $(ECO_BUILD)/6_final.odb
+	$(call fix_stage,$(ECO_BUILD),$(DESIGN)_eco1)
+
+eco1: $(ECO_BUILD)/6_fix.done
+
+# GDS and views of the ECO
+$(ECO_STAMPS)/gds: $(ECO_BUILD)/6_fix.done FORCE
+	$(call stamp,$(ECO_BUILD)/6_final.def flow/stream.py,$(CELL_GDS) $(MACRO_GDS))
+
+$(ECO_BUILD)/6_final.gds: $(ECO_STAMPS)/gds
+	$(call gds_stage,$(ECO_BUILD))
+
+$(ECO_STAMPS)/views: $(ECO_BUILD)/6_fix.done FORCE
+	$(call stamp,$(ECO_BUILD)/6_final.odb flow/finish.tcl flow/extract.tcl flow/timing_view.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB))
+
+$(ECO_VIEWS)/$(DESIGN).lef: $(ECO_STAMPS)/views $(ECO_BUILD)/6_final.gds
+	$(call views_stage,$(ECO_BUILD))
+
+eco1-views: $(ECO_VIEWS)/$(DESIGN).lef
+
+# The ECO keeps the abstract
+eco1-lef: $(VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef
+	@cmp $(VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef \
+	  && echo "eco1-lef: PASS, the ECO's LEF equals release 1.1's" \
+	  || { echo "eco1-lef: FAIL, the ECO's LEF differs from release 1.1's"; exit 1; }
+
+views: eco1-lef
 
 # Sign-off from the committed files
-# Every stage is built first, then the sign-off command and the project's own checks run, each
-# even when one before it fails. SIGNOFF_ARGS=--record writes the run's figures to
-# runs/signoff.csv.
+# Every stage is built first, then the sign-off command and the project's own checks run on
+# release 1.1 and on ECO 1, each even when one before it fails. The two can run side by side
+# (make -j2 signoff). SIGNOFF_ARGS go to both runs and ECO1_SIGNOFF_ARGS to ECO 1's alone, so
+# that ECO1_SIGNOFF_ARGS=--record writes ECO 1's figures to runs/signoff.csv while release 1.1's
+# run is held to its recorded figures.
 SIGNOFF_ARGS ?=
+ECO1_SIGNOFF_ARGS ?=
 
-signoff: $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).lef
+.PHONY: signoff signoff-base signoff-eco1 own-checks-eco1
+
+signoff:
+	@$(MAKE) --no-print-directory -k signoff-base signoff-eco1 \
+	  && echo "make signoff: PASS" || { echo "make signoff: FAIL"; exit 1; }
+
+signoff-base: $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).lef
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "make signoff: PASS"
+	if [ -n "$$failed" ]; then echo "signoff-base: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff-base: PASS"
+
+signoff-eco1: $(ECO_BUILD)/6_final.gds $(ECO_VIEWS)/$(DESIGN).lef eco1-lef
+	@failed=""; \
+	signoff run signoff/$(DESIGN)_eco1.toml -D base=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) $(ECO1_SIGNOFF_ARGS) \
+	  || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks-eco1 || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff-eco1: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff-eco1: PASS"
 
 # Floorplan and layer check
 check-floorplan: $(BUILD)/3_place.odb
@@ -185,8 +301,10 @@ early: $(BUILD)/3_place.odb
 # The final netlist carries the clock tree, hold and repair buffers. The chains keep the order
 # that placement stitched.
 .PHONY: scan-sim
+SCAN_CHAINS ?= $(BUILD)/reports/3_place_scan_chains.txt
+
 scan-sim:
-	scripts/scan_shift_sim --netlist $(VIEWS)/$(DESIGN).v --chains $(BUILD)/reports/3_place_scan_chains.txt --out $(BUILD)/scan_sim
+	scripts/scan_shift_sim --netlist $(VIEWS)/$(DESIGN).v --chains $(SCAN_CHAINS) --out $(BUILD)/scan_sim
 
 # Cell counts for the predictor order
 # Mapping buffers are left out, since the floorplan removes them.
@@ -211,6 +329,9 @@ model:
 # Continuous integration
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory eco1-src
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench
+	$(MAKE) --no-print-directory eco-cones-check
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
@@ -221,18 +342,19 @@ clean:
 FORCE:
 
 # Own checks
-CHECKS := build/checks
+CHECKS ?= build/checks
 FINAL_ODB ?= $(BUILD)/6_final.odb
 FINAL_GDS ?= $(BUILD)/6_final.gds
 # Extracted parasitics of the final database, one file per corner
 CLOCK_SPEF ?= $(BUILD)/6_final_
-SIGNOFF_IR := build/signoff/$(DESIGN)/ir
+SIGNOFF_IR ?= build/signoff/$(DESIGN)/ir
 
 .PHONY: xcheck clock-report current-density tm2-spacing own-checks
 
 # Four-state reset check
 xcheck:
-	scripts/xcheck.sh $(XCHECK_ARGS)
+	XCHECK_DESIGN=$(or $(XCHECK_DESIGN),design.json) XCHECK_DIR=$(or $(XCHECK_DIR),$(CHECKS)/xcheck) \
+	  scripts/xcheck.sh $(XCHECK_ARGS)
 
 # Clock tree at both corners
 clock-report:
@@ -287,6 +409,11 @@ view-check:
 eco-checks:
 	ROUTED_ODB=$(BUILD)/5_route.odb OUT=$(CHECKS)/eco_checks $(OPENROAD) tests/cases/eco_checks/run.tcl
 
+# Cone finder stops on bad inputs
+.PHONY: eco-cones-check
+eco-cones-check:
+	OUT=$(CHECKS)/eco_cones tests/cases/eco_cones/run.sh
+
 # Pin table of the final database
 pins:
 	openroad -python -exit scripts/pin_table.py $(FINAL_ODB) doc/pins.rst
@@ -302,3 +429,10 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
+
+# Every own check on ECO 1's layout
+# The ECO keeps release 1.1's scan chains, and the reset check reads the patched RTL.
+own-checks-eco1:
+	@$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) CHECKS=$(ECO_BUILD)/checks \
+	  SIGNOFF_IR=build/signoff/$(DESIGN)_eco1/ir SCAN_CHAINS=$(BUILD)/reports/3_place_scan_chains.txt \
+	  XCHECK_DESIGN=eco/eco1/design.json XCHECK_DIR=$(ECO_BUILD)/checks/xcheck

@@ -200,6 +200,8 @@ Offset   Name      Kind  Reset        Fields
 0x02C    LOST      RW    0            15:0 triggers lost to a full queue since reset, saturating;
                                       any write clears it
 0x030    MBIST     RO    0            10:0 fail flag of each macro in the last run
+0x034    NOISE_A   RO    0            25:0 envelope mean of lane A (release 1.2)
+0x038    NOISE_B   RO    0            25:0 envelope mean of lane B (release 1.2)
 0x040    COEF_A    RO    0            15:0 coefficient w_k of lane A at 0x040 + 4(k - 1), sign-extended
 0x060    COEF_B    RO    0            15:0 coefficient w_k of lane B at 0x060 + 4(k - 1), sign-extended
 =======  ========  ====  ===========  ============================================================
@@ -208,6 +210,19 @@ COEF_A and COEF_B have ORDER registers each. A read returns the value at one
 edge during the access. The MBIST flags are numbered: 0 delay line A, 1 delay
 line B, 2 to 5 bank 0 (A raw, A whitened, B raw, B whitened), 6 to 9 bank 1 in
 the same order, 10 event queue.
+
+NOISE_A and NOISE_B were added in release 1.2, so that the station can log the
+noise level of each polarization. Each returns the running mean M of its lane's
+envelope, the value that THRESH multiplies, and a read returns the value at one
+edge during the access, as a COEF read does. Both read 0 after
+``sample_rst_n`` and until the first start. Each start loads MFLOOR. While the
+path runs, M moves once for each pair, a few clocks after the pair is taken, so
+a read returns M after a pair taken shortly before that edge. The reference
+model gives M after every pair. When the path stops, the pairs already taken
+still update M, which then keeps its value, through an MBIST run as well, until
+the next start loads MFLOOR again. Writes to NOISE_A and NOISE_B are ignored
+without error. In release 1.1 both addresses were unlisted and returned
+``apb_slverr``.
 
 APB transfers
 ~~~~~~~~~~~~~

@@ -17,7 +17,7 @@ fail() {
 # Collect sources
 command -v iverilog > /dev/null || fail "iverilog not found"
 command -v vvp > /dev/null || fail "vvp not found"
-mapfile -t rtl < <(jq -r '.files[]' design.json)
+mapfile -t rtl < <(jq -r ".files[]" "${XCHECK_DESIGN:-design.json}")
 [ ${#rtl[@]} -gt 0 ] || fail "design.json lists no RTL"
 models=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
   "$memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$memories/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
