@@ -345,6 +345,14 @@ on the release-1.1 layout and -0.208 ns on the release-1.1b layout (start -0.132
 ns in that run), with the changed nets' wire within 3% of extraction in sum. Single nets still
 differ from their estimate by up to 2.4 times, since the estimate knows no detour.
 
+The step is set by ``ECO_ESTIMATES`` in flow/config.mk and acts on the ECO and the final fix
+alike. At 0, the default, both stages time changed nets as release 1.1 did, with no wire until
+the next extraction, so that ``make`` rebuilds release 1.1's database. At 1 both stages estimate
+the changed nets as described here, stop a round on a changed net whose pins lie more than 10 um
+apart and that carries no wire, and the ECO writes each round's estimated and extracted wire to
+reports/6_eco_N_estimates.txt. The setting is part of both stages' inputs, so a change reruns
+them.
+
 Clock tree
 ----------
 
@@ -919,3 +927,80 @@ func     ``test_mode`` = 0, ``test_scan_en`` = 0, both clocks at speed
 mbist    as func, with the MBIST controller running
 shift    ``test_mode`` = 1, ``test_scan_en`` = 1, both clocks at 20 MHz
 =======  ====================================================================
+
+ECO 1, noise levels
+-------------------
+
+Release 1.2 makes each lane's envelope mean M readable as NOISE_A (0x034) and NOISE_B (0x038),
+as the interface specification gives. The RTL of release 1.1 is frozen, so the change is made on
+release 1.1's routed database, and the RTL and bench changes are patches in eco/eco1/ that the
+build applies to a copy.
+
+Changes by unit
+~~~~~~~~~~~~~~~
+
+==============  ===================================================================
+Unit            Change
+==============  ===================================================================
+envelope        the mean register ``mean`` drives a new output ``noise``
+lane            passes ``noise`` up
+radio_trigger   two 26-bit nets ``noise_a`` and ``noise_b`` from the lanes to the register file
+register_file   word addresses 0x00D and 0x00E read ``noise_a`` and ``noise_b`` and no longer
+                raise ``access_error``
+==============  ===================================================================
+
+No register is added. The mean registers stay as they are, and what changes is the fan-in of
+the bridge's response registers, ``u_apb_bridge.rdata_hold[25:0]`` and
+``u_apb_bridge.error_hold``, which take the register file's read data and error flag at one
+edge of an access. The read thus behaves as a COEF read does.
+
+Read path timing
+~~~~~~~~~~~~~~~~
+
+The new paths run from the 52 mean registers through the register file's read multiplexer to
+``rdata_hold`` within one ``sample_clk`` period of 8.333 ns, less the 0.25 ns of uncertainty
+at the slow corner. In release 1.1's layout the mean registers of lane A sit about
+(841, 472) um on average, those of lane B about (857, 418) um, and ``rdata_hold`` about
+(792, 548) um, so the wire between them is some 200 um at most and needs no repeater. The
+budget at the slow corner is about 0.5 ns clock to output, 0.3 ns of wire, 2 ns for the address
+decode and multiplexer, as the COEF read path takes, and 0.2 ns of setup, which leaves about
+5 ns. Both ends hang on the same ``sample_clk`` tree, so hold needs at most the delay cells that
+the timing ECO adds. These are estimates from the placement and the slow Liberty, not a timed
+path.
+
+Cells
+~~~~~
+
+Synthesis of the patched RTL with the frozen script changes the logic of 27 register inputs,
+the 26 read data bits and the error flag, and builds their cones from 494 cells. Where a net of
+the same logic exists in the database, the new cone reads it instead of copying its cells. The
+old cones' cells that nothing else reads are removed. The ECO therefore expects a few hundred
+cells added, about as many removed, and some hundreds of nets routed again, besides the timing
+ECO's own repairs. The targets of the ECO's sign-off bound cells added, cells removed and nets
+rerouted from these figures.
+
+Taking the cones into the database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis also restructures logic that the patch does not touch, and no tool computes a
+functional patch, so the ECO finds the changed logic itself (scripts/eco_cones.py).
+
+1. The patched copy is synthesized with flow/synth.tcl as it stands.
+2. Both netlists are read through Yosys. Each net is signed by the logic behind it down to
+   registers, macros and ports, which match by name. The mean registers, which the patched
+   netlist names after the new top-level nets, are mapped back by eco/eco1/registers.txt.
+3. A register input whose signature differs and whose value differs over 16,384 random
+   patterns of the leaves is changed. Any other input that synthesis restructured keeps its
+   cells in the database, and sign-off's equivalence check proves the whole netlist against
+   the patched synthesis.
+4. flow/eco1.tcl reads release 1.1's database, adds the new cells, moves each changed input to
+   its new cone, sweeps the gates behind the moved inputs that drive nothing, places each new
+   cell at the centre of the cells it connects and legalizes it with every other cell locked,
+   routes the changed nets incrementally, repairs antennas and fills. It stops on a router
+   marker, an antenna left after three repairs or a clock net without wire.
+5. The result takes the place of 5_route.odb in the ECO's build folder, and the timing ECO
+   (flow/eco.tcl), the final fix, the GDS and the views then run there unchanged.
+
+The ECO keeps the ports, pins, pin order, outline, clock tree and placement of release 1.1,
+which the ECO's sign-off checks against release 1.1's database, and its LEF must equal
+release 1.1's.
