@@ -959,14 +959,17 @@ Read path timing
 
 The new paths run from the 52 mean registers through the register file's read multiplexer to
 ``rdata_hold`` within one ``sample_clk`` period of 8.333 ns, less the 0.25 ns of uncertainty
-at the slow corner. In release 1.1's layout the mean registers of lane A sit about
-(841, 472) um on average, those of lane B about (857, 418) um, and ``rdata_hold`` about
-(792, 548) um, so the wire between them is some 200 um at most and needs no repeater. The
-budget at the slow corner is about 0.5 ns clock to output, 0.3 ns of wire, 2 ns for the address
-decode and multiplexer, as the COEF read path takes, and 0.2 ns of setup, which leaves about
-5 ns. Both ends hang on the same ``sample_clk`` tree, so hold needs at most the delay cells that
-the timing ECO adds. These are estimates from the placement and the slow Liberty, not a timed
-path.
+at the slow corner. In the release-1.1b run's final layout the mean registers of lane A lie
+between (1,611, 850) and (1,741, 1,013) um, those of lane B between (1,522, 820) and
+(1,834, 854) um, and ``rdata_hold`` between (1,446, 1,017) and (1,704, 1,142) um, all east of
+the macro rows beside the register file. The longest pair of ends is some 700 um apart, less
+than the COEF read path of the same multiplexer, whose coefficient registers of lane A sit
+about (1,003, 909) um. The budget at the slow corner is about 0.5 ns clock to output, 1 ns of
+wire and repeaters, 2 ns for the address decode and multiplexer, and 0.2 ns of setup, which
+leaves about 4 ns. The mean registers also feed their own update and the threshold compare,
+so the new load on their outputs is left to the timing ECO's repairs. Both ends hang on the
+same ``sample_clk`` tree, so hold needs at most the delay cells that the timing ECO adds. These
+are estimates from the placement and the slow Liberty, not a timed path.
 
 Cells
 ~~~~~

@@ -365,6 +365,11 @@ def write_case(folder, name, config, result, pairs):
     write_lines(base + ".res", pack_pairs(result.lane_a.residual, result.lane_b.residual, pairs), 12)
     write_lines(base + ".trg", [t.word() for t in triggers] or [0], 16)
 
+    # Means through the zero tail, which the bench drives after the last pair
+    lines = pairs + TAIL_PAIRS
+    means = [(b << 32) | a for a, b in zip(result.lane_a.mean[:lines], result.lane_b.mean[:lines])]
+    write_lines(base + ".mean", means, 16)
+
 
 def main():
     parser = argparse.ArgumentParser(description="write the radio_trigger test cases")

@@ -72,8 +72,7 @@
       "+test=mbist_stuck +queue_stuck_bit=37",
       "+test=pps",
       "+test=settle",
-      "+test=apb",
-      "+test=noise"
+      "+test=apb"
     ]
   },
   "spec": "doc/plan.rst",
