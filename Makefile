@@ -251,6 +251,13 @@ $(ECO_VIEWS)/$(DESIGN).lef: $(ECO_STAMPS)/views $(ECO_BUILD)/6_final.gds
 
 eco1-views: $(ECO_VIEWS)/$(DESIGN).lef
 
+# Exceptions of the frozen check
+# The list of release 1.1's cells that the ECO removes or moves is committed, so that sign-off
+# holds a rebuild to the same change.
+.PHONY: eco1-frozen
+eco1-frozen: $(ECO_BUILD)/6_fix.done
+	python3 scripts/eco_frozen.py $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def signoff/$(DESIGN)_eco1_frozen.toml
+
 # The ECO keeps the abstract
 eco1-lef: $(VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef
 	@cmp $(VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef \
@@ -262,11 +269,15 @@ views: eco1-lef
 # Sign-off from the committed files
 # Every stage is built first, then the sign-off command and the project's own checks run on
 # release 1.1 and on ECO 1, each even when one before it fails. The two can run side by side
-# (make -j2 signoff). SIGNOFF_ARGS go to both runs and ECO1_SIGNOFF_ARGS to ECO 1's alone, so
-# that ECO1_SIGNOFF_ARGS=--record writes ECO 1's figures to runs/signoff.csv while release 1.1's
-# run is held to its recorded figures.
+# (make -j2 signoff). SIGNOFF_ARGS go to both runs, BASE_SIGNOFF_ARGS to release 1.1's and
+# ECO1_SIGNOFF_ARGS to ECO 1's alone, so that ECO1_SIGNOFF_ARGS=--record writes ECO 1's figures to
+# runs/signoff.csv while release 1.1's run is held to its recorded figures.
+# ECO1_RECORD_CHECKS records those checks' figures in a run of their own first, so that the
+# sign-off run after it may be a release run, which compares with the record.
 SIGNOFF_ARGS ?=
+BASE_SIGNOFF_ARGS ?=
 ECO1_SIGNOFF_ARGS ?=
+ECO1_RECORD_CHECKS ?=
 
 .PHONY: signoff signoff-base signoff-eco1 own-checks-eco1
 
@@ -276,13 +287,18 @@ signoff:
 
 signoff-base: $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).lef
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) $(BASE_SIGNOFF_ARGS) \
+	  || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff-base: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff-base: PASS"
 
 signoff-eco1: $(ECO_BUILD)/6_final.gds $(ECO_VIEWS)/$(DESIGN).lef eco1-lef
 	@failed=""; \
+	if [ -n "$(ECO1_RECORD_CHECKS)" ]; then \
+	  signoff run signoff/$(DESIGN)_eco1.toml -D base=$(BUILD) -j $(THREADS) --record --only $(ECO1_RECORD_CHECKS) \
+	    --out $(ECO_BUILD)/record || failed="$$failed record"; \
+	fi; \
 	signoff run signoff/$(DESIGN)_eco1.toml -D base=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) $(ECO1_SIGNOFF_ARGS) \
 	  || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks-eco1 || failed="$$failed own-checks"; \

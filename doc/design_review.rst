@@ -613,3 +613,100 @@ read again, and the cases below were traced on that run's layouts.
        current density read Via1 67.8% (VDD) and 62.4% (VSS) at worst, and
        52.8% (VDD) and 53.9% (VSS) at the stacks of the macro branch's
        driver (85.9 uW)
+
+ECO 1 review
+------------
+
+The plan's ECO 1 section and the interface specification's NOISE_A and NOISE_B paragraph were
+read afresh against the requirements and the rest of the specification alone, without the RTL,
+scripts or runs. The rows below are the faults found, with what was done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - NOISE reads the frozen mean register, whose reset value, load at a start and behaviour
+       while stopped the specification had never made visible. A register without reset,
+       one that moves while stopped or one loaded at the ENABLE write would give other reads
+       than the new paragraph states, and the ECO would then need more than the read path.
+     - serious
+     - The interface specification states what a read returns after reset, before the first
+       start, at a start, while running, after a stop and through MBIST. The frozen register
+       matches it: it resets to 0, loads MFLOOR at the start and moves only for a pair taken,
+       and a start drops pairs in flight. No register is changed.
+     - The bench's NOISE checks within ``apb``: reset, after an MFLOOR write, armed for
+       1PPS, exactly MFLOOR at two starts, 251 reads while running against the model, held
+       after a stop and through MBIST, after each reset. ``xcheck`` on the patched RTL
+   * - G2
+     - The cone finder called an input changed when its value differed over 16,384 random
+       patterns. A read data bit differs only for two addresses of 1,024 with the access on
+       and the mean bit set, about 4 hits in 16,384, so one of the 26 bits could be missed
+       and keep its old cone.
+     - serious
+     - 262,144 patterns, about 64 hits for a difference of one in 4,096, so a miss is
+       below e^-60. The finder's decision is still not a proof; sign-off's equivalence
+       check proves the final netlist against the patched synthesis.
+     - ``make eco-cones-check`` (a one-minterm change over 12 inputs is found, a restructured
+       cone is kept, an added register stops the finder); sign-off equiv on the ECO's layout
+   * - G3
+     - The plan named no base database and no rule for cells that the timing ECO resizes,
+       whose legalization can move release 1.1's cells and break the frozen placement.
+     - serious
+     - The base is release 1.1's 6_final.odb after the final fix, as ``make`` rebuilds it.
+       The edit places only new cells with every other cell locked. The timing ECO's
+       rounds keep release 1.1's scripts, and any cell they move or remove shows in
+       sign-off's frozen check.
+     - sign-off frozen (placement, clock tree, pins, pin order, outline, ports) against the
+       base database
+   * - G4
+     - The base layout is filled, so new cells and antenna diodes could find no free site.
+     - moderate
+     - Fill is removed before the edit and placed again after the route, as in the timing
+       ECO. The edit stops on a placement failure.
+     - the edit's log (placement failures 0), sign-off DRC and LVS
+   * - G5
+     - The plan's read path figures averaged the registers' places wrongly and put them in
+       the macro band, and gave no worst distance.
+     - moderate
+     - Places read again from the release-1.1b layout, with the worst pair of ends (about
+       700 um) and the COEF read path beside it. The mean registers' extra load is left to
+       the timing ECO.
+     - sign-off timing and electrical on the ECO's layout
+   * - G6
+     - The plan did not say whether ECO 1's timing rounds estimate changed nets.
+     - moderate
+     - ECO 1 runs with ``ECO_ESTIMATES`` at its default of 0, release 1.1's ECO, since the
+       edit's own nets are routed and extracted before the first round. The plan says so.
+     - the ECO's round reports
+   * - G7
+     - The patched netlist names the mean registers after the new top-level nets, the
+       database keeps release 1.1's names, and equivalence might not match them.
+     - moderate
+     - eco/eco1/registers.txt maps the names for the cone finder. Sign-off's equivalence
+       matches renamed registers itself.
+     - sign-off equiv on the ECO's layout
+   * - G8
+     - The value held after a stop was undefined: pairs in flight might or might not update
+       the mean.
+     - moderate
+     - The specification states that pairs already taken still update M after a stop.
+     - the bench's read after a stop against the model's window, and its hold through
+       300 pairs and an MBIST run
+   * - G9
+     - "M after the last pair whose envelope was formed at that edge" is one pair off the
+       register's timing.
+     - minor
+     - Reworded: a read returns M after a pair taken shortly before that edge.
+     - the bench's window check while running
+   * - G10
+     - The cell and rerouted-net bounds were words, not numbers.
+     - minor
+     - The ECO's sign-off goals bound cells added, cells removed and nets rerouted from the
+       edit on a copy of the release-1.1b layout (plan, ECO 1).
+     - sign-off goals on the ECO's layout

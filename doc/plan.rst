@@ -977,10 +977,16 @@ Cells
 Synthesis of the patched RTL with the frozen script changes the logic of 27 register inputs,
 the 26 read data bits and the error flag, and builds their cones from 494 cells. Where a net of
 the same logic exists in the database, the new cone reads it instead of copying its cells. The
-old cones' cells that nothing else reads are removed. The ECO therefore expects a few hundred
-cells added, about as many removed, and some hundreds of nets routed again, besides the timing
-ECO's own repairs. The targets of the ECO's sign-off bound cells added, cells removed and nets
-rerouted from these figures.
+old cones' cells that nothing else reads are removed. On a copy of the release-1.1b run's final
+layout the edit added 415 cells, reading 77 nets of the database, swept 328 and routed 1,220
+nets again, and antenna repair added its diodes. The edit's result read -4.04 ns of setup and
+67 electrical pins, since the synthesized cones carry no buffers, and the timing ECO's two
+rounds closed it at +0.029 ns extracted. Sign-off's frozen check then counted 493 cells added,
+328 removed, 27 resized, 12 moved and 1,906 nets rerouted against release 1.1. The 12 moved
+cells are ones that the timing ECO resized and the legalizer shifted. The ECO's sign-off bounds
+cells added at 650, cells removed at 400 and nets rerouted at 2,500, and lists the removed and
+moved cells as frozen exceptions (signoff/radio_trigger_eco1_frozen.toml, written by
+``make eco1-frozen``).
 
 Taking the cones into the database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1002,8 +1008,13 @@ functional patch, so the ECO finds the changed logic itself (scripts/eco_cones.p
    routes the changed nets incrementally, repairs antennas and fills. It stops on a router
    marker, an antenna left after three repairs or a clock net without wire.
 5. The result takes the place of 5_route.odb in the ECO's build folder, and the timing ECO
-   (flow/eco.tcl), the final fix, the GDS and the views then run there unchanged.
+   (flow/eco.tcl), the final fix, the GDS and the views then run there unchanged, with
+   ``ECO_ESTIMATES`` at its default. The edit's own nets are routed and extracted before the
+   timing ECO's first round, so only that round's repairs go without wire until the next
+   extraction.
 
-The ECO keeps the ports, pins, pin order, outline, clock tree and placement of release 1.1,
+The base is release 1.1's final database, 6_final.odb after the final fix, as ``make``
+rebuilds it from the frozen RTL and scripts. The ECO keeps the ports, pins, pin order, outline,
+clock tree and placement of release 1.1,
 which the ECO's sign-off checks against release 1.1's database, and its LEF must equal
 release 1.1's.

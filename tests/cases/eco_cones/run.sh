@@ -25,7 +25,8 @@ else
 fi
 
 # Stop on a register that the release lacks
-python3 scripts/eco_cones.py --old $cases/old.v --new $cases/added_register.v --renames $cases/renames.txt \
+sed 's/^endmodule$/  sg13g2_dfrbpq_1 r3 (.CLK(clk), .D(d2), .RESET_B(rst_n), .Q());\nendmodule/' $cases/new.v > "$out/added_register.v"
+python3 scripts/eco_cones.py --old $cases/old.v --new "$out/added_register.v" --renames $cases/renames.txt \
   --nets $cases/nets.txt --out "$out/added.tcl" --report "$out/added.txt" > "$out/added.log" 2>&1
 status=$?
 if [ $status -ne 0 ] && grep -q "registers and macros differ" "$out/added.log"; then

@@ -167,12 +167,15 @@ view-check`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check and the early sign-off |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks, ECO 1's lock, design and bench on the patched copy, the cone finder's checks, the flow through placement, the floorplan check and the early sign-off |
 | `make model` | writes the test cases in tests/cases from the reference model |
 | `make place` | synthesis, floorplan, power grid and placement into build/radio_trigger |
-| `make signoff` | every stage to GDS, the final fix and the whole sign-off with the project's own checks; `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
+| `make signoff` | every stage to GDS of release 1.1 and of ECO 1, and the whole sign-off of both with the project's own checks on both layouts; `make -j2 signoff` runs the two side by side, `SIGNOFF_ARGS` go to both runs and `ECO1_SIGNOFF_ARGS=--record` writes ECO 1's figures to runs/signoff.csv |
+| `make eco1` | ECO 1 alone: the patched copy (`make eco1-src`), its synthesis, the edit of release 1.1's routed database, the timing ECO and the final fix, in build/radio_trigger_eco1 |
+| `make eco1-frozen` | writes the frozen check's exceptions (release 1.1's cells that ECO 1 removes or moves) from both final layouts |
+| `make eco-cones-check` | shows the cone finder's decisions on a one-minterm change, a restructured cone and an added register |
 | `make eco-checks` | shows the ECO's clock-wire and router-marker stops on a routed layout (`ANTENNA_ODB=` adds the antenna count) |
-| `make views` | GDS, LEF, Liberty at both corners, netlists, SPEF and SDC by mode in the build's views folder |
+| `make views` | GDS, LEF, Liberty at both corners, netlists, SPEF and SDC by mode in each build's views folder, release 1.1's and ECO 1's, and fails unless both LEFs are equal |
 | `openroad -python -exit scripts/supply_trace.py ...` | traces the worst Via4 arrays and Via1 stacks of each rail to their landings and cells, from a layout, sign-off's current tables and its instance power |
 | `ESTIMATE_ODB=... ESTIMATE_POWER=... ESTIMATE_OUT=... openroad scripts/grid_estimate.tcl` | builds the grid of `flow/pdn.tcl` again on a routed layout and estimates its drop and current density at that layout's power |
 
@@ -185,6 +188,7 @@ when the content of its inputs changes.
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the self-checking top-level testbench |
+| eco/ | each ECO's RTL and bench patches, its design file and register renames |
 | model/ | the bit-exact reference model and the test case generator |
 | tests/cases/ | generated test cases |
 | constraints/ | SDC by mode and interface |
