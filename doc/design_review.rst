@@ -563,7 +563,9 @@ read again, and the cases below were traced on that run's layouts.
        of extracted wire. The ECO then took three rounds and 4,948 s.
        In the release-1.1b run round 1 read +0.104 ns on its own timing
        and -1.219 ns extracted, on a new ``sg13g2_buf_1`` that drove 254
-       fF at 1.6 ns of slew, and round 3 ended at +0.088 ns.
+       fF at 1.6 ns of slew, and round 3 ended at +0.088 ns. In the eco1
+       run, with the estimates off, ECO 1's round 1 read +0.031 ns on its
+       own timing and -0.383 ns extracted, and round 2 ended at +0.029 ns.
      - moderate
      - Each round of the ECO, and the fix stage, estimates every net from
        placement with the calibrated wire values of the plan (Parasitic

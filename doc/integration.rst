@@ -191,6 +191,46 @@ You run memory BIST in functional conditions, with ``test_mode`` and
 The sample path then starts again under its normal start rule. A write of
 MBIST_START while a run is pending or active is ignored.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, which makes each lane's envelope mean readable over APB
+as NOISE_A (0x034) and NOISE_B (0x038), as the interface specification gives. The change was
+made on release 1.1's routed layout, so the block's outline, pins, pin order, supply taps, clock
+tree and every cell that the ECO did not remove or resize keep their places. ``make views``
+writes release 1.2's views into build/radio_trigger_eco1/views with the same file names.
+
+==================================  ===========================================================
+View                                Change from release 1.1
+==================================  ===========================================================
+``radio_trigger.lef``               none, ``make views`` fails unless it equals release 1.1's
+``radio_trigger_slow.lib``,         new, from the changed layout; the ports and arcs are the
+``radio_trigger_fast.lib``          same, their values may move
+``radio_trigger.v``,                new, with the read path's new cells and the timing ECO's
+``radio_trigger_power.v``           repairs
+``radio_trigger_slow.spef``,        new
+``radio_trigger_fast.spef``
+``radio_trigger.gds``               new, the same outline, pins and supply taps
+``radio_trigger_*.sdc``             the same constraints, written again; the port delays refer
+                                    to the register whose clock arrival is the mean, now
+                                    ``u_readout.buffer_data[1][6]`` for ``sample_clk``
+==================================  ===========================================================
+
+The port budgets count from the mean clock arrival at the registers, which each Liberty
+view gives in its comment. In the eco1 run (runs/eco1.rst) it moved from release 1.1's
+values as follows; the budgets at the ports are unchanged, and a chip that balances its
+clocks to the block's arrival uses release 1.2's figures.
+
+==============  ===================  ===================  ===================  ===================
+Clock           Release 1.1, slow    Release 1.2, slow    Release 1.1, fast    Release 1.2, fast
+==============  ===================  ===================  ===================  ===================
+``sample_clk``  1.611 ns             1.633 ns             0.713 ns             0.722 ns
+``apb_clk``     0.498 ns             0.522 ns             0.208 ns             0.216 ns
+==============  ===================  ===================  ===================  ===================
+
+For software, reads of 0x034 and 0x038 now return the two noise levels without
+``apb_slverr``, and every other address behaves as in release 1.1.
+
 SRAM models
 -----------
 

@@ -986,7 +986,9 @@ rounds closed it at +0.029 ns extracted. Sign-off's frozen check then counted 49
 cells are ones that the timing ECO resized and the legalizer shifted. The ECO's sign-off bounds
 cells added at 650, cells removed at 400 and nets rerouted at 2,500, and lists the removed and
 moved cells as frozen exceptions (signoff/radio_trigger_eco1_frozen.toml, written by
-``make eco1-frozen``).
+``make eco1-frozen``). The eco1 run (runs/eco1.rst), which rebuilt release 1.1 from
+a fresh clone and ran the ECO on it, gave the same figures at every step and signed off at
++0.138 ns of setup and +0.051 ns of hold.
 
 Taking the cones into the database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -998,7 +1000,7 @@ functional patch, so the ECO finds the changed logic itself (scripts/eco_cones.p
 2. Both netlists are read through Yosys. Each net is signed by the logic behind it down to
    registers, macros and ports, which match by name. The mean registers, which the patched
    netlist names after the new top-level nets, are mapped back by eco/eco1/registers.txt.
-3. A register input whose signature differs and whose value differs over 16,384 random
+3. A register input whose signature differs and whose value differs over 262,144 random
    patterns of the leaves is changed. Any other input that synthesis restructured keeps its
    cells in the database, and sign-off's equivalence check proves the whole netlist against
    the patched synthesis.

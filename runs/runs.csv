@@ -48,3 +48,7 @@ eco-estimate,eco-1,0.063,0.000,0.032,,0,
 eco-estimate,eco-2,0.063,0.000,0.032,,0,1606516
 eco-estimate-1.1b,route,-0.132,-0.244,0.024,,0,
 eco-estimate-1.1b,eco-1,-0.208,-0.352,0.023,,,
+eco1,eco1-edit,-4.042,-96.416,0.027,,0,1605835
+eco1,eco-1,-0.383,-4.474,0.017,,0,
+eco1,eco-2,0.029,0.000,0.016,,0,1606586
+eco1,signoff,0.138,,0.051,,0,

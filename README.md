@@ -12,41 +12,51 @@ APB3 registers and memory BIST.
 
 ## Targets and results
 
-Release 1.1 is commit 2b94268. Its figures come from the release-1.1b run
-(runs/release-1.1b.rst), a fresh clone of that commit built by `make signoff
-THREADS=8 SIGNOFF_ARGS=--record` from an empty build folder and without a
-stop. `signoff` ended in **SIGNOFF PASS** with 28 checks passed and six with
-nothing to judge, every one of the project's own checks passed, and
-`signoff run --release` on the same build, from a checkout of the record
-commit with signoff/pending empty, ended in **SIGNOFF PASS** with 29 checks
-passed, its record check among them. The run's records and
-two flow changes that no whole run has carried yet were committed after the
-run's commit, a Metal4 pitch variable whose default keeps the release grid and
-the ECO's estimates of changed nets. RTL, benches, constraints and the
-sign-off configuration are those of the run's commit.
+Release 1.2 is commit 266032f, release 1.1 with ECO 1, which makes each lane's
+envelope mean readable as NOISE_A and NOISE_B (ECO 1 below). Its figures come
+from the eco1 run (runs/eco1.rst): one `make -j2 signoff THREADS=8` in a fresh
+clone of that commit, with `build/` linked to an empty folder, which rebuilt
+release 1.1 from the frozen RTL and scripts and then ECO 1 on it, without a
+stop. Release 1.1's sign-off, a release run, ended in **SIGNOFF PASS** with 29
+checks passed, its record check held to release 1.1's figures (17 of 17).
+ECO 1's figures were recorded in a run of their own (`--record --only`), and
+ECO 1's release run then ended in **SIGNOFF PASS** with 30 checks passed, the
+frozen check and the record check (17 of 17) among them. All seven of the
+project's own checks passed on both final layouts. The run's records (ECO 1's
+rows of runs/signoff.csv, the run record and its picture) were committed after
+the run's commit; RTL, patches, benches, constraints, scripts and the sign-off
+configurations are those of 266032f.
 
-| Target | Required | Measured | Run, commit |
+| Target | Required | Measured on ECO 1's layout | Run, commit |
 |---|---|---|---|
-| Sample clock, slow corner with OCV | 120 MHz (8.333 ns) | +0.279 ns, met in func, mbist and shift at every corner (slack 60 of 60) | release-1.1b, 2b94268 |
-| Hold, fast corner | met | +0.056 ns, met in every mode and corner | release-1.1b, 2b94268 |
-| Clock uncertainty | 250 ps setup, 50 ps hold | in every SDC | release-1.1b, 2b94268 |
-| Port budgets | ADC 3.3, trigger 4.2, readout 3.7, APB 9 ns | met (clocks 24 of 24) | release-1.1b, 2b94268 |
-| Clock tree | insertion 2.0 ns, skew 0.8 ns (slow), pin slew 150 ps (typical) | 1.715 ns, 0.558 ns, slew 78 ps slow, within 150 ps at typical | release-1.1b, 2b94268, clock-report |
-| Trigger latency | within 10 clocks | 8 clocks, checked on every trigger | bench, 2b94268 |
-| Coefficient update in use | within 6 clocks | 4 clocks | bench, 2b94268 |
-| Sustained readout | at most 2,060 clocks per traced event | 2,050 | bench, workload, 2b94268 |
-| Scan | 4 chains within 10% | 4 chains of 1,073 flops, shift simulated on the final netlist | release-1.1b, 2b94268, scan-sim |
-| Outline | die 2,030.40 x 1,364.58 um (frozen) | 2,030.40 x 1,364.58 um | release-1.1b, 2b94268 |
-| Signal layers | Metal1 to Metal5, TopMetal1 | no signal wire on TopMetal2 | release-1.1b, 2b94268 |
-| Static IR drop | 2% at 1.25 times the peak workload | 0.32% (VDD), 0.29% (VSS) at 1.25 x 87.64 mW | release-1.1b, 2b94268 |
-| Current density | under 70% of the DC limit at 1.25 times | Via1 67.8%, Via2 and Via3 36.1%, Via4 33.3%, TopVia1 24.3%, every metal at or below 20.3% | release-1.1b, 2b94268, current-density |
-| Routing, LVS | no open, no marker, LVS clean | routing 6 of 6, LVS clean (12 of 12) | release-1.1b, 2b94268 |
-| DRC | clean | clean (3 of 3; the deck's density rules were not run, and the kit's extra rules were left out for a design of over 10,000 cells) | release-1.1b, 2b94268 |
-| Hand-off views | GDS, LEF, Liberty at two corners, netlists, SPEF, SDC by mode | all written; both tools load them (view-check) | release-1.1b, 2b94268 |
-| Electrical | Liberty slew, capacitance, fanout 8 | met in every mode (28 of 28) | release-1.1b, 2b94268 |
-| Antenna | ratio at most 200 | met | release-1.1b, 2b94268 |
-| MBIST on the final netlist | every macro passes | all 11 pass; a stuck bit in one macro's model fails that macro alone | release-1.1b, 2b94268, mbist-sim |
-| Cells | about 31,000 (62,000 ceiling) | 38,930 after synthesis at ORDER 3 | release-1.1b, 2b94268 |
+| Sample clock, slow corner with OCV | 120 MHz (8.333 ns) | +0.138 ns, met in func, mbist and shift at every corner (slack 60 of 60) | eco1, 266032f |
+| Hold, fast corner | met | +0.051 ns, met in every mode and corner | eco1, 266032f |
+| Clock uncertainty | 250 ps setup, 50 ps hold | in every SDC | eco1, 266032f |
+| Port budgets | ADC 3.3, trigger 4.2, readout 3.7, APB 9 ns | met (clocks 24 of 24) | eco1, 266032f |
+| Clock tree | insertion 2.0 ns, skew 0.8 ns (slow), pin slew 150 ps (typical) | 1.738 ns, 0.580 ns, slew 78 ps slow, within 150 ps at typical | eco1, 266032f, clock-report |
+| Trigger latency | within 10 clocks | 8 clocks, checked on every trigger | bench on the patched RTL, 266032f |
+| Coefficient update in use | within 6 clocks | 4 clocks | bench on the patched RTL, 266032f |
+| Sustained readout | at most 2,060 clocks per traced event | 2,050 | bench, workload, 266032f |
+| NOISE_A, NOISE_B | the envelope means, read as the interface specification gives | each read while running equals the model's mean at one of the sample edges that its access spans; reset value, start, hold after a stop and through MBIST, the first cycle after each reset, ignored writes and slverr on unlisted addresses checked | bench on the patched RTL, 266032f |
+| Scan | 4 chains within 10% | 4 chains of 1,073 flops, shift simulated on ECO 1's final netlist | eco1, 266032f, scan-sim |
+| Outline | die 2,030.40 x 1,364.58 um (frozen) | 2,030.40 x 1,364.58 um, the same ports, pins and pin order (frozen 7 of 7) | eco1, 266032f |
+| Signal layers | Metal1 to Metal5, TopMetal1 | no signal wire on TopMetal2 | eco1, 266032f |
+| Static IR drop | 2% at 1.25 times the peak workload | 0.32% (VDD), 0.30% (VSS) at 1.25 x 87.89 mW | eco1, 266032f |
+| Current density | under 70% of the DC limit at 1.25 times | Via1 67.9%, Via2 37.7%, Via3 37.6%, Via4 33.4%, TopVia1 24.4%, every metal at or below 21.0% | eco1, 266032f, current-density |
+| Routing, LVS | no open, no marker, LVS clean | routing 6 of 6, LVS clean (12 of 12) | eco1, 266032f |
+| DRC | clean | clean (3 of 3; the deck's density rules were not run, and the kit's extra rules were left out for a design of over 10,000 cells) | eco1, 266032f |
+| Hand-off views | GDS, LEF, Liberty at two corners, netlists, SPEF, SDC by mode | all written; the LEF equals release 1.1's; both tools load them (view-check) | eco1, 266032f |
+| Electrical | Liberty slew, capacitance, fanout 8 | met in every mode (28 of 28) | eco1, 266032f |
+| Antenna | ratio at most 200 | met | eco1, 266032f |
+| MBIST on the final netlist | every macro passes | all 11 pass in 5,217 clocks; a stuck bit in one macro's model fails that macro alone | eco1, 266032f, mbist-sim |
+| Cells | about 31,000 (62,000 ceiling) | 39,080 after synthesis of the patched RTL at ORDER 3 | eco1, 266032f |
+| ECO 1's size | the plan's estimate: at most 650 cells added, 400 removed, 2,500 nets rerouted | 493 added, 328 removed, 1,906 nets rerouted (goals 8 of 8) | eco1, 266032f |
+
+Release 1.1 is commit 2b94268, signed off by the release-1.1b run
+(runs/release-1.1b.rst) with `signoff run --release` ending in SIGNOFF PASS;
+its figures are in the subsections below and stay release 1.1's. The eco1 run
+rebuilt it with the same figures at every stage and in sign-off (record 17
+of 17).
 
 Release 1.0 is commit e7f3531 with the records of the clean run
 (runs/clean-run.rst). It passed sign-off with two of the project's targets
@@ -57,7 +67,7 @@ misses to their causes. The release-1.1 run (runs/release-1.1.rst, commit
 df5a523) fixed both and ended in SIGNOFF FAIL on 4 slew pins, and release 1.1
 was not made from it.
 
-### Power
+### Power, release 1.1
 
 Sign-off's power run on the `workload` test, at the typical corner, gives
 87.64 mW. `scripts/power_split.py` divides it by consumer.
@@ -71,7 +81,7 @@ Sign-off's power run on the `workload` test, at the typical corner, gives
 | Readout and control | 8.175 | 9.3% |
 | Total | 87.639 | |
 
-### Drop and current density
+### Drop and current density, release 1.1
 
 At the workload's power the worst static drop is 3.03 mV on VDD at (1173.12,
 710.64) um and 2.82 mV on VSS at (906.72, 699.30) um, 0.32% and 0.29% at 1.25
@@ -96,7 +106,7 @@ technology LEF's DC limit at 1.25 times the power.
 
 These figures rest on the typical corner's power.
 
-### Clock insertion
+### Clock insertion, release 1.1
 
 `make view-check` read both Liberty views. The insertion delay is the range
 over the block's clock pins, and the mean arrival at the registers is the
@@ -107,7 +117,7 @@ reference of the port budgets (doc/integration.rst).
 | `sample_clk` | 0.855 to 2.004 ns | 0.393 to 0.883 ns | 1.611 ns | 0.713 ns |
 | `apb_clk` | 0.474 to 0.529 ns | 0.197 to 0.221 ns | 0.498 ns | 0.208 ns |
 
-### Memory BIST
+### Memory BIST, release 1.1
 
 `make mbist-sim` ran memory BIST on the final netlist (49,592 cells, 640
 delay cells, the 11 macros' simulation models). In the clean run every macro
@@ -130,7 +140,7 @@ model, that macro alone failed, on bit 8 of the result register (0x100), and
 | `u_lane_b.u_trace.g_bank[1].g_stream[1].u_memory.u_macro` | 9 | pass | pass |
 | `u_event_queue.u_memory.u_macro` | 10 | pass | pass |
 
-### Pins and views
+### Pins and views, release 1.1
 
 doc/pins.rst lists the 183 signal pins and 10 supply taps. It was written by
 `scripts/pin_table.py` from the run's final layout and did not change. `make
@@ -138,6 +148,51 @@ views` wrote the GDS, the LEF, Liberty views at the slow and fast corners, the
 netlists, SPEF at both corners and the SDC of each mode, and `make
 view-check` loaded the LEF and both Liberty views in OpenROAD and in OpenSTA
 and passed. doc/integration.rst describes them.
+
+## ECO 1
+
+ECO 1 adds NOISE_A (0x034) and NOISE_B (0x038), each lane's envelope mean, the
+value that THRESH multiplies (doc/interface.rst, Registers). The frozen RTL and
+scripts stay as they are. The RTL and bench changes are patches in eco/eco1/
+that the build applies to a copy, and `flow/eco1.tcl` takes the changed
+registers' cones into release 1.1's routed database (plan, ECO 1). It changes
+the inputs of 27 registers, the bridge's 26 read data bits and its error flag.
+The timing ECO, the final fix, the GDS and the views then run on the result
+with release 1.1's scripts.
+
+| Figure | Release 1.1 | ECO 1 |
+|---|---|---|
+| Cells placed, sign-off's count | 49,592 | 49,807 |
+| Cells added, removed, resized, moved | | 493, 328, 27, 12 |
+| Nets rerouted | | 1,906 |
+| Cells after synthesis | 38,930 | 39,080 |
+| Cell area | 703,715 um2 | 705,444 um2 |
+| Signal wire, vias | 2,510,076 um, 333,526 | 2,586,214 um, 340,888 |
+| Setup, slow corner: func, mbist, shift | +0.279, +0.279, +0.359 ns | +0.138, +0.138, +0.138 ns |
+| Hold, fast corner: func, mbist, shift | +0.056, +0.056, +0.056 ns | +0.052, +0.052, +0.051 ns |
+| Worst setup path | `u_lane_b.u_delay.older1_sample1[0]` to `u_lane_b.residual1[7]` | `access_addr[0]` to `u_apb_bridge.rdata_hold[10]` |
+| Register skew, `sample_clk`, slow | 0.558 ns (mean arrival 1.715 ns) | 0.580 ns (mean arrival 1.738 ns) |
+| Power, workload, typical corner | 87.64 mW | 87.89 mW |
+| Static IR drop at the workload, VDD and VSS | 3.03 mV, 2.82 mV | 3.05 mV, 2.86 mV |
+| Current density at worst, 1.25 times | Via1 on VDD 67.8% | Via1 on VDD 67.9% |
+
+Sign-off's frozen check compared ECO 1's layout with release 1.1's final
+database: 7 of 7 items passed. Ports, pins, pin order, outline and clock tree
+have no change, and placement has 340 changes, each named under `except` in
+`signoff/radio_trigger_eco1_frozen.toml`: the 328 removed cells are the old
+read cones' gates that the edit swept, and the 12 moved cells are ones that the
+timing ECO resized and the legalizer shifted. That file was written by `make
+eco1-frozen` from a trial of the ECO on a copy of the release-1.1b layout;
+`scripts/eco_frozen.py` run again on the eco1 run's two final DEFs wrote the
+same file. ECO 1's LEF equals release 1.1's (`make views` compares them).
+
+The worst setup path is now the new read path, from the bridge's address
+register to its read data register, within one `sample_clk` period (plan, ECO
+1). The ECO's own last measure read +0.06 ns on it, and sign-off reads +0.138
+ns. The clock tree's cells did not change, but the edit's route routed up to
+30 of its nets again and the timing ECO resized clocked registers, and the
+register skew of `sample_clk` rose by 22 ps, within the 0.8 ns target; how
+much each cause adds was not traced.
 
 ## RTL freeze
 
@@ -148,7 +203,9 @@ at its scan equivalent's area. A later RTL change needs a reason from a report,
 a review or a failing test. The one made since, a register for each lane's
 trace word beside its banks with the lanes merged by OR at the readout, rests
 on the clean rebuild's worst setup path (runs/clean-rebuild.rst) and the
-closure run's first global route (runs/closure.rst).
+closure run's first global route (runs/closure.rst). After release 1.1 the RTL
+changes only by ECO: rtl/ stays release 1.1's, and ECO 1's change to it is the
+patch eco/eco1/rtl.patch, taken into the routed layout as described above.
 
 ## Using the repository
 
@@ -170,7 +227,7 @@ view-check`).
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks, ECO 1's lock, design and bench on the patched copy, the cone finder's checks, the flow through placement, the floorplan check and the early sign-off |
 | `make model` | writes the test cases in tests/cases from the reference model |
 | `make place` | synthesis, floorplan, power grid and placement into build/radio_trigger |
-| `make signoff` | every stage to GDS of release 1.1 and of ECO 1, and the whole sign-off of both with the project's own checks on both layouts; `make -j2 signoff` runs the two side by side, `SIGNOFF_ARGS` go to both runs and `ECO1_SIGNOFF_ARGS=--record` writes ECO 1's figures to runs/signoff.csv |
+| `make signoff` | every stage to GDS of release 1.1 and of ECO 1, and the whole sign-off of both with the project's own checks on both layouts; `make -j2 signoff` runs the two side by side, `SIGNOFF_ARGS` go to both runs, `BASE_SIGNOFF_ARGS` and `ECO1_SIGNOFF_ARGS` to one each, and `ECO1_RECORD_CHECKS` records those checks' figures of ECO 1 in runs/signoff.csv in a run of their own first (runs/eco1.rst gives the command that built release 1.2) |
 | `make eco1` | ECO 1 alone: the patched copy (`make eco1-src`), its synthesis, the edit of release 1.1's routed database, the timing ECO and the final fix, in build/radio_trigger_eco1 |
 | `make eco1-frozen` | writes the frozen check's exceptions (release 1.1's cells that ECO 1 removes or moves) from both final layouts |
 | `make eco-cones-check` | shows the cone finder's decisions on a one-minterm change, a restructured cone and an added register |
