@@ -304,6 +304,9 @@ figure (493) does not count; that difference was not traced.
 Noted, not changed
 ------------------
 
+- ``make eco1-lef`` was run once more in the clone after the run with ECO 1's LEF changed in
+  one place (its SIZE), printed ``eco1-lef: FAIL, the ECO's LEF differs from release 1.1's``
+  and stopped make, and passed again on the LEF as built.
 - ``make own-checks-eco1`` calls make again with ``BUILD`` set to ECO 1's folder, so that
   make warns of recipes that override others for ECO 1's targets. The ECO's recipes, defined
   last, are the ones that stand, and no stage ran again.
