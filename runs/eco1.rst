@@ -298,8 +298,10 @@ The frozen exceptions
 build/radio_trigger_eco1/6_final.def`` on this run's two final DEFs printed ``543 cells
 added, 328 removed, 12 moved, 27 resized, fill left out`` and wrote a file equal to the
 committed signoff/radio_trigger_eco1_frozen.toml, which had been written from the trial on
-the release-1.1b layout. Its count of added cells includes cells that sign-off's frozen
-figure (493) does not count; that difference was not traced.
+the release-1.1b layout. Of its 543 added cells, 50 are antenna diodes
+(``sg13g2_antennanp``) that the edit's antenna repair placed; sign-off's frozen figure, 493,
+equals the count without them (counted from the two DEFs' components, fill and decap left
+out).
 
 Noted, not changed
 ------------------
