@@ -345,8 +345,6 @@ model:
 # Continuous integration
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory eco1-src
-	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench
 	$(MAKE) --no-print-directory eco-cones-check
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan

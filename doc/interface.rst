@@ -200,8 +200,8 @@ Offset   Name      Kind  Reset        Fields
 0x02C    LOST      RW    0            15:0 triggers lost to a full queue since reset, saturating;
                                       any write clears it
 0x030    MBIST     RO    0            10:0 fail flag of each macro in the last run
-0x034    NOISE_A   RO    0            25:0 envelope mean of lane A (release 1.2)
-0x038    NOISE_B   RO    0            25:0 envelope mean of lane B (release 1.2)
+0x034    NOISE_A   RO    0            25:0 envelope mean of lane A, added in release 1.2
+0x038    NOISE_B   RO    0            25:0 envelope mean of lane B, added in release 1.2
 0x040    COEF_A    RO    0            15:0 coefficient w_k of lane A at 0x040 + 4(k - 1), sign-extended
 0x060    COEF_B    RO    0            15:0 coefficient w_k of lane B at 0x060 + 4(k - 1), sign-extended
 =======  ========  ====  ===========  ============================================================

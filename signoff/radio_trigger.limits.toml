@@ -97,3 +97,8 @@ figure = "core_aspect"
 value = "core_width_um / core_height_um"
 min = 1.485
 max = 1.515
+
+# Power of the workload at the typical corner, at most 80 mW from release 2.0
+[[goal]]
+figure = "power_mw"
+max = 80.0
