@@ -175,135 +175,22 @@ $(STAMPS)/views: $(BUILD)/6_fix.done FORCE
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views $(BUILD)/6_final.gds
 	$(call views_stage,$(BUILD))
 
-# ECO 1, NOISE_A and NOISE_B
-# The RTL and bench changes are patches applied to a copy in the ECO's build folder, which
-# eco/eco1/design.json names. The edit works on release 1.1's routed database and writes its
-# routed result as 5_route.odb of the ECO's folder, so that the timing ECO, the final fix, the GDS
-# and the views run there with release 1.1's scripts.
-ECO_BUILD := build/$(DESIGN)_eco1
-ECO_STAMPS := $(ECO_BUILD)/stamps
-ECO_SRC := $(ECO_BUILD)/src
-ECO_VIEWS := $(ECO_BUILD)/views
-ECO_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO_RTL = $(shell jq -r '.files[]' eco/eco1/design.json)
-
-.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-lef
-
-$(ECO_STAMPS)/src: FORCE
-	$(call stamp,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*),)
-
-$(ECO_SRC)/patched: $(ECO_STAMPS)/src
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)
-	for patch in $(ECO_PATCHES); do echo "eco1: applying $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch; done
-	touch $@
-
-eco1-src: $(ECO_SRC)/patched
-
-# Synthesize the patched copy with the frozen script
-$(ECO_STAMPS)/synth: $(ECO_SRC)/patched FORCE
-	$(call stamp,$(ECO_RTL) flow/synth.tcl,$(ORDER) $(SYNTH_PERIOD_PS) $(SYNTH_DONT_USE) $(ABC_DRIVER) $(ABC_LOAD_FF) $(CELL_SLOW_LIB) $(MACRO_SLOW_LIB))
-
-$(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth
-	$(call run_stage,1_synth,BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" yosys -q -l $(ECO_BUILD)/logs/1_synth.yosys.log -c flow/synth.tcl,$(ECO_BUILD))
-
-eco1-synth: $(ECO_BUILD)/1_synth.v
-
-# Edit release 1.1's routed database
-# The edit starts from release 1.1's extracted parasitics, copied beside it as 6_base.
-$(ECO_STAMPS)/edit: $(ECO_BUILD)/1_synth.v $(BUILD)/6_fix.done FORCE
-	$(call stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef scripts/eco_cones.py eco/eco1/registers.txt flow/eco1.tcl flow/eco_procs.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(DONT_USE))
-
-$(ECO_BUILD)/5_route.odb: $(ECO_STAMPS)/edit
-	cp $(BUILD)/6_final_slow.spef $(ECO_BUILD)/6_base_slow.spef
-	cp $(BUILD)/6_final_fast.spef $(ECO_BUILD)/6_base_fast.spef
-	$(call run_stage,6_eco1_edit,BUILD=$(ECO_BUILD) BASE=$(BUILD) $(OPENROAD) flow/eco1.tcl,$(ECO_BUILD))
-
-# Repair timing on the edit
-$(ECO_STAMPS)/eco: $(ECO_BUILD)/5_route.odb FORCE
-	$(call stamp,$(ECO_BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_procs.tcl flow/macro_loads.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(DONT_USE) $(ECO_ESTIMATES))
-
-$(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/eco
-	$(call run_stage,5_extract,BUILD=$(ECO_BUILD) STAGE=5_route $(OPENROAD) flow/extract.tcl,$(ECO_BUILD))
-	$(call run_stage,6_eco,BUILD=$(ECO_BUILD) $(OPENROAD) flow/eco.tcl,$(ECO_BUILD))
-
-$(ECO_STAMPS)/fix: $(ECO_STAMPS)/eco FORCE
-	$(call stamp,$(ECO_STAMPS)/eco flow/eco_fix.tcl flow/eco_procs.tcl flow/parasitics.tcl $(SDC),$(ECO_ESTIMATES))
-
-$(ECO_BUILD)/6_fix.done: $(ECO_STAMPS)/fix $(ECO_BUILD)/6_final.odb
-	$(call fix_stage,$(ECO_BUILD),$(DESIGN)_eco1)
-
-eco1: $(ECO_BUILD)/6_fix.done
-
-# GDS and views of the ECO
-$(ECO_STAMPS)/gds: $(ECO_BUILD)/6_fix.done FORCE
-	$(call stamp,$(ECO_BUILD)/6_final.def flow/stream.py,$(CELL_GDS) $(MACRO_GDS))
-
-$(ECO_BUILD)/6_final.gds: $(ECO_STAMPS)/gds
-	$(call gds_stage,$(ECO_BUILD))
-
-$(ECO_STAMPS)/views: $(ECO_BUILD)/6_fix.done FORCE
-	$(call stamp,$(ECO_BUILD)/6_final.odb flow/finish.tcl flow/extract.tcl flow/timing_view.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB))
-
-$(ECO_VIEWS)/$(DESIGN).lef: $(ECO_STAMPS)/views $(ECO_BUILD)/6_final.gds
-	$(call views_stage,$(ECO_BUILD))
-
-eco1-views: $(ECO_VIEWS)/$(DESIGN).lef
-
-# Exceptions of the frozen check
-# The list of release 1.1's cells that the ECO removes or moves is committed, so that sign-off
-# holds a rebuild to the same change.
-.PHONY: eco1-frozen
-eco1-frozen: $(ECO_BUILD)/6_fix.done
-	python3 scripts/eco_frozen.py $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def signoff/$(DESIGN)_eco1_frozen.toml
-
-# The ECO keeps the abstract
-eco1-lef: $(VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef
-	@cmp $(VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef \
-	  && echo "eco1-lef: PASS, the ECO's LEF equals release 1.1's" \
-	  || { echo "eco1-lef: FAIL, the ECO's LEF differs from release 1.1's"; exit 1; }
-
-views: eco1-lef
-
 # Sign-off from the committed files
-# Every stage is built first, then the sign-off command and the project's own checks run on
-# release 1.1 and on ECO 1, each even when one before it fails. The two can run side by side
-# (make -j2 signoff). SIGNOFF_ARGS go to both runs, BASE_SIGNOFF_ARGS to release 1.1's and
-# ECO1_SIGNOFF_ARGS to ECO 1's alone, so that ECO1_SIGNOFF_ARGS=--record writes ECO 1's figures to
-# runs/signoff.csv while release 1.1's run is held to its recorded figures.
-# ECO1_RECORD_CHECKS records those checks' figures in a run of their own first, so that the
-# sign-off run after it may be a release run, which compares with the record.
+# Every stage is built first, then the sign-off command and the project's own checks run on the
+# layout, the own checks even when sign-off fails. SIGNOFF_ARGS go to the sign-off run. Each
+# step that fails is written to signoff_failed.txt, so that make -n prints the sign-off command
+# and the own checks' commands without running them.
 SIGNOFF_ARGS ?=
-BASE_SIGNOFF_ARGS ?=
-ECO1_SIGNOFF_ARGS ?=
-ECO1_RECORD_CHECKS ?=
 
-.PHONY: signoff signoff-base signoff-eco1 own-checks-eco1
+.PHONY: signoff
 
-signoff:
-	@$(MAKE) --no-print-directory -k signoff-base signoff-eco1 \
-	  && echo "make signoff: PASS" || { echo "make signoff: FAIL"; exit 1; }
-
-signoff-base: $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).lef
-	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) $(BASE_SIGNOFF_ARGS) \
-	  || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "signoff-base: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff-base: PASS"
-
-signoff-eco1: $(ECO_BUILD)/6_final.gds $(ECO_VIEWS)/$(DESIGN).lef eco1-lef
-	@failed=""; \
-	if [ -n "$(ECO1_RECORD_CHECKS)" ]; then \
-	  signoff run signoff/$(DESIGN)_eco1.toml -D base=$(BUILD) -j $(THREADS) --record --only $(ECO1_RECORD_CHECKS) \
-	    --out $(ECO_BUILD)/record || failed="$$failed record"; \
-	fi; \
-	signoff run signoff/$(DESIGN)_eco1.toml -D base=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) $(ECO1_SIGNOFF_ARGS) \
-	  || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory own-checks-eco1 || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "signoff-eco1: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff-eco1: PASS"
+signoff: $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).lef
+	@rm -f $(BUILD)/signoff_failed.txt
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) \
+	  || echo signoff >> $(BUILD)/signoff_failed.txt
+	@$(MAKE) --no-print-directory own-checks || echo own-checks >> $(BUILD)/signoff_failed.txt
+	@if [ -s $(BUILD)/signoff_failed.txt ]; then echo "make signoff: FAIL:" $$(cat $(BUILD)/signoff_failed.txt); exit 1; fi; \
+	echo "make signoff: PASS"
 
 # Floorplan and layer check
 check-floorplan: $(BUILD)/3_place.odb
@@ -443,10 +330,3 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
-
-# Every own check on ECO 1's layout
-# The ECO keeps release 1.1's scan chains, and the reset check reads the patched RTL.
-own-checks-eco1:
-	@$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) CHECKS=$(ECO_BUILD)/checks \
-	  SIGNOFF_IR=build/signoff/$(DESIGN)_eco1/ir SCAN_CHAINS=$(BUILD)/reports/3_place_scan_chains.txt \
-	  XCHECK_DESIGN=eco/eco1/design.json XCHECK_DIR=$(ECO_BUILD)/checks/xcheck
