@@ -175,6 +175,150 @@ $(STAMPS)/views: $(BUILD)/6_fix.done FORCE
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views $(BUILD)/6_final.gds
 	$(call views_stage,$(BUILD))
 
+# Functional ECO, a late change on the routed layout
+# ECO=eco/NAME names the ECO's folder: design.json lists the patched copy's files under
+# build/$(DESIGN)_NAME/src, registers.txt maps the registers that synthesis names after another
+# net to the base release's names, and each *.patch changes rtl/ or tb/ (patch -p1). The ECO's
+# sign-off configuration is signoff/$(DESIGN)_NAME.toml, with [vars] build and base. The patches
+# are applied to a copy in the ECO's build folder. The edit works on the routed database of
+# $(BUILD), the release that make builds from rtl/, and writes its routed result as 5_route.odb
+# of the ECO's folder, so that the timing ECO, the final fix, the GDS and the views run there
+# with the release's scripts. Without ECO every one of these targets stops.
+ECO ?=
+ECO_SIGNOFF_ARGS ?=
+ECO_RECORD_CHECKS ?=
+ECO_TARGETS := eco-src eco-synth eco-edit eco-fix eco-gds eco-views eco-frozen eco-signoff eco-own-checks
+
+.PHONY: $(ECO_TARGETS)
+
+ifeq ($(strip $(ECO)),)
+$(ECO_TARGETS):
+	@echo "$@: FAIL: no ECO folder given; call make $@ ECO=eco/NAME (README, Late changes)"; exit 1
+else
+ECO_DIR := $(patsubst %/,%,$(strip $(ECO)))
+ECO_NAME := $(notdir $(ECO_DIR))
+ECO_BUILD := build/$(DESIGN)_$(ECO_NAME)
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_SRC := $(ECO_BUILD)/src
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_CONFIG := signoff/$(DESIGN)_$(ECO_NAME).toml
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_RTL = $(shell jq -r '.files[]' $(ECO_DIR)/design.json)
+
+$(if $(wildcard $(ECO_DIR)/design.json),,$(error ECO=$(ECO): $(ECO_DIR)/design.json does not exist; an ECO folder holds design.json, registers.txt and its patches))
+$(if $(wildcard $(ECO_DIR)/registers.txt),,$(error ECO=$(ECO): $(ECO_DIR)/registers.txt does not exist; it may hold comments alone))
+$(if $(ECO_PATCHES),,$(error ECO=$(ECO): $(ECO_DIR) holds no *.patch))
+
+# Stop without the ECO's configuration, before the edit and before each stage that runs sign-off
+define eco_config_check
+	@test -f $(ECO_CONFIG) || { echo "$(ECO_NAME): FAIL: $(ECO_CONFIG), the ECO's sign-off configuration, does not exist"; exit 1; }
+endef
+
+# Patched copy of rtl/ and tb/
+$(ECO_STAMPS)/src: FORCE
+	$(call stamp,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*),$(ECO_DIR))
+
+$(ECO_SRC)/patched: $(ECO_STAMPS)/src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do echo "$(ECO_NAME): applying $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch; done
+	touch $@
+
+eco-src: $(ECO_SRC)/patched
+
+# Synthesize the patched copy with the release's script
+$(ECO_STAMPS)/synth: $(ECO_SRC)/patched FORCE
+	$(call stamp,$(ECO_RTL) flow/synth.tcl,$(ORDER) $(SYNTH_PERIOD_PS) $(SYNTH_DONT_USE) $(ABC_DRIVER) $(ABC_LOAD_FF) $(CELL_SLOW_LIB) $(MACRO_SLOW_LIB))
+
+$(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth
+	$(call run_stage,1_synth,BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" yosys -q -l $(ECO_BUILD)/logs/1_synth.yosys.log -c flow/synth.tcl,$(ECO_BUILD))
+
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+# Edit the release's routed database
+# The edit starts from the release's final database and its extracted parasitics, which the views
+# stage writes after the final fix, copied beside it as 6_base.
+$(ECO_STAMPS)/edit: $(ECO_BUILD)/1_synth.v $(BUILD)/6_fix.done $(VIEWS)/$(DESIGN).lef FORCE
+	$(call stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef scripts/eco_cones.py $(ECO_DIR)/design.json $(ECO_DIR)/registers.txt flow/eco_edit.tcl flow/eco_procs.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(ECO_NAME) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(DONT_USE))
+
+$(ECO_BUILD)/5_route.odb: $(ECO_STAMPS)/edit
+	$(call eco_config_check)
+	cp $(BUILD)/6_final_slow.spef $(ECO_BUILD)/6_base_slow.spef
+	cp $(BUILD)/6_final_fast.spef $(ECO_BUILD)/6_base_fast.spef
+	$(call run_stage,6_eco_edit,BUILD=$(ECO_BUILD) BASE=$(BUILD) ECO_NAME=$(ECO_NAME) ECO_DESIGN=$(ECO_DIR)/design.json ECO_REGISTERS=$(ECO_DIR)/registers.txt $(OPENROAD) flow/eco_edit.tcl,$(ECO_BUILD))
+
+eco-edit: $(ECO_BUILD)/5_route.odb
+
+# Repair timing on the edit
+$(ECO_STAMPS)/eco: $(ECO_BUILD)/5_route.odb FORCE
+	$(call stamp,$(ECO_BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_procs.tcl flow/macro_loads.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(DONT_USE) $(ECO_ESTIMATES))
+
+$(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/eco
+	$(call run_stage,5_extract,BUILD=$(ECO_BUILD) STAGE=5_route $(OPENROAD) flow/extract.tcl,$(ECO_BUILD))
+	$(call run_stage,6_eco,BUILD=$(ECO_BUILD) $(OPENROAD) flow/eco.tcl,$(ECO_BUILD))
+
+$(ECO_STAMPS)/fix: $(ECO_STAMPS)/eco FORCE
+	$(call stamp,$(ECO_STAMPS)/eco flow/eco_fix.tcl flow/eco_procs.tcl flow/parasitics.tcl $(SDC),$(ECO_ESTIMATES))
+
+$(ECO_BUILD)/6_fix.done: $(ECO_STAMPS)/fix $(ECO_BUILD)/6_final.odb
+	$(call eco_config_check)
+	$(call fix_stage,$(ECO_BUILD),$(DESIGN)_$(ECO_NAME))
+
+eco-fix: $(ECO_BUILD)/6_fix.done
+
+# GDS and views of the ECO
+$(ECO_STAMPS)/gds: $(ECO_BUILD)/6_fix.done FORCE
+	$(call stamp,$(ECO_BUILD)/6_final.def flow/stream.py,$(CELL_GDS) $(MACRO_GDS))
+
+$(ECO_BUILD)/6_final.gds: $(ECO_STAMPS)/gds
+	$(call gds_stage,$(ECO_BUILD))
+
+eco-gds: $(ECO_BUILD)/6_final.gds
+
+$(ECO_STAMPS)/views: $(ECO_BUILD)/6_fix.done FORCE
+	$(call stamp,$(ECO_BUILD)/6_final.odb flow/finish.tcl flow/extract.tcl flow/timing_view.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB))
+
+$(ECO_VIEWS)/$(DESIGN).lef: $(ECO_STAMPS)/views $(ECO_BUILD)/6_final.gds
+	$(call views_stage,$(ECO_BUILD))
+
+# The ECO keeps the abstract
+eco-views: $(VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef
+	@cmp $(VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef \
+	  && echo "eco-views: PASS, the LEF of ECO $(ECO_NAME) equals the release's" \
+	  || { echo "eco-views: FAIL, the LEF of ECO $(ECO_NAME) differs from the release's"; exit 1; }
+
+# Exceptions of the frozen check
+# The list of the release's cells that the ECO removes or moves is committed, so that sign-off
+# holds a rebuild to the same change. The ECO's configuration includes it once it is written.
+eco-frozen: $(ECO_BUILD)/6_fix.done
+	python3 scripts/eco_frozen.py $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def \
+	  signoff/$(DESIGN)_$(ECO_NAME)_frozen.toml "ECO $(ECO_NAME)"
+
+# Sign-off of the ECO
+# The ECO's configuration runs on its layout against the release's, then the own checks run on
+# its layout, each even when one before it fails. SIGNOFF_ARGS and ECO_SIGNOFF_ARGS go to the
+# sign-off run, and ECO_RECORD_CHECKS records those checks' figures in a run of their own first,
+# so that the sign-off run after it may be a release run.
+eco-signoff: $(ECO_BUILD)/6_final.gds eco-views
+	$(call eco_config_check)
+	@rm -f $(ECO_BUILD)/signoff_failed.txt
+	$(if $(ECO_RECORD_CHECKS),signoff run $(ECO_CONFIG) -D build=$(ECO_BUILD) -D base=$(BUILD) -j $(THREADS) \
+	  --record --only $(ECO_RECORD_CHECKS) --out $(ECO_BUILD)/record || echo record >> $(ECO_BUILD)/signoff_failed.txt)
+	signoff run $(ECO_CONFIG) -D build=$(ECO_BUILD) -D base=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS) \
+	  || echo signoff >> $(ECO_BUILD)/signoff_failed.txt
+	@$(MAKE) --no-print-directory eco-own-checks || echo own-checks >> $(ECO_BUILD)/signoff_failed.txt
+	@if [ -s $(ECO_BUILD)/signoff_failed.txt ]; then echo "eco-signoff: FAIL:" $$(cat $(ECO_BUILD)/signoff_failed.txt); exit 1; fi; \
+	echo "eco-signoff: PASS"
+
+# Every own check on the ECO's layout
+# The ECO keeps the release's scan chains, and the reset check reads the patched RTL.
+eco-own-checks:
+	@$(MAKE) --no-print-directory own-checks ECO= BUILD=$(ECO_BUILD) CHECKS=$(ECO_BUILD)/checks \
+	  SIGNOFF_IR=build/signoff/$(DESIGN)_$(ECO_NAME)/ir SCAN_CHAINS=$(BUILD)/reports/3_place_scan_chains.txt \
+	  XCHECK_DESIGN=$(ECO_DIR)/design.json XCHECK_DIR=$(ECO_BUILD)/checks/xcheck
+endif
+
 # Sign-off from the committed files
 # Every stage is built first, then the sign-off command and the project's own checks run on the
 # layout, the own checks even when sign-off fails. SIGNOFF_ARGS go to the sign-off run. Each

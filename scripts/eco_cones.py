@@ -192,6 +192,7 @@ def main():
     parser.add_argument("--nets", required=True, help="net names of the database, one per line")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco", help="start of the new cells' and nets' names, the ECO's name")
     args = parser.parse_args()
 
     # Read register renames
@@ -280,7 +281,7 @@ def main():
             shared.add(reusable[new.signature(bit)])
         else:
             new_nets += 1
-            references[bit] = f"new eco1_net_{new_nets}"
+            references[bit] = f"new {args.prefix}_net_{new_nets}"
             cell = new.cells[name]
             pins = []
             for cell_pin, bits in sorted(cell["connections"].items()):
@@ -291,7 +292,7 @@ def main():
                     pins.append((cell_pin, target))
                 else:
                     pins.append((cell_pin, reference(bits[0])))
-            cells.append((f"eco1_cell_{len(cells) + 1}", cell["type"], name, pins))
+            cells.append((f"{args.prefix}_cell_{len(cells) + 1}", cell["type"], name, pins))
         return references[bit]
 
     sys.setrecursionlimit(100000)

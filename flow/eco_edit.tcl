@@ -1,32 +1,46 @@
-# Functional ECO 1 on the routed database
+# Functional ECO on the routed database
+# The make target eco-edit sets the environment: BASE, the base release's build folder; BUILD, the
+# ECO's own; ECO_NAME, the ECO's name; ECO_DESIGN and ECO_REGISTERS, the ECO folder's design file
+# and register renames.
 
 source flow/eco_procs.tcl
 
 set base $::env(BASE)
 set out $::env(BUILD)
+set eco_name $::env(ECO_NAME)
 set reports $out/reports
 file mkdir $reports
+foreach variable {ECO_DESIGN ECO_REGISTERS} {
+  if {![file isfile $::env($variable)]} {
+    error "eco_edit: $variable names $::env($variable), which does not exist"
+  }
+}
 
-# Read release 1.1's layout
+# Read the base release's layout
 # Its extracted parasitics were copied beside the ECO as 6_base.
-puts "eco1: reading $base/6_final.odb"
+puts "eco_edit: ECO $eco_name, reading $base/6_final.odb"
 read_modes $base/6_final.odb 6_base
 keep_clock_trees
 set block [ord::get_db_block]
+set top [exec jq -r .top $::env(ECO_DESIGN)]
+if {$top ne [$block getName]} {
+  error "eco_edit: $::env(ECO_DESIGN) names the top $top, the base layout holds [$block getName]"
+}
 
 # List the database's nets
 # Names are written without the escapes of the database, as Yosys prints them.
-set names [open $reports/eco1_nets.txt w]
+set names [open $reports/eco_nets.txt w]
 foreach net [$block getNets] {
   puts $names [string map {\\ {}} [$net getName]]
 }
 close $names
 
 # Find the changed registers' cones
-puts "eco1: comparing $base/1_synth.v with $out/1_synth.v"
+# New cells and nets are named after the ECO.
+puts "eco_edit: comparing $base/1_synth.v with $out/1_synth.v"
 exec python3 scripts/eco_cones.py --old $base/1_synth.v --new $out/1_synth.v \
-  --renames eco/eco1/registers.txt --nets $reports/eco1_nets.txt \
-  --out $out/cones.tcl --report $reports/eco1_cones.txt >@ stdout 2>@ stderr
+  --renames $::env(ECO_REGISTERS) --nets $reports/eco_nets.txt --prefix $eco_name \
+  --out $out/cones.tcl --report $reports/eco_cones.txt >@ stdout 2>@ stderr
 
 # Find database objects by Yosys names
 proc find_inst {name} {
@@ -37,7 +51,7 @@ proc find_inst {name} {
       return $inst
     }
   }
-  error "eco1: the database has no instance $name"
+  error "eco_edit: the database has no instance $name"
 }
 
 proc find_net {reference} {
@@ -72,7 +86,7 @@ proc find_net {reference} {
       }
     }
   }
-  error "eco1: the database has no net for $reference"
+  error "eco_edit: the database has no net for $reference"
 }
 
 # Record the layout before the edit
@@ -93,7 +107,7 @@ while {[gets $edits line] >= 0} {
       lassign $line kind name master_name source pins
       set master [[ord::get_db] findMaster $master_name]
       if {$master eq "NULL"} {
-        error "eco1: no master $master_name for $source"
+        error "eco_edit: no master $master_name for $source"
       }
       set inst [odb::dbInst_create $block $master $name]
       foreach pair $pins {
@@ -106,12 +120,12 @@ while {[gets $edits line] >= 0} {
       lappend endpoints [lrange $line 1 end]
     }
     default {
-      error "eco1: unread line in $out/cones.tcl: $line"
+      error "eco_edit: unread line in $out/cones.tcl: $line"
     }
   }
 }
 close $edits
-puts "eco1: [llength $new_cells] cells added"
+puts "eco_edit: [llength $new_cells] cells added"
 
 # Move the changed registers to their new cones
 set dropped {}
@@ -129,7 +143,7 @@ foreach endpoint $endpoints {
     lappend dropped $old
   }
 }
-puts "eco1: [llength $endpoints] register inputs moved to their new cones"
+puts "eco_edit: [llength $endpoints] register inputs moved to their new cones"
 
 # Sweep dead gates
 # Only logic behind the moved inputs is swept, so that the rest of the layout stays as it was.
@@ -172,12 +186,12 @@ while {[llength $dropped]} {
   lappend removed [list [$driver getName] [[$driver getMaster] getName]]
   odb::dbInst_destroy $driver
 }
-set file [open $reports/eco1_removed.txt w]
+set file [open $reports/eco_removed.txt w]
 foreach cell $removed {
   puts $file [join $cell " "]
 }
 close $file
-puts "eco1: [llength $removed] dead cells swept, listed in $reports/eco1_removed.txt"
+puts "eco_edit: [llength $removed] dead cells swept, listed in $reports/eco_removed.txt"
 
 # Place the new cells
 # Each starts at the centre of the cells it connects, over three passes, and the legalizer then
@@ -221,8 +235,8 @@ place_changed $record
 # Route the changed nets
 # The routes stop on a router marker, an antenna left after three repairs or a clock net without
 # wire.
-if {![route_changed $record 6_eco1_edit]} {
-  error "eco1: the edit changed no net"
+if {![route_changed $record 6_eco_edit]} {
+  error "eco_edit: the edit changed no net"
 }
 
 # Remove nets left without pins
@@ -235,11 +249,11 @@ foreach net [$block getNets] {
     incr empty
   }
 }
-puts "eco1: $empty nets without pins removed"
+puts "eco_edit: $empty nets without pins removed"
 
 # Write the edited layout
 # It takes the place of 5_route.odb in the ECO's folder, where the timing ECO starts.
 write_db $out/5_route.odb
 write_def $out/5_route.def
 report_design_area
-puts "eco1: done"
+puts "eco_edit: done"
