@@ -621,7 +621,9 @@ ECO 1 review
 
 The plan's ECO 1 section and the interface specification's NOISE_A and NOISE_B paragraph were
 read afresh against the requirements and the rest of the specification alone, without the RTL,
-scripts or runs. The rows below are the faults found, with what was done about each.
+scripts or runs. The rows below are the faults found, with what was done about each. ECO 1 is
+in the RTL from release 2.0; the files and targets that the rows name (eco/eco1/, the eco1
+configuration, the ECO's own checks) are release 1.2's, at commit 266032f.
 
 .. list-table::
    :header-rows: 1

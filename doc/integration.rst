@@ -197,13 +197,17 @@ Release 1.2
 Release 1.2 is release 1.1 with ECO 1, which makes each lane's envelope mean readable over APB
 as NOISE_A (0x034) and NOISE_B (0x038), as the interface specification gives. The change was
 made on release 1.1's routed layout, so the block's outline, pins, pin order, supply taps, clock
-tree and every cell that the ECO did not remove or resize keep their places. ``make views``
-writes release 1.2's views into build/radio_trigger_eco1/views with the same file names.
+tree and every cell that the ECO did not remove or resize keep their places. At release 1.2's
+commit (266032f) ``make views`` writes release 1.2's views into build/radio_trigger_eco1/views
+with the same file names (README, ECO 1, gives the command). From release 2.0, which lays the
+block out again with ECO 1 in the RTL, the views are those of build/radio_trigger/views, and
+the table below compares release 1.2 with release 1.1 only.
 
 ==================================  ===========================================================
 View                                Change from release 1.1
 ==================================  ===========================================================
-``radio_trigger.lef``               none, ``make views`` fails unless it equals release 1.1's
+``radio_trigger.lef``               none, release 1.2's ``make views`` fails unless it equals
+                                    release 1.1's
 ``radio_trigger_slow.lib``,         new, from the changed layout; the ports and arcs are the
 ``radio_trigger_fast.lib``          same, their values may move
 ``radio_trigger.v``,                new, with the read path's new cells and the timing ECO's

@@ -931,10 +931,18 @@ shift    ``test_mode`` = 1, ``test_scan_en`` = 1, both clocks at 20 MHz
 ECO 1, noise levels
 -------------------
 
-Release 1.2 makes each lane's envelope mean M readable as NOISE_A (0x034) and NOISE_B (0x038),
-as the interface specification gives. The RTL of release 1.1 is frozen, so the change is made on
-release 1.1's routed database, and the RTL and bench changes are patches in eco/eco1/ that the
-build applies to a copy.
+Release 1.2 made each lane's envelope mean M readable as NOISE_A (0x034) and NOISE_B (0x038),
+as the interface specification gives. The RTL of release 1.1 was frozen, so the change was made
+on release 1.1's routed database, and the RTL and bench changes were patches in eco/eco1/ that
+the build applied to a copy.
+
+Release 2.0 lays the block out again, so ECO 1 is now in rtl/ and tb/, and the changes by unit
+below are those of the RTL as it is. The rest of this section records how ECO 1 was taken into
+release 1.1's layout. The files it names (eco/eco1/, flow/eco1.tcl, the configuration
+signoff/radio_trigger_eco1.toml with its frozen exceptions, ``make eco1-frozen``) are release
+1.2's, at commit 266032f. The same stage, with flow/eco1.tcl renamed flow/eco_edit.tcl and
+reading the ECO folder's files, now takes a folder eco/NAME for a later change (README, Late
+changes).
 
 Changes by unit
 ~~~~~~~~~~~~~~~
@@ -1004,11 +1012,12 @@ functional patch, so the ECO finds the changed logic itself (scripts/eco_cones.p
    patterns of the leaves is changed. Any other input that synthesis restructured keeps its
    cells in the database, and sign-off's equivalence check proves the whole netlist against
    the patched synthesis.
-4. flow/eco1.tcl reads release 1.1's database, adds the new cells, moves each changed input to
-   its new cone, sweeps the gates behind the moved inputs that drive nothing, places each new
-   cell at the centre of the cells it connects and legalizes it with every other cell locked,
-   routes the changed nets incrementally, repairs antennas and fills. It stops on a router
-   marker, an antenna left after three repairs or a clock net without wire.
+4. flow/eco1.tcl (now flow/eco_edit.tcl) reads release 1.1's database, adds the new cells,
+   moves each changed input to its new cone, sweeps the gates behind the moved inputs that
+   drive nothing, places each new cell at the centre of the cells it connects and legalizes it
+   with every other cell locked, routes the changed nets incrementally, repairs antennas and
+   fills. It stops on a router marker, an antenna left after three repairs or a clock net
+   without wire.
 5. The result takes the place of 5_route.odb in the ECO's build folder, and the timing ECO
    (flow/eco.tcl), the final fix, the GDS and the views then run there unchanged, with
    ``ECO_ESTIMATES`` at its default. The edit's own nets are routed and extracted before the

@@ -27,6 +27,11 @@ rows of runs/signoff.csv, the run record and its picture) were committed after
 the run's commit; RTL, patches, benches, constraints, scripts and the sign-off
 configurations are those of 266032f.
 
+Release 1.2 stays the current release until release 2.0 is signed off. The
+repository now works towards release 2.0, which lays the block out again with
+ECO 1 in the RTL (ECO 1 below); release 2.0's lock adds a goal of at most
+80.0 mW on the workload's power, which release 1.2's 87.89 mW does not meet.
+
 | Target | Required | Measured on ECO 1's layout | Run, commit |
 |---|---|---|---|
 | Sample clock, slow corner with OCV | 120 MHz (8.333 ns) | +0.138 ns, met in func, mbist and shift at every corner (slack 60 of 60) | eco1, 266032f |
@@ -151,14 +156,15 @@ and passed. doc/integration.rst describes them.
 
 ## ECO 1
 
-ECO 1 adds NOISE_A (0x034) and NOISE_B (0x038), each lane's envelope mean, the
-value that THRESH multiplies (doc/interface.rst, Registers). The frozen RTL and
-scripts stay as they are. The RTL and bench changes are patches in eco/eco1/
-that the build applies to a copy, and `flow/eco1.tcl` takes the changed
-registers' cones into release 1.1's routed database (plan, ECO 1). It changes
-the inputs of 27 registers, the bridge's 26 read data bits and its error flag.
-The timing ECO, the final fix, the GDS and the views then run on the result
-with release 1.1's scripts.
+ECO 1 added NOISE_A (0x034) and NOISE_B (0x038), each lane's envelope mean,
+the value that THRESH multiplies (doc/interface.rst, Registers), and made
+release 1.2. Release 1.1's RTL and scripts were frozen, so the RTL and bench
+changes were patches in eco/eco1/ that the build applied to a copy, and
+`flow/eco1.tcl` took the changed registers' cones into release 1.1's routed
+database (plan, ECO 1). It changed the inputs of 27 registers, the bridge's 26
+read data bits and its error flag. The timing ECO, the final fix, the GDS and
+the views then ran on the result with release 1.1's scripts, and ECO 1 had a
+sign-off configuration of its own (`signoff/radio_trigger_eco1.toml`).
 
 | Figure | Release 1.1 | ECO 1 |
 |---|---|---|
@@ -178,21 +184,90 @@ with release 1.1's scripts.
 
 Sign-off's frozen check compared ECO 1's layout with release 1.1's final
 database: 7 of 7 items passed. Ports, pins, pin order, outline and clock tree
-have no change, and placement has 340 changes, each named under `except` in
-`signoff/radio_trigger_eco1_frozen.toml`: the 328 removed cells are the old
-read cones' gates that the edit swept, and the 12 moved cells are ones that the
-timing ECO resized and the legalizer shifted. That file was written by `make
-eco1-frozen` from a trial of the ECO on a copy of the release-1.1b layout;
-`scripts/eco_frozen.py` run again on the eco1 run's two final DEFs wrote the
-same file. ECO 1's LEF equals release 1.1's (`make views` compares them).
+had no change, and placement had 340 changes, each named under `except` in
+`signoff/radio_trigger_eco1_frozen.toml`: the 328 removed cells were the old
+read cones' gates that the edit swept, and the 12 moved cells were ones that
+the timing ECO resized and the legalizer shifted. That file was written by
+`make eco1-frozen` from a trial of the ECO on a copy of the release-1.1b
+layout; `scripts/eco_frozen.py` run again on the eco1 run's two final DEFs
+wrote the same file. ECO 1's LEF equalled release 1.1's (release 1.2's `make
+views` compared them).
 
-The worst setup path is now the new read path, from the bridge's address
+The worst setup path became the new read path, from the bridge's address
 register to its read data register, within one `sample_clk` period (plan, ECO
-1). The ECO's own last measure read +0.06 ns on it, and sign-off reads +0.138
+1). The ECO's own last measure read +0.06 ns on it, and sign-off read +0.138
 ns. The clock tree's cells did not change, but the edit's route routed up to
 30 of its nets again and the timing ECO resized clocked registers, and the
 register skew of `sample_clk` rose by 22 ps, within the 0.8 ns target; how
-much each cause adds was not traced.
+much each cause added was not traced.
+
+### ECO 1 in the RTL
+
+Release 2.0 lays the block out again, so ECO 1 is now in the RTL:
+eco/eco1/rtl.patch is applied to rtl/, and tb/ holds release 2.0's locked
+bench, which is release 1.2's bench with eco/eco1/tb.patch applied. design.json
+lists rtl/ as it is, and synthesis of rtl/ gives the same netlist, byte for
+byte, as ECO 1's patched copy gave in the eco1 run. ECO 1's own pieces are
+retired: eco/eco1/, its sign-off configuration
+(`signoff/radio_trigger_eco1.toml`, `radio_trigger_eco1.limits.toml`,
+`radio_trigger_eco1_frozen.toml`) and its make targets (`eco1-*`,
+`signoff-eco1`, `own-checks-eco1`, the `ECO1_*` variables and ECO 1's lines
+in `make ci`). `make signoff` builds and signs off one layout again. The
+functional ECO stage stays, taking an ECO folder (Late changes below).
+
+Release 1.2 stays buildable from its own commit. In a fresh clone
+(REPOSITORY below is where the repository is kept), check out 266032f, link
+`build/` to an empty folder and run the eco1 run's command (runs/eco1.rst):
+
+```
+git clone REPOSITORY radio_trigger-1.2 && cd radio_trigger-1.2
+git checkout 266032f
+mkdir -p /scratch/radio_trigger-1.2 && ln -s /scratch/radio_trigger-1.2 build
+make -j2 signoff THREADS=8 BASE_SIGNOFF_ARGS=--release ECO1_SIGNOFF_ARGS=--release \
+  ECO1_RECORD_CHECKS=bench,size,placement,routing,power,slack,constrained,exceptions,goals,frozen
+```
+
+It rebuilds release 1.1 in build/radio_trigger and ECO 1 on it in
+build/radio_trigger_eco1, release 1.2's layout, and signs off both with the
+own checks on both layouts. `ECO1_RECORD_CHECKS` is needed there: 266032f's
+runs/signoff.csv has no ECO 1 rows yet, so ECO 1's figures are recorded in the
+clone in a run of their own before its release run compares with them.
+
+## Late changes
+
+A change after a layout is frozen is made as ECO 1 was, by a functional ECO on
+the routed layout of the release that make builds from rtl/ (build/radio_trigger).
+Its files are a folder `eco/NAME/`:
+
+- one or more `*.patch` files, for `patch -p1` on rtl/ and tb/;
+- `design.json`, the project's design.json with every RTL and bench file under
+  build/radio_trigger_NAME/src/, the patched copy;
+- `registers.txt`, a line for each register prefix that the patched netlist
+  names after another net, with the release's prefix (only comments when no
+  register is renamed).
+
+Its sign-off configuration is `signoff/radio_trigger_NAME.toml`: the locked
+limits (signoff/radio_trigger.limits.toml), radio_trigger_common.toml, `design = "eco/NAME/design.json"`, `[vars]`
+`build = "build/radio_trigger_NAME"` and `base = "build/radio_trigger"`, a
+`[frozen]` section that starts from `$base/6_final.odb`, goals on the cells
+added and removed and the nets rerouted, and, once `make eco-frozen` has
+written it, `signoff/radio_trigger_NAME_frozen.toml` among its includes.
+Release 1.2's `signoff/radio_trigger_eco1.toml` at 266032f is an example.
+Every target takes the folder as `ECO=eco/NAME` and works in
+build/radio_trigger_NAME; without `ECO` each of them stops with a message, and
+none runs at this commit, which has no ECO folder. `make eco-cones-check`,
+part of `make ci`, shows the cone finder's decisions on small netlists of its
+own in tests/cases/eco_cones/, which never read eco/eco1/.
+
+| Command | What it does |
+|---|---|
+| `make eco-src ECO=eco/NAME` | the patched copy of rtl/ and tb/ in build/radio_trigger_NAME/src |
+| `make eco-synth ECO=eco/NAME` | its synthesis with flow/synth.tcl |
+| `make eco-edit ECO=eco/NAME` | the cone finder (scripts/eco_cones.py) and the database edit (flow/eco_edit.tcl) on the release's final database, after its views; the result is 5_route.odb of the ECO's folder |
+| `make eco-fix ECO=eco/NAME` | then the timing ECO and the final fix, with the routing check of the ECO's configuration |
+| `make eco-gds ECO=eco/NAME`, `make eco-views ECO=eco/NAME` | the ECO's GDS and views; eco-views fails unless the ECO's LEF equals the release's |
+| `make eco-frozen ECO=eco/NAME` | writes the frozen check's exceptions, the release's cells that the ECO removes or moves, to signoff/radio_trigger_NAME_frozen.toml |
+| `make eco-signoff ECO=eco/NAME` | the ECO's sign-off against the release's layout (`SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS` go to it, and `ECO_RECORD_CHECKS` records those checks' figures in a run of their own first), then `make eco-own-checks`, the own checks on the ECO's layout |
 
 ## RTL freeze
 
@@ -204,8 +279,10 @@ a review or a failing test. The one made since, a register for each lane's
 trace word beside its banks with the lanes merged by OR at the readout, rests
 on the clean rebuild's worst setup path (runs/clean-rebuild.rst) and the
 closure run's first global route (runs/closure.rst). After release 1.1 the RTL
-changes only by ECO: rtl/ stays release 1.1's, and ECO 1's change to it is the
-patch eco/eco1/rtl.patch, taken into the routed layout as described above.
+changed only by ECO: in release 1.2 rtl/ stayed release 1.1's, and ECO 1's
+change to it was the patch eco/eco1/rtl.patch, taken into the routed layout as
+described above. Release 2.0 lays the block out again with ECO 1 in rtl/, and
+a change after its layout is frozen is a late change (Late changes above).
 
 ## Using the repository
 
@@ -224,15 +301,14 @@ view-check`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks, ECO 1's lock, design and bench on the patched copy, the cone finder's checks, the flow through placement, the floorplan check and the early sign-off |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks, the cone finder's checks, the flow through placement, the floorplan check and the early sign-off |
 | `make model` | writes the test cases in tests/cases from the reference model |
 | `make place` | synthesis, floorplan, power grid and placement into build/radio_trigger |
-| `make signoff` | every stage to GDS of release 1.1 and of ECO 1, and the whole sign-off of both with the project's own checks on both layouts; `make -j2 signoff` runs the two side by side, `SIGNOFF_ARGS` go to both runs, `BASE_SIGNOFF_ARGS` and `ECO1_SIGNOFF_ARGS` to one each, and `ECO1_RECORD_CHECKS` records those checks' figures of ECO 1 in runs/signoff.csv in a run of their own first (runs/eco1.rst gives the command that built release 1.2) |
-| `make eco1` | ECO 1 alone: the patched copy (`make eco1-src`), its synthesis, the edit of release 1.1's routed database, the timing ECO and the final fix, in build/radio_trigger_eco1 |
-| `make eco1-frozen` | writes the frozen check's exceptions (release 1.1's cells that ECO 1 removes or moves) from both final layouts |
+| `make signoff` | every stage to GDS and the views in build/radio_trigger, then the whole sign-off of signoff/radio_trigger.toml on it and the project's own checks; `SIGNOFF_ARGS` go to the sign-off run |
+| `make eco-... ECO=eco/NAME` | a late change's stages (Late changes) |
 | `make eco-cones-check` | shows the cone finder's decisions on a one-minterm change, a restructured cone and an added register |
 | `make eco-checks` | shows the ECO's clock-wire and router-marker stops on a routed layout (`ANTENNA_ODB=` adds the antenna count) |
-| `make views` | GDS, LEF, Liberty at both corners, netlists, SPEF and SDC by mode in each build's views folder, release 1.1's and ECO 1's, and fails unless both LEFs are equal |
+| `make views` | GDS, LEF, Liberty at both corners, netlists, SPEF and SDC by mode in build/radio_trigger/views |
 | `openroad -python -exit scripts/supply_trace.py ...` | traces the worst Via4 arrays and Via1 stacks of each rail to their landings and cells, from a layout, sign-off's current tables and its instance power |
 | `ESTIMATE_ODB=... ESTIMATE_POWER=... ESTIMATE_OUT=... openroad scripts/grid_estimate.tcl` | builds the grid of `flow/pdn.tcl` again on a routed layout and estimates its drop and current density at that layout's power |
 
@@ -245,7 +321,7 @@ when the content of its inputs changes.
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the self-checking top-level testbench |
-| eco/ | each ECO's RTL and bench patches, its design file and register renames |
+| eco/ | each late change's folder: RTL and bench patches, design file and register renames (none at this commit; release 1.2's ECO 1 was eco/eco1/) |
 | model/ | the bit-exact reference model and the test case generator |
 | tests/cases/ | generated test cases |
 | constraints/ | SDC by mode and interface |
