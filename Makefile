@@ -434,6 +434,16 @@ eco-cones-check:
 pins:
 	openroad -python -exit scripts/pin_table.py $(FINAL_ODB) doc/pins.rst
 
+# Power by class and by unit from the sign-off run
+.PHONY: power-table power-split-check
+power-table:
+	@mkdir -p $(CHECKS)
+	python3 scripts/power_split.py build/signoff/$(DESIGN) --rst $(CHECKS)/power_table.rst
+
+# Power split stops on bad inputs
+power-split-check:
+	OUT=$(CHECKS)/power_split tests/cases/power_split/run.sh
+
 # Every own check, each run even when one before it fails
 OWN_CHECKS := scan-sim mbist-sim xcheck clock-report current-density tm2-spacing view-check
 
