@@ -3,6 +3,7 @@
 module delay_line (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_scan_en,
   input  logic [11:0] adc_sample0,
   input  logic [11:0] adc_sample1,
   input  logic [11:0] sample0,
@@ -25,6 +26,8 @@ module delay_line (
   logic [7:0]  pair_delay;
   logic        odd_delay;
   logic        use_memory;
+  logic        pipeline_clock;
+  logic        realign_clock;
   logic [11:0] older1_sample0;
   logic [11:0] older1_sample1;
   logic [11:0] older2_sample0;
@@ -49,8 +52,26 @@ module delay_line (
   assign odd_delay  = delay[0];
   assign use_memory = (delay[9:3] != 7'd0);
 
+  // Stop the short pipeline while the macro serves the delay. The delay holds its run
+  // value from the start clock on and no tap reads a pair from before the start, so
+  // neither enable needs a start term.
+  clock_gate u_pipeline_gate (
+    .clk        (clk),
+    .enable     (!use_memory),
+    .test_enable(test_scan_en),
+    .gated_clk  (pipeline_clock)
+  );
+
+  // Stop the odd-delay register unless the macro serves an odd delay
+  clock_gate u_realign_gate (
+    .clk        (clk),
+    .enable     (use_memory && odd_delay),
+    .test_enable(test_scan_en),
+    .gated_clk  (realign_clock)
+  );
+
   // Keep older pairs for delays below 8
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     older1_sample0 <= sample0;
     older1_sample1 <= sample1;
     older2_sample0 <= older1_sample0;
@@ -114,7 +135,7 @@ module delay_line (
   assign bist_rdata = stored;
 
   // Hold the previous word for odd delays
-  always_ff @(posedge clk) begin
+  always_ff @(posedge realign_clock) begin
     earlier_sample1 <= stored[27:16];
   end
 

@@ -94,6 +94,7 @@ module lane #(
   delay_line u_delay (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_scan_en(test_scan_en),
     .adc_sample0(adc_sample0),
     .adc_sample1(adc_sample1),
     .sample0    (sample0),
