@@ -469,6 +469,17 @@ power-table:
 	@mkdir -p $(CHECKS)
 	python3 scripts/power_split.py build/signoff/$(DESIGN) --rst $(CHECKS)/power_table.rst
 
+# Power estimate before routing
+# The activity of registers, macro pins and ports comes by name from a sign-off power run, by
+# default the last one of this design, and every other pin is left to propagation.
+.PHONY: power-estimate
+POWER_STAGE ?= 4_cts
+POWER_ACTIVITY ?= build/signoff/$(DESIGN)/activity/activity.tcl
+power-estimate:
+	ODB=$(BUILD)/$(POWER_STAGE).odb POWER_OUT=$(BUILD)/power_estimate/$(POWER_STAGE) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  $(OPENROAD) scripts/power_estimate.tcl
+	python3 scripts/power_split.py $(BUILD)/power_estimate/$(POWER_STAGE)
+
 # Power split stops on bad inputs
 power-split-check:
 	OUT=$(CHECKS)/power_split tests/cases/power_split/run.sh

@@ -29,7 +29,11 @@ foreach {via resistance} {Via1 20e-3 Via2 20e-3 Via3 20e-3 Via4 20e-3 TopVia1 4e
 # Sign-off reads max RC at the slow corner and min RC at the fast corner as the nominal
 # capacitance times 1.12 and 0.88 with the resistance unchanged, so the estimates are scaled the
 # same way. The estimator returns ohm/m and F/m, and set_layer_rc takes kohm/um and pF/um.
-foreach {corner factor} {slow 1.12 fast 0.88} {
+# A power estimate sets its own typical corner at the nominal capacitance.
+if {![info exists ::parasitic_corners]} {
+  set ::parasitic_corners {slow 1.12 fast 0.88}
+}
+foreach {corner factor} $::parasitic_corners {
   set scene [sta::find_scene $corner]
   foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     set layer [$tech findLayer $name]
