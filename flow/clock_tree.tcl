@@ -412,6 +412,72 @@ foreach item $top {
 }
 puts "clock_tree: apb_clk, [llength $apb_sinks] registers, $levels levels below the root"
 
+# Size the tree buffers to their loads
+# Every tree buffer takes the smallest size whose loads see at most 0.16 ns of slew at the slow
+# corner on placement estimates, from the leaves up, since a buffer's load holds the inputs of
+# the buffers below it. Levels 3 and up and the gates' top buffers drive long wires, where a weak
+# driver's delay follows the wire's length, so they are held to 0.10 ns to keep the skew. Sized at 8 and 16 throughout, release 1.2's buffers drew 8.7 mW of
+# internal power for 6.8 mW of wire and pin switching. The port, trunk, root and macro branch
+# buffers keep their sizes.
+# Resize a buffer and estimate its nets again
+# replace_cell leaves both nets without parasitics, and a net without them reads as no wire.
+proc resize_clock_buffer {inst master} {
+  replace_cell [get_cells [$inst getName]] $master
+  foreach pin {A X} {
+    est::estimate_parasitic_net [get_nets [[[$inst findITerm $pin] getNet] getName]]
+  }
+}
+
+proc size_clock_buffers {target upper_target} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set buffers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {_clock_top_buffer$} $name]} {
+      lappend buffers [list 100 $inst]
+    } elseif {[regexp {^(sample_clk_tree|apb_clk_tree|.*_clock)_level(\d+)_.*_buffer$} $name -> tree level]} {
+      lappend buffers [list $level $inst]
+    }
+  }
+
+  # Start from the largest size, so that each buffer sees the sharp edge of its parent
+  set_propagated_clock [all_clocks]
+  foreach item $buffers {
+    set inst [lindex $item 1]
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+      resize_clock_buffer $inst sg13g2_buf_16
+    }
+  }
+
+  # Shrink from the leaves up
+  set sizes {}
+  foreach item [lsort -integer -index 0 $buffers] {
+    set inst [lindex $item 1]
+    foreach master {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+      if {[[$inst getMaster] getName] ne $master} {
+        resize_clock_buffer $inst $master
+      }
+      set slew 0.0
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          get_property $pin arrival_max_rise
+          set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+      }
+      if {$slew <= ([lindex $item 0] > 2 ? $upper_target : $target)} {
+        break
+      }
+    }
+    dict incr sizes $master
+  }
+  return $sizes
+}
+
+set clock_slew_targets {0.16 0.10}
+puts "clock_tree: sized [size_clock_buffers {*}$clock_slew_targets]"
+
 # Balance the register tree
 # Each node keeps its level, but may move to another parent one level up, so that the mean
 # arrival at the registers below it comes closest to the mean of all registers. A clock gate may
@@ -550,6 +616,8 @@ foreach round {1 2} {
 # stands two strap pitches east of the original instead, and a second copy of the same buffer
 # two more, since a copy far away would hang a long wire on the port, on the gate's weak output
 # or on the trunk, and two copies in one rail bay would draw twice the current through its stacks.
+# A clock gate's top buffer drives wires across the die to its subtree, which global routes read
+# up to a tenth longer than the placement estimate, so it splits at nine tenths of the limit.
 proc split_heavy_drivers {limit} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -564,7 +632,8 @@ proc split_heavy_drivers {limit} {
     set net [[$inst findITerm X] getNet]
     set load [sta::Net_capacitance [sta::find_net [$net getName]] [sta::find_scene slow] max]
     set loads [clock_loads $net]
-    if {$load > $limit && [llength $loads] >= 2} {
+    set bound [expr {[regexp {_clock_top} [$inst getName]] ? 0.9 * $limit : $limit}]
+    if {$load > $bound && [llength $loads] >= 2} {
       lappend heavy [list $inst $net $loads $near]
     }
   }
@@ -602,6 +671,9 @@ foreach pass {1 2} {
   puts "clock_tree: split pass $pass, $split drivers above 200 fF"
 }
 
+# Size the copies
+puts "clock_tree: sized [size_clock_buffers {*}$clock_slew_targets]"
+
 # Balance again with the copies
 # Each copy stands at the level of the buffer that it was split from.
 foreach inst [$block getInsts] {
@@ -611,6 +683,9 @@ foreach inst [$block getInsts] {
 }
 lassign [balance_tree [expr {$sample_levels + 1}] $nodes_by_level $reach] target moved
 puts [format "clock_tree: balance after the split, mean register arrival %.3f ns, %d nodes moved" $target $moved]
+
+# Size the moved nodes' parents
+puts "clock_tree: sized [size_clock_buffers {*}$clock_slew_targets]"
 
 # Report the leaf fill
 set fill {}
