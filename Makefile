@@ -107,7 +107,7 @@ $(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(call run_stage,5_route,$(OPENROAD) flow/route.tcl)
 	@$(MAKE) --no-print-directory clock-report FINAL_ODB=$(BUILD)/5_1_grt.odb CLOCK_SPEF=$(BUILD)/5_1_grt_ \
-	  CHECKS=$(BUILD)/reports/5_1_grt 2>&1 | tee $(LOGS)/5_1_grt_clock.log \
+	  CHECKS=$(BUILD)/reports/5_1_grt LOAD_BOUNDS=1 2>&1 | tee $(LOGS)/5_1_grt_clock.log \
 	  || echo "route: the clock tree misses its targets on global routes (reports/5_1_grt/clock_report.txt)"
 
 # Timing ECO on extracted parasitics
@@ -394,7 +394,7 @@ FINAL_GDS ?= $(BUILD)/6_final.gds
 CLOCK_SPEF ?= $(BUILD)/6_final_
 SIGNOFF_IR ?= build/signoff/$(DESIGN)/ir
 
-.PHONY: xcheck clock-report current-density tm2-spacing own-checks
+.PHONY: xcheck clock-report clock-bounds current-density tm2-spacing own-checks
 
 # Four-state reset check
 xcheck:
@@ -413,6 +413,14 @@ clock-report:
 	cat $(CHECKS)/clock/clock_slow.txt $(CHECKS)/clock/clock_fast.txt > $(CHECKS)/clock_report.txt 2> /dev/null \
 	  || { rm -f $(CHECKS)/clock_report.txt; status=1; }; \
 	exit $$status
+
+# Clock drivers against their load bounds on global routes
+# The routing stage keeps its global routes' database and parasitics, on which the plan bounds
+# each driver's load.
+clock-bounds:
+	@mkdir -p $(CHECKS)/clock
+	ODB=$(BUILD)/5_1_grt.odb SPEF=$(BUILD)/5_1_grt_slow.spef CORNER=slow LOAD_BOUNDS=1 \
+	  CLOCK_REPORT=$(CHECKS)/clock/clock_bounds.txt $(OPENROAD) scripts/clock_report.tcl
 
 # Supply current density from the sign-off IR run
 current-density:
@@ -485,7 +493,7 @@ power-split-check:
 	OUT=$(CHECKS)/power_split tests/cases/power_split/run.sh
 
 # Every own check, each run even when one before it fails
-OWN_CHECKS := scan-sim mbist-sim xcheck clock-report current-density tm2-spacing view-check
+OWN_CHECKS := scan-sim mbist-sim xcheck clock-report clock-bounds current-density tm2-spacing view-check
 
 own-checks:
 	@failed=""; \

@@ -123,7 +123,7 @@ proc trace_clock {clock} {
   foreach pin [all_registers -clock $clock -clock_pins] {
     dict set registers [get_full_name $pin] 1
   }
-  set trace [dict create buffers 0 gates 0 levels 0 register_pins {} macro_pins {} other_pins {} stages {} leaves {}]
+  set trace [dict create buffers 0 gates 0 levels 0 register_pins {} macro_pins {} other_pins {} stages {} leaves {} drivers {}]
   set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
   set nets [list [list [get_nets [$port_net getName]] 0]]
   while {[llength $nets]} {
@@ -150,6 +150,7 @@ proc trace_clock {clock} {
           continue
         }
         dict incr trace [expr {$kind eq "gate" ? "gates" : "buffers"}]
+        dict lappend trace drivers $cell
         dict set trace levels [expr {max([dict get $trace levels], $level + 1)}]
         set stages [dict get $trace stages]
         dict incr stages [expr {$level + 1}]
@@ -187,6 +188,20 @@ proc latency {pins} {
   set high [lindex $values end]
   return [list [llength $values] $low [expr {$total / [llength $values]}] $high [expr {$high - $low}]]
 }
+
+# Load bound of a clock driver in fF
+# The port's buffers, the root, the macro branch's driver and the upper levels of the free
+# registers' tree drive wires across the core. Every other driver has a short net.
+proc load_bound {name} {
+  if {[string match sample_clk_trunk* $name]} {
+    return 300
+  }
+  if {[regexp {^sample_clk_(root|macro|tree_level[456]_)} $name] && ![regexp {^sample_clk_macro_lane} $name]} {
+    return 400
+  }
+  return 200
+}
+set load_bounds [env_or LOAD_BOUNDS 0]
 
 # Targets of the tree in ns
 set targets [dict create slow {insertion 2.0 skew 0.8 slew 0.25} fast {slew 0.12}]
@@ -237,6 +252,26 @@ foreach clock $clocks {
       [expr {double([llength $register_pins]) / $leaf_count}] \
       [join [lmap count [lsort -integer [dict keys $fill]] {format %d:%d $count [dict get $fill $count]}] {, }]]
   }
+  # Hold each driver to its load bound at the slow corner
+  # The bounds stand on global routes, so they are held only where the run asks for them.
+  if {$corner eq "slow" && $load_bounds} {
+    set over 0
+    set loads {}
+    foreach cell [dict get $trace drivers] {
+      set name [get_full_name $cell]
+      set output [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
+      set load [expr {1e15 * [sta::Net_capacitance [get_nets -of_objects $output] [sta::find_scene $corner] max]}]
+      set bound [load_bound $name]
+      lappend loads [list $name $load $bound]
+      if {$load > $bound} {
+        incr over
+        lappend failures [format "%s drives %.0f fF, above its bound of %.0f fF" $name $load $bound]
+      }
+    }
+    set loads [lsort -real -decreasing -index 1 $loads]
+    lappend shapes "$clock drivers above their load bound: $over of [llength $loads]; largest loads: [join [lmap item [lrange $loads 0 4] {format {%s %.0f fF (bound %.0f)} {*}$item}] {, }]"
+  }
+
   foreach kind {registers macros} pins [list $register_pins $macro_pins] {
     lassign [latency $pins] count low mean high skew
     if {$count} {
@@ -290,6 +325,9 @@ puts $handle "Corner $corner, mode $mode, parasitics $parasitics."
 puts $handle "Latency is the late arrival of the rising clock edge at each pin, with the SDC's derates, in ns."
 puts $handle "Slew is the largest late transition at those pins, in ns."
 puts $handle "Targets: [dict get $targets $corner]"
+if {$corner eq "slow" && $load_bounds} {
+  puts $handle "Load bounds: the port's buffers 300 fF, the root, the macro branch's driver and levels 4 to 6 of the free registers' tree 400 fF, every other driver 200 fF"
+}
 puts $handle ""
 puts $handle [format "Utilization of the core: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   $utilization $cell_area $macro_area $core_area]
