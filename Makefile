@@ -321,15 +321,19 @@ endif
 
 # Sign-off from the committed files
 # Every stage is built first, then the sign-off command and the project's own checks run on the
-# layout, the own checks even when sign-off fails. SIGNOFF_ARGS go to the sign-off run. Each
-# step that fails is written to signoff_failed.txt, so that make -n prints the sign-off command
-# and the own checks' commands without running them.
+# layout, the own checks even when sign-off fails. SIGNOFF_ARGS go to the sign-off run, and
+# RECORD_CHECKS records those checks' figures in a run of their own first, so that the sign-off
+# run after it may be a release run. Each step that fails is written to signoff_failed.txt, so
+# that make -n prints the sign-off commands and the own checks' commands without running them.
 SIGNOFF_ARGS ?=
+RECORD_CHECKS ?=
 
 .PHONY: signoff
 
 signoff: $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).lef
 	@rm -f $(BUILD)/signoff_failed.txt
+	$(if $(RECORD_CHECKS),signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) \
+	  --record --only $(RECORD_CHECKS) --out $(BUILD)/record || echo record >> $(BUILD)/signoff_failed.txt)
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) \
 	  || echo signoff >> $(BUILD)/signoff_failed.txt
 	@$(MAKE) --no-print-directory own-checks || echo own-checks >> $(BUILD)/signoff_failed.txt
