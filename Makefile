@@ -408,6 +408,26 @@ MBIST_STUCK ?= u_lane_b.u_trace.g_bank[1].g_stream[0].u_memory.u_macro:17:0
 mbist-sim:
 	scripts/mbist_sim --netlist $(MBIST_NETLIST) --stuck '$(MBIST_STUCK)' --out $(BUILD)/mbist_sim
 
+# Workload activity before routing
+# The netlist runs the bench's workload test, and OpenSTA must read the SAIF on the database that
+# wrote the netlist. For a placement netlist, set NETLIST and ACTIVITY_ODB to 3_place. A database
+# copied in from another build folder has no stamps, so make's -o option keeps it as it is
+# (make workload-activity BUILD=build/copy -o build/copy/4_cts.odb).
+.PHONY: workload-activity workload-activity-check
+NETLIST ?= $(BUILD)/4_cts.v
+ACTIVITY_ODB ?= $(BUILD)/4_cts.odb
+ACTIVITY_OUT ?= $(BUILD)/activity
+
+$(BUILD)/4_cts.v: $(BUILD)/4_cts.odb
+	$(OPENROAD) <(echo "read_db $<; write_verilog $@")
+
+workload-activity: $(NETLIST)
+	scripts/workload_activity --netlist $(NETLIST) --odb $(ACTIVITY_ODB) --out $(ACTIVITY_OUT) --jobs $(THREADS)
+
+# Activity run stops on bad inputs
+workload-activity-check: $(NETLIST)
+	NETLIST=$(NETLIST) OUT=$(CHECKS)/workload_activity JOBS=$(THREADS) tests/cases/workload_activity/run.sh
+
 # Hand-off views in a chip session
 # Each tool reads the abstract and both Liberty views once and times a wrapper of the block.
 .PHONY: view-check pins
