@@ -618,12 +618,12 @@ foreach round {1 2} {
 # or on the trunk, and two copies in one rail bay would draw twice the current through its stacks.
 # A clock gate's top buffer drives wires across the die to its subtree, which global routes read
 # up to a tenth longer than the placement estimate, so it splits at nine tenths of the limit.
-proc split_heavy_drivers {limit} {
+proc split_heavy_drivers {limit {pattern {^(sample_clk|apb_clk|.*_clock_).*_buffer$}}} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
   set heavy {}
   foreach inst [$block getInsts] {
-    if {![regexp {^(sample_clk|apb_clk|.*_clock_).*_buffer$} [$inst getName]]} {
+    if {![regexp $pattern [$inst getName]]} {
       continue
     }
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
@@ -669,6 +669,14 @@ proc split_heavy_drivers {limit} {
 foreach pass {1 2} {
   set split [split_heavy_drivers 200e-15]
   puts "clock_tree: split pass $pass, $split drivers above 200 fF"
+}
+
+# Split the gates' top buffers further
+# The MBIST gate's registers sit beside every macro, so the top of its subtree drives wires across
+# the die, and in a trial its top buffer still drove 289 fF after two passes.
+foreach pass {3 4} {
+  set split [split_heavy_drivers 200e-15 {_clock_top(_split[_\d]*)?_buffer$}]
+  puts "clock_tree: split pass $pass, $split gate top buffers above 180 fF"
 }
 
 # Size the copies
