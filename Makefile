@@ -502,14 +502,16 @@ power-table:
 	python3 scripts/power_split.py build/signoff/$(DESIGN) --rst $(CHECKS)/power_table.rst
 
 # Power estimate before routing
-# The activity of registers, macro pins and ports comes by name from a sign-off power run, by
-# default the last one of this design, and every other pin is left to propagation.
+# The workload's activity comes from a simulation of the stage's netlist (make workload-activity
+# first). POWER_ACTIVITY takes the activity of registers, macro pins and ports by name from a
+# sign-off power run instead and leaves every other pin to propagation.
 .PHONY: power-estimate
 POWER_STAGE ?= 4_cts
-POWER_ACTIVITY ?= build/signoff/$(DESIGN)/activity/activity.tcl
+POWER_SAIF ?= $(ACTIVITY_OUT)/workload.saif
+POWER_ACTIVITY ?=
 power-estimate:
-	ODB=$(BUILD)/$(POWER_STAGE).odb POWER_OUT=$(BUILD)/power_estimate/$(POWER_STAGE) POWER_ACTIVITY=$(POWER_ACTIVITY) \
-	  $(OPENROAD) scripts/power_estimate.tcl
+	ODB=$(BUILD)/$(POWER_STAGE).odb POWER_OUT=$(BUILD)/power_estimate/$(POWER_STAGE) \
+	  $(if $(POWER_ACTIVITY),POWER_ACTIVITY=$(POWER_ACTIVITY),POWER_SAIF=$(POWER_SAIF)) $(OPENROAD) scripts/power_estimate.tcl
 	python3 scripts/power_split.py $(BUILD)/power_estimate/$(POWER_STAGE)
 
 # Power split stops on bad inputs

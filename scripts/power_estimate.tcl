@@ -2,9 +2,14 @@
 
 set odb $::env(ODB)
 set out $::env(POWER_OUT)
-set activity $::env(POWER_ACTIVITY)
+set activity [expr {[info exists ::env(POWER_ACTIVITY)] ? $::env(POWER_ACTIVITY) : ""}]
+set saif [expr {[info exists ::env(POWER_SAIF)] ? $::env(POWER_SAIF) : ""}]
+if {$activity eq "" && $saif eq ""} {
+  puts "power_estimate: FAIL, neither POWER_SAIF nor POWER_ACTIVITY is set"
+  exit 1
+}
 file mkdir $out/power $out/layout
-foreach path [list $odb $activity] {
+foreach path [list $odb {*}[expr {$activity ne "" ? $activity : $saif}]] {
   if {![file exists $path]} {
     puts "power_estimate: FAIL, $path does not exist"
     exit 1
@@ -42,41 +47,49 @@ if {[info exists ::env(POWER_SPEF)]} {
 }
 puts "power_estimate: $odb, wires from $source"
 
-# Annotate registers, macros and ports
-# Activity is taken by name from a workload run on an earlier netlist. Only ports, macro pins
-# and register outputs keep their names across synthesis runs, so every other pin is left to
-# propagation. Clock pins are left to the clock definitions, so that new gates count.
-namespace eval ::so {}
-set handle [open $activity]
-while {[gets $handle line] >= 0} {
-  if {[string match {set "::so::activity(*} $line]} {
-    eval $line
+# Read the workload's activity
+# The simulation of this netlist on the workload gives every pin its activity, without glitches.
+if {$activity eq ""} {
+  read_saif -scope workload_activity_top/bench/dut $saif
+  report_activity_annotation
+  puts "power_estimate: activity from $saif"
+} else {
+  # Annotate registers, macros and ports
+  # Activity is taken by name from a workload run on an earlier netlist. Only ports, macro pins
+  # and register outputs keep their names across synthesis runs, so every other pin is left to
+  # propagation. Clock pins are left to the clock definitions, so that new gates count.
+  namespace eval ::so {}
+  set handle [open $activity]
+  while {[gets $handle line] >= 0} {
+    if {[string match {set "::so::activity(*} $line]} {
+      eval $line
+    }
   }
-}
-close $handle
-set annotated 0
-foreach port [get_ports *] {
-  set name [string map {\\ {}} [get_full_name $port]]
-  if {[info exists ::so::activity($name)] && [get_property $port direction] eq "input"} {
-    sta::set_power_input_port_activity $port {*}$::so::activity($name)
-    incr annotated
-  }
-}
-foreach inst [get_cells *] {
-  set master [get_property $inst ref_name]
-  set is_macro [string match RM_* $master]
-  set name [string map {\\ {} / .} [get_full_name $inst]]
-  if {!$is_macro && ![string match {*$_*} $name]} continue
-  foreach pin [get_pins -quiet -of_objects $inst] {
-    if {[get_property $pin is_clock]} continue
-    set key $name.[get_property $pin lib_pin_name]
-    if {[info exists ::so::activity($key)]} {
-      sta::set_power_pin_activity $pin {*}$::so::activity($key)
+  close $handle
+  set annotated 0
+  foreach port [get_ports *] {
+    set name [string map {\\ {}} [get_full_name $port]]
+    if {[info exists ::so::activity($name)] && [get_property $port direction] eq "input"} {
+      sta::set_power_input_port_activity $port {*}$::so::activity($name)
       incr annotated
     }
   }
+  foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    set is_macro [string match RM_* $master]
+    set name [string map {\\ {} / .} [get_full_name $inst]]
+    if {!$is_macro && ![string match {*$_*} $name]} continue
+    foreach pin [get_pins -quiet -of_objects $inst] {
+      if {[get_property $pin is_clock]} continue
+      set key $name.[get_property $pin lib_pin_name]
+      if {[info exists ::so::activity($key)]} {
+        sta::set_power_pin_activity $pin {*}$::so::activity($key)
+        incr annotated
+      }
+    }
+  }
+  puts "power_estimate: $annotated pins annotated from $activity"
 }
-puts "power_estimate: $annotated pins annotated from $activity"
 
 # Write the instance table
 set table [open $out/power/instances.tsv w]
