@@ -13,6 +13,7 @@ module envelope (
   input  logic [25:0] mean_floor,
   output logic [25:0] envelope0,
   output logic [25:0] envelope1,
+  output logic [25:0] noise,
   output logic [1:0]  crossing
 );
 
@@ -109,6 +110,8 @@ module envelope (
       mean <= mean_next;
     end
   end
+
+  assign noise = mean;
 
   // Form -K M - 1 in carry-save form, shared by both samples
   always_comb begin

@@ -22,6 +22,7 @@ module lane #(
   output logic [1:0]         crossing,
   output logic [25:0]        env0,
   output logic [25:0]        env1,
+  output logic [25:0]        noise,
   output logic [ORDER*16-1:0] coef,
   input  logic               rec_write,
   input  logic               rec_bank,
@@ -157,6 +158,7 @@ module lane #(
     .mean_floor(cfg_mfloor),
     .envelope0 (env0),
     .envelope1 (env1),
+    .noise     (noise),
     .crossing     (crossing)
   );
 

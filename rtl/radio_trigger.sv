@@ -97,6 +97,8 @@ module radio_trigger #(
   logic [25:0]          env_b1;
   logic [ORDER*16-1:0]  coef_a;
   logic [ORDER*16-1:0]  coef_b;
+  logic [25:0]          noise_a;
+  logic [25:0]          noise_b;
   logic [31:0]          rd_data_a;
   logic [31:0]          rd_data_b;
   logic [159:0]         bist_rdata_a;
@@ -239,7 +241,9 @@ module radio_trigger #(
     .queue_count   (queue_count),
     .lost_pulse    (lost_pulse),
     .coef_a        (coef_a),
-    .coef_b        (coef_b)
+    .coef_b        (coef_b),
+    .noise_a       (noise_a),
+    .noise_b       (noise_b)
   );
 
   // Start and stop
@@ -303,6 +307,7 @@ module radio_trigger #(
     .env0        (env_a0),
     .env1        (env_a1),
     .coef        (coef_a),
+    .noise       (noise_a),
     .rec_write   (rec_write),
     .rec_bank    (rec_bank),
     .rec_addr    (rec_addr),
@@ -344,6 +349,7 @@ module radio_trigger #(
     .env0        (env_b0),
     .env1        (env_b1),
     .coef        (coef_b),
+    .noise       (noise_b),
     .rec_write   (rec_write),
     .rec_bank    (rec_bank),
     .rec_addr    (rec_addr),

@@ -43,7 +43,9 @@ module register_file #(
   input  logic [8:0]            queue_count,
   input  logic                  lost_pulse,
   input  logic [ORDER*16-1:0]   coef_a,
-  input  logic [ORDER*16-1:0]   coef_b
+  input  logic [ORDER*16-1:0]   coef_b,
+  input  logic [25:0]           noise_a,
+  input  logic [25:0]           noise_b
 );
 
   // Word addresses
@@ -60,6 +62,8 @@ module register_file #(
   localparam logic [9:0] ADDR_PRETRIG  = 10'h00A;
   localparam logic [9:0] ADDR_LOST     = 10'h00B;
   localparam logic [9:0] ADDR_MBIST    = 10'h00C;
+  localparam logic [9:0] ADDR_NOISE_A  = 10'h00D;
+  localparam logic [9:0] ADDR_NOISE_B  = 10'h00E;
   localparam logic [9:0] ADDR_COEF_A   = 10'h010;
   localparam logic [9:0] ADDR_COEF_B   = 10'h018;
 
@@ -203,6 +207,8 @@ module register_file #(
       ADDR_PRETRIG:  access_rdata[8:0]  = cfg_pretrig;
       ADDR_LOST:     access_rdata[15:0] = lost;
       ADDR_MBIST:    access_rdata[10:0] = mbist_result;
+      ADDR_NOISE_A:  access_rdata[25:0] = noise_a;
+      ADDR_NOISE_B:  access_rdata[25:0] = noise_b;
       default: begin
         if (coef_a_hit) begin
           access_rdata = {{16{coef_a_word[15]}}, coef_a_word};
