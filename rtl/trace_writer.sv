@@ -74,19 +74,20 @@ module trace_writer (
       assign read_select  = rd_en && (rd_bank == 1'(bank)) && (rd_stream == 1'(stream));
 
       sram_1p_512x32 u_memory (
-        .clk      (clk),
-        .men      (write_select || read_select),
-        .wen      (write_select),
-        .ren      (read_select),
-        .addr     (write_select ? rec_addr : rd_addr),
-        .din      (words[stream]),
-        .rdata    (stored[INDEX]),
-        .bist_en  (bist_en[INDEX]),
-        .bist_men (bist_men),
-        .bist_wen (bist_wen),
-        .bist_ren (bist_ren),
-        .bist_addr(bist_addr),
-        .bist_din (bist_din)
+        .clk         (clk),
+        .test_scan_en(test_scan_en),
+        .men         (write_select || read_select),
+        .wen         (write_select),
+        .ren         (read_select),
+        .addr        (write_select ? rec_addr : rd_addr),
+        .din         (words[stream]),
+        .rdata       (stored[INDEX]),
+        .bist_en     (bist_en[INDEX]),
+        .bist_men    (bist_men),
+        .bist_wen    (bist_wen),
+        .bist_ren    (bist_ren),
+        .bist_addr   (bist_addr),
+        .bist_din    (bist_din)
       );
 
       assign bist_rdata[32 * INDEX +: 32] = stored[INDEX];
