@@ -3,6 +3,7 @@
 module event_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_scan_en,
 
   // Push from the coincidence, stage 6
   input  logic        push,
@@ -50,19 +51,20 @@ module event_queue (
 
   // Queue memory
   sram_1p_256x48 u_memory (
-    .clk      (clk),
-    .men      (macro_enable),
-    .wen      (push_now),
-    .ren      (pop_now),
-    .addr     (macro_addr),
-    .din      (push_entry),
-    .rdata    (rdata),
-    .bist_en  (bist_en),
-    .bist_men (bist_men),
-    .bist_wen (bist_wen),
-    .bist_ren (bist_ren),
-    .bist_addr(bist_addr),
-    .bist_din (bist_din)
+    .clk         (clk),
+    .test_scan_en(test_scan_en),
+    .men         (macro_enable),
+    .wen         (push_now),
+    .ren         (pop_now),
+    .addr        (macro_addr),
+    .din         (push_entry),
+    .rdata       (rdata),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr),
+    .bist_din    (bist_din)
   );
 
   assign entry      = rdata;

@@ -401,25 +401,26 @@ module radio_trigger #(
 
   // Event queue
   event_queue u_event_queue (
-    .clk        (sample_clk),
-    .rst_n      (sample_reset_n),
-    .push       (push),
-    .push_entry (push_entry),
-    .full       (queue_full),
-    .pop        (queue_pop),
-    .empty      (queue_empty),
-    .entry_valid(entry_valid),
-    .entry      (entry),
-    .queue_count(queue_count),
-    .flush      (flush),
-    .bist_hold  (bist_hold),
-    .bist_en    (queue_bist_en),
-    .bist_men   (queue_bist_men),
-    .bist_wen   (queue_bist_wen),
-    .bist_ren   (queue_bist_ren),
-    .bist_addr  (queue_bist_addr),
-    .bist_din   (queue_bist_din),
-    .bist_rdata (queue_bist_rdata)
+    .clk         (sample_clk),
+    .rst_n       (sample_reset_n),
+    .test_scan_en(test_scan_en),
+    .push        (push),
+    .push_entry  (push_entry),
+    .full        (queue_full),
+    .pop         (queue_pop),
+    .empty       (queue_empty),
+    .entry_valid (entry_valid),
+    .entry       (entry),
+    .queue_count (queue_count),
+    .flush       (flush),
+    .bist_hold   (bist_hold),
+    .bist_en     (queue_bist_en),
+    .bist_men    (queue_bist_men),
+    .bist_wen    (queue_bist_wen),
+    .bist_ren    (queue_bist_ren),
+    .bist_addr   (queue_bist_addr),
+    .bist_din    (queue_bist_din),
+    .bist_rdata  (queue_bist_rdata)
   );
 
   // Readout

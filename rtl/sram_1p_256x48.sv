@@ -2,6 +2,7 @@
 
 module sram_1p_256x48 (
   input  logic        clk,
+  input  logic        test_scan_en,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -17,6 +18,8 @@ module sram_1p_256x48 (
 );
 
   logic [47:0] dout;
+  logic        read_issued;
+  logic        capture_clk;
 
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK      (clk),
@@ -38,8 +41,22 @@ module sram_1p_256x48 (
     .A_BIST_BM  ({48{1'b1}})
   );
 
-  // Capture read data at the macro pins
+  // Gate the capture register between reads
+  // A_DOUT holds between reads, so the register loads only in the clock after a functional or
+  // BIST read. Its D input stays wired straight to the macro pins.
   always_ff @(posedge clk) begin
+    read_issued <= (men & ren) | (bist_men & bist_ren);
+  end
+
+  clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (read_issued),
+    .test_enable(test_scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  // Capture read data at the macro pins
+  always_ff @(posedge capture_clk) begin
     rdata <= dout;
   end
 
