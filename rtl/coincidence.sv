@@ -3,6 +3,7 @@
 module coincidence (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_scan_en,
 
   // Pair at stage 5
   input  logic        stage_valid,
@@ -50,6 +51,8 @@ module coincidence (
   logic        wide;
   logic [30:0] history_a;
   logic [30:0] history_b;
+  logic        history_load;
+  logic        history_clk;
   logic        near_a0;
   logic        near_b0;
   logic        near_a1;
@@ -128,9 +131,21 @@ module coincidence (
   assign fire0 = (cross_a[0] & near_b0) | (cross_b[0] & near_a0);
   assign fire1 = (cross_a[1] & near_b1) | (cross_b[1] & near_a1);
 
+  // Stop the histories while they are clear
+  // A clear history stays clear until a valid pair brings a crossing, so it only has to load
+  // while a bit is set or a crossing arrives.
+  assign history_load = (|history_a) | (|history_b) | (stage_valid & ((|cross_a) | (|cross_b)));
+
+  clock_gate u_history_gate (
+    .clk        (clk),
+    .enable     (history_load),
+    .test_enable(test_scan_en),
+    .gated_clk  (history_clk)
+  );
+
   // Shift crossings into the histories
   // A pair outside the run clears them, so crossings before the start count as absent.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       history_a <= 31'h0;
       history_b <= 31'h0;

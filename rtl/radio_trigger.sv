@@ -371,6 +371,7 @@ module radio_trigger #(
   coincidence u_coincidence (
     .clk           (sample_clk),
     .rst_n         (sample_reset_n),
+    .test_scan_en  (test_scan_en),
     .stage_valid   (stage_valid),
     .cross_a       (crossing_a),
     .cross_b       (crossing_b),
