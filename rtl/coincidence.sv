@@ -22,6 +22,7 @@ module coincidence (
   input  logic [5:0]  cfg_window,
   input  logic [15:0] cfg_deadtime,
   input  logic [8:0]  pretrig,
+  input  logic        config_write,
 
   // Event queue push, stage 6
   input  logic        queue_full,
@@ -47,6 +48,8 @@ module coincidence (
 );
 
   logic [5:0]  window;
+  logic        window_written;
+  logic        window_clk;
   logic [30:0] reach;
   logic        wide;
   logic [30:0] history_a;
@@ -106,11 +109,28 @@ module coincidence (
     end
   end
 
+  // Reload the mask only after a configuration write
+  // cfg_window changes on no other clock, and the reset values of the mask match its reset value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_written <= 1'b0;
+    end else begin
+      window_written <= config_write;
+    end
+  end
+
+  clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     (window_written),
+    .test_enable(test_scan_en),
+    .gated_clk  (window_clk)
+  );
+
   // Mark history samples inside the window
   // Bit k of a history is sample 2j-1-k. For sample0 the window reaches back W-1 samples, so bit k
   // counts when k < W-1. For sample1 it reaches one sample less. The mask is registered, so a new
   // WINDOW acts one pair later.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       reach <= 31'h7F;
       wide  <= 1'b1;

@@ -68,6 +68,7 @@ module radio_trigger #(
   logic [5:0]           cfg_window;
   logic [15:0]          cfg_deadtime;
   logic [8:0]           cfg_pretrig;
+  logic                 config_write;
   logic                 mbist_start;
 
   // Run control
@@ -229,6 +230,7 @@ module radio_trigger #(
     .cfg_window    (cfg_window),
     .cfg_deadtime  (cfg_deadtime),
     .cfg_pretrig   (cfg_pretrig),
+    .config_write  (config_write),
     .mbist_start   (mbist_start),
     .running       (running),
     .settled       (running_settled),
@@ -384,6 +386,7 @@ module radio_trigger #(
     .cfg_window    (cfg_window),
     .cfg_deadtime  (cfg_deadtime),
     .pretrig       (pretrig),
+    .config_write  (config_write),
     .queue_full    (queue_full),
     .push          (push),
     .push_entry    (push_entry),

@@ -29,6 +29,7 @@ module register_file #(
   output logic [5:0]            cfg_window,
   output logic [15:0]           cfg_deadtime,
   output logic [8:0]            cfg_pretrig,
+  output logic                  config_write,
   output logic                  mbist_start,
 
   // Status
@@ -68,7 +69,6 @@ module register_file #(
   localparam logic [9:0] ADDR_COEF_B   = 10'h018;
 
   logic        write;
-  logic        config_write;
   logic        config_clk;
   logic [9:0]  delay_field;
   logic [9:0]  delay_value;
