@@ -16,6 +16,7 @@ module lane #(
   input  logic [22:0]        cfg_pfloor,
   input  logic [25:0]        cfg_mfloor,
   input  logic [7:0]         cfg_thresh,
+  input  logic               config_write,
   input  logic               cfg_adapt,
   input  logic               cfg_trig_en,
   output logic               pair_valid,
@@ -46,6 +47,8 @@ module lane #(
   logic [4:0]  arming;
   logic [3:0]  step [2];
   logic [7:0]  threshold [5];
+  logic [4:0]  threshold_pending;
+  logic        threshold_clk;
   logic [11:0] sample0;
   logic [11:0] sample1;
   logic [11:0] delayed0;
@@ -65,15 +68,39 @@ module lane #(
       for (int s = 0; s < 2; s++) begin
         step[s] <= 4'd0;
       end
-      for (int s = 0; s < 5; s++) begin
-        threshold[s] <= 8'd0;
-      end
     end else begin
       valid    <= {valid[4:0] & {5{!start}}, run};
       adapting <= {adapting[2:0], settled && cfg_adapt};
       arming   <= {arming[3:0], settled && cfg_trig_en};
       step[0]  <= cfg_mu;
       step[1]  <= step[0];
+    end
+  end
+
+  // Move the threshold copies for five clocks after a configuration write
+  // The copies reset to zero, below the reset value of cfg_thresh, so the pending bits reset to
+  // ones and let the copies climb to it as they did on the free clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_pending <= 5'h1F;
+    end else begin
+      threshold_pending <= {threshold_pending[3:0], config_write};
+    end
+  end
+
+  clock_gate u_threshold_gate (
+    .clk        (clk),
+    .enable     (|threshold_pending),
+    .test_enable(test_scan_en),
+    .gated_clk  (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 5; s++) begin
+        threshold[s] <= 8'd0;
+      end
+    end else begin
       threshold[0] <= cfg_thresh;
       for (int s = 1; s < 5; s++) begin
         threshold[s] <= threshold[s - 1];
