@@ -20,6 +20,7 @@ module apb_bridge (
   // Sample domain
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_scan_en,
   output logic        access,
   output logic        access_write,
   output logic [9:0]  access_addr,
@@ -38,6 +39,7 @@ module apb_bridge (
   logic [31:0] wdata_hold;
   logic [31:0] rdata_hold;
   logic        error_hold;
+  logic        response_clk;
 
   // A transfer is taken on apb_sel alone, so apb_enable is not needed
   logic unused_enable;
@@ -126,11 +128,16 @@ module apb_bridge (
   end
 
   // Hold the response
-  always_ff @(posedge clk) begin
-    if (access) begin
-      rdata_hold <= access_rdata;
-      error_hold <= access_error;
-    end
+  clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (access),
+    .test_enable(test_scan_en),
+    .gated_clk  (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    rdata_hold <= access_rdata;
+    error_hold <= access_error;
   end
 
 endmodule

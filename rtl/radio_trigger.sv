@@ -196,6 +196,7 @@ module radio_trigger #(
     .apb_slverr      (apb_slverr),
     .clk             (sample_clk),
     .rst_n           (sample_reset_n),
+    .test_scan_en    (test_scan_en),
     .access          (access),
     .access_write    (access_write),
     .access_addr     (access_addr),
