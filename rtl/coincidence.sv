@@ -3,6 +3,7 @@
 module coincidence (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_scan_en,
 
   // Pair at stage 5
   input  logic        stage_valid,
@@ -21,6 +22,7 @@ module coincidence (
   input  logic [5:0]  cfg_window,
   input  logic [15:0] cfg_deadtime,
   input  logic [8:0]  pretrig,
+  input  logic        config_write,
 
   // Event queue push, stage 6
   input  logic        queue_full,
@@ -46,10 +48,14 @@ module coincidence (
 );
 
   logic [5:0]  window;
+  logic        window_written;
+  logic        window_clk;
   logic [30:0] reach;
   logic        wide;
   logic [30:0] history_a;
   logic [30:0] history_b;
+  logic        history_load;
+  logic        history_clk;
   logic        near_a0;
   logic        near_b0;
   logic        near_a1;
@@ -103,11 +109,28 @@ module coincidence (
     end
   end
 
+  // Reload the mask only after a configuration write
+  // cfg_window changes on no other clock, and the reset values of the mask match its reset value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_written <= 1'b0;
+    end else begin
+      window_written <= config_write;
+    end
+  end
+
+  clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     (window_written),
+    .test_enable(test_scan_en),
+    .gated_clk  (window_clk)
+  );
+
   // Mark history samples inside the window
   // Bit k of a history is sample 2j-1-k. For sample0 the window reaches back W-1 samples, so bit k
   // counts when k < W-1. For sample1 it reaches one sample less. The mask is registered, so a new
   // WINDOW acts one pair later.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       reach <= 31'h7F;
       wide  <= 1'b1;
@@ -128,9 +151,21 @@ module coincidence (
   assign fire0 = (cross_a[0] & near_b0) | (cross_b[0] & near_a0);
   assign fire1 = (cross_a[1] & near_b1) | (cross_b[1] & near_a1);
 
+  // Stop the histories while they are clear
+  // A clear history stays clear until a valid pair brings a crossing, so it only has to load
+  // while a bit is set or a crossing arrives.
+  assign history_load = (|history_a) | (|history_b) | (stage_valid & ((|cross_a) | (|cross_b)));
+
+  clock_gate u_history_gate (
+    .clk        (clk),
+    .enable     (history_load),
+    .test_enable(test_scan_en),
+    .gated_clk  (history_clk)
+  );
+
   // Shift crossings into the histories
   // A pair outside the run clears them, so crossings before the start count as absent.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       history_a <= 31'h0;
       history_b <= 31'h0;

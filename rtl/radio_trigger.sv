@@ -68,6 +68,7 @@ module radio_trigger #(
   logic [5:0]           cfg_window;
   logic [15:0]          cfg_deadtime;
   logic [8:0]           cfg_pretrig;
+  logic                 config_write;
   logic                 mbist_start;
 
   // Run control
@@ -195,6 +196,7 @@ module radio_trigger #(
     .apb_slverr      (apb_slverr),
     .clk             (sample_clk),
     .rst_n           (sample_reset_n),
+    .test_scan_en    (test_scan_en),
     .access          (access),
     .access_write    (access_write),
     .access_addr     (access_addr),
@@ -229,6 +231,7 @@ module radio_trigger #(
     .cfg_window    (cfg_window),
     .cfg_deadtime  (cfg_deadtime),
     .cfg_pretrig   (cfg_pretrig),
+    .config_write  (config_write),
     .mbist_start   (mbist_start),
     .running       (running),
     .settled       (running_settled),
@@ -300,6 +303,7 @@ module radio_trigger #(
     .cfg_pfloor  (cfg_pfloor),
     .cfg_mfloor  (cfg_mfloor),
     .cfg_thresh  (cfg_thresh),
+    .config_write(config_write),
     .cfg_adapt   (cfg_adapt),
     .cfg_trig_en (cfg_trig_en),
     .pair_valid  (pair_valid_a),
@@ -342,6 +346,7 @@ module radio_trigger #(
     .cfg_pfloor  (cfg_pfloor),
     .cfg_mfloor  (cfg_mfloor),
     .cfg_thresh  (cfg_thresh),
+    .config_write(config_write),
     .cfg_adapt   (cfg_adapt),
     .cfg_trig_en (cfg_trig_en),
     .pair_valid  (pair_valid_b),
@@ -371,6 +376,7 @@ module radio_trigger #(
   coincidence u_coincidence (
     .clk           (sample_clk),
     .rst_n         (sample_reset_n),
+    .test_scan_en  (test_scan_en),
     .stage_valid   (stage_valid),
     .cross_a       (crossing_a),
     .cross_b       (crossing_b),
@@ -383,6 +389,7 @@ module radio_trigger #(
     .cfg_window    (cfg_window),
     .cfg_deadtime  (cfg_deadtime),
     .pretrig       (pretrig),
+    .config_write  (config_write),
     .queue_full    (queue_full),
     .push          (push),
     .push_entry    (push_entry),
@@ -401,25 +408,26 @@ module radio_trigger #(
 
   // Event queue
   event_queue u_event_queue (
-    .clk        (sample_clk),
-    .rst_n      (sample_reset_n),
-    .push       (push),
-    .push_entry (push_entry),
-    .full       (queue_full),
-    .pop        (queue_pop),
-    .empty      (queue_empty),
-    .entry_valid(entry_valid),
-    .entry      (entry),
-    .queue_count(queue_count),
-    .flush      (flush),
-    .bist_hold  (bist_hold),
-    .bist_en    (queue_bist_en),
-    .bist_men   (queue_bist_men),
-    .bist_wen   (queue_bist_wen),
-    .bist_ren   (queue_bist_ren),
-    .bist_addr  (queue_bist_addr),
-    .bist_din   (queue_bist_din),
-    .bist_rdata (queue_bist_rdata)
+    .clk         (sample_clk),
+    .rst_n       (sample_reset_n),
+    .test_scan_en(test_scan_en),
+    .push        (push),
+    .push_entry  (push_entry),
+    .full        (queue_full),
+    .pop         (queue_pop),
+    .empty       (queue_empty),
+    .entry_valid (entry_valid),
+    .entry       (entry),
+    .queue_count (queue_count),
+    .flush       (flush),
+    .bist_hold   (bist_hold),
+    .bist_en     (queue_bist_en),
+    .bist_men    (queue_bist_men),
+    .bist_wen    (queue_bist_wen),
+    .bist_ren    (queue_bist_ren),
+    .bist_addr   (queue_bist_addr),
+    .bist_din    (queue_bist_din),
+    .bist_rdata  (queue_bist_rdata)
   );
 
   // Readout
