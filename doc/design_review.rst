@@ -714,3 +714,126 @@ configuration, the ECO's own checks) are release 1.2's, at commit 266032f.
      - The ECO's sign-off goals bound cells added, cells removed and nets rerouted from the
        edit on a copy of the release-1.1b layout (plan, ECO 1).
      - sign-off goals on the ECO's layout
+
+Power review
+------------
+
+The plan's Power section and its paragraphs on the tree's buffer sizes were read afresh against
+the requirements and the specification alone, without the RTL, scripts or runs. The rows below
+are the faults found, with what was done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The tree's saving was judged on the clock buffers alone. A smaller tree gives slower clock
+       edges, and a 10% rise of the flops' 43.2 fJ a cycle would add 1.9 mW, the whole margin.
+     - serious
+     - The estimate now reads the whole design with the workload's activity simulated on the
+       stage's own netlist (``make workload-activity``), so flops, gates and hold cells are
+       compared too. The kit's Liberty gives the flop's clock-pin energy nearly flat in the
+       input edge (0.0107 pJ at 0.10 ns, 0.0110 pJ at 0.33 ns).
+     - Clock tree stage of the same synthesis, release flow against sized tree: total 88.93 to
+       81.83 mW, clock buffers 15.87 to 9.15 mW, flops 25.57 to 25.32 mW (estimates). The run's
+       sign-off power
+   * - H2
+     - Each buffer is sized with the buffers above it at buf_16 and its parent is sized later,
+       so its own output edge is slower than the edge it was sized for.
+     - moderate
+     - The slew targets (0.16 ns, 0.10 ns from level 3 up) lie well inside the own check's
+       0.25 ns at the slow corner and 0.12 ns at the fast corner, and inside sign-off's 150 ps
+       at typical, and the edges are measured on global routes and on the final layout. The SDC sets no
+       clock-path transition limit.
+     - Global routes of the sized tree: register clock-pin slew 0.159 ns at the slow corner;
+       typical 0.104 ns on placement estimates. ``make clock-report`` and sign-off ``clocks``
+       on the final layout
+   * - H3
+     - Insertion and skew were given as means on placement estimates, 2.39 ns for a target of
+       2.0 ns, with no skew figure for the sized tree and no port register slack.
+     - serious
+     - The tree is judged on global routes, where insertion and skew are measured against the
+       own check's targets. Port budgets count from the mean register arrival, so a later tree
+       moves the budgets with it, and sign-off's ``clocks`` holds the port registers near that
+       mean.
+     - Global routes of the sized tree: mean insertion 1.925 ns, register skew 0.578 ns, latest
+       register 2.276 ns (release 1.2: 1.721, 0.497, 2.076 ns). The run's clock report and
+       ``clocks`` check
+   * - H4
+     - The enables of the crossing histories, the window mask, the threshold pipeline and the
+       bridge's read hold were said to load never while the path runs, against a specification
+       in which WINDOW and THRESH act from the pair after the write and crossings arrive at any
+       pair.
+     - serious
+     - Each enable is exact: the histories load while any bit is set or a valid pair brings a
+       crossing, the window mask one clock after any configuration write, the threshold
+       pipeline and read hold on their own write and read strobes. The estimates use the
+       measured duty.
+     - The locked bench's runs, which set THRESH and WINDOW for each case and write and read
+       every register in the apb run, and equivalence of the netlist to the RTL. No run writes
+       THRESH or WINDOW while the path runs, so that case rests on the enables' definition and
+       equivalence alone (open)
+   * - H5
+     - An enable built from functional reads alone would leave MBIST comparing stale data, and
+       a clear at the start could be missed by the short pipeline's gate.
+     - serious
+     - The capture gates' enables are the functional read or the BIST read of the clock before.
+       The short pipeline has no clear, and a tap reads it only once it has been written after
+       the start, while the pipeline's gate opens in the start clock itself.
+     - mbist-sim on the final netlist (all 11 macros, and a stuck bit that fails its macro
+       alone), the bench's MBIST and delay runs
+   * - H6
+     - The locked bench is a sample, and a mutant that ties an enable high cannot be seen at the
+       ports.
+     - moderate
+     - Equivalence proves the netlist's gates against the RTL's enables. An enable tied high
+       changes power only, so such a mutant survives by design and is listed with the others.
+     - sign-off ``equiv`` and ``mutants`` on the run
+   * - H7
+     - P2 counted the delay lines' capture registers, read on 99.2% of the clocks; P3 gave more
+       than the 0.22 mW its flops draw; P6 matched neither 99 nor 198 flops.
+     - moderate
+     - P2 is the 256 trace-bank capture flops, 1.18 mW. P3 is 0.22 mW. P6 is the 72 flops of
+       each lane's short pipeline and odd-delay register, 0.75 mW, idle whenever DELAY is 8 or
+       more and even. Each gate's own cell and top buffer cost about 10 to 20 uW.
+     - Power section, Savings
+   * - H8
+     - The plan did not say how and when the goal is judged, what margin a trial needs, or what
+       happens on a miss.
+     - moderate
+     - The goal is sign-off's ``power_mw`` on the final layout of one whole run. A trial's
+       estimate at the clock tree stage must read at most 79 mW before it is routed. A miss goes
+       into signoff/pending with its figure, and the fallbacks are named.
+     - Power section, Savings
+   * - H9
+     - The new gates' enable paths and hold were not budgeted.
+     - moderate
+     - Sign-off's ``slack`` check times clock gating setup and hold in every mode at both
+       corners, and the ECO repairs them with the rest.
+     - sign-off ``slack`` on the run
+   * - H10
+     - The macros' per-access energies give 2.97 mW for a bank-0 trace macro, against 1.83 mW in
+       the report.
+     - moderate
+     - The power run weighs each of the macro's enable states by the product of its pins'
+       duties, as if the enables were independent, so it reads the trace macros below their
+       per-access figures. No saving rests on the macros, and the section says so.
+     - Power section
+   * - H11
+     - IR drop and current density were not tied to the new power.
+     - minor
+     - Sign-off's ``ir`` check and the current-density own check run at 1.25 times the
+       workload's power of the final layout.
+     - sign-off ``ir``, ``make current-density`` on the run
+   * - H12
+     - Levels, the port's buffers, 322 against 332 flops, and means against maxima were unclear.
+     - minor
+     - Level 1 is the leaves. The port's buffers are ``sample_clk_trunk`` and its copies. 322
+       flops have an output that never toggles, and the 332 of the energy fit also have data
+       inputs that never toggle. Slews are maxima and insertion means, at the corner named.
+     - Power and Clock tree sections

@@ -225,6 +225,13 @@ Clock gates (``clock_gate``, built on sg13g2_slgcp_1 with its test enable on
 ``test_scan_en``) stop the coefficient registers when adaptation is off, the
 recording path when no bank records, the readout when it is idle, the MBIST
 controller when no test runs, and the configuration registers between writes.
+From release 2.0 they also stop, to save power (Power), each macro's read
+capture register except in the clock after a read, the crossing histories
+while they are clear, the window mask and each lane's threshold copies except
+after a configuration write, the bridge's response hold between accesses, and
+the delay line's short pipeline and odd-delay register while the delay does not
+use them. Each enable is high on every clock on which the register would load
+a new value.
 
 Test
 ----
@@ -453,6 +460,26 @@ The Via1 figures above are estimates. The run record lists every driver above it
 global routes, and the current-density check on sign-off's current tables judges the stacks
 themselves.
 
+From release 2.0 the buffers below the root are sized to their loads. Release 1.2's tree had a
+buf_8 at every leaf and a buf_16 at every node above, and it drew 8.75 mW of internal power for
+6.83 mW of wire and pin switching (Power). Every buffer of the free registers' tree, of the
+gates' subtrees and of the APB tree now takes the smallest of buf_2, buf_4, buf_8 and buf_16 whose
+loads see at most 0.16 ns of slew at the slow corner on placement estimates. Levels count from
+the leaves, which are level 1. Levels 3 and up and the gates' top buffers drive long wires, where
+a weak driver's delay follows the wire's length, so they are held to 0.10 ns to keep the skew. Each buffer is sized from the leaves up with the
+buffers above it at buf_16, so that it sees a sharp edge at its input, and the tree is sized
+after it is built, after the split and after the last balance round. The port's buffers, the
+trunk, the root and the macro branch keep their sizes. The port's buffers are
+``sample_clk_trunk_buffer`` and its copies. A gate's top buffer splits at 180 fF on placement
+estimates, since global routes read its wires across the die longer, and it gets two more split
+passes than the other buffers, because the MBIST gate's registers sit beside every macro.
+
+``make clock-bounds`` holds every driver to its bound on the routing stage's global routes and is
+one of the own checks. It passes on release 1.2's global routes, where the largest load is the
+macro branch driver's 366 fF. Read on release 1.2's extracted wires instead, it fails on three
+drivers (``sample_clk_macro_buffer`` at 448 fF and the two recording gates' top buffers at 214 and
+244 fF), which is why the bounds stand on global routes.
+
 A clock gate's registers get a subtree of their own under a buffer beside the gate, and the
 gate joins the main tree two levels above the top of its subtree, since the gate's weak output
 and the wire to its buffer take about one buffer stage. Each gate moves to the centre of its
@@ -480,6 +507,176 @@ Register clock-pin slew, typical    0.15 ns         sign-off ``clocks``
 
 The skew target is a tenth of the period. Setup paths between registers of different gated
 branches lose up to the skew, and hold repair adds delay where a capturing register is late.
+
+Power
+-----
+
+Release 1.2 draws 87.89 mW on the ``workload`` test at the typical corner, from sign-off's power
+run in the eco1 run. The specification's goal from release 2.0 is 80 mW. ``scripts/power_split.py`` divides
+sign-off's instance table (``make power-table``). Synthesized gates without a module name take the
+consumer whose registers they feed.
+
+===================  ========  ======
+Consumer             mW        Share
+===================  ========  ======
+Lane A               18.06     20.5%
+Lane B               17.68     20.1%
+Macros               28.29     32.2%
+Clock trees          15.62     17.8%
+Readout and control  8.24      9.4%
+Total                87.89
+===================  ========  ======
+
+By class, the clock network is the largest consumer after the macros. A flop's clock pin costs
+43.2 fJ a cycle (sg13g2_sdfrbpq_1, found from the 332 flops whose outputs and data inputs never
+toggle, and nearly flat in the clock's edge), 5.2 uW at 120 MHz whether the flop loads or not. The rate is toggles per sample clock,
+or the enable's duty for gates and macros.
+
+==================================  =======  ===========  ============  ========  ==============
+Class                               Cells    Internal mW  Switching mW  Total mW  Rate
+==================================  =======  ===========  ============  ========  ==============
+Clock buffers and their wires       938      8.75         6.83          15.58     output 1.65
+``sample_clk`` tree                 557      6.30         5.09          11.39     2.00
+Behind the 7 clock gates            366      2.38         1.70          4.08      1.16
+``apb_clk`` tree                    15       0.07         0.05          0.12      0.83
+Clock gates                         7        0.02         0.02          0.04      GCLK/CLK 0.68
+Flops, clock pins                   4,292    18.85                      18.85     CLK 1.69
+Flops, data                         4,292    4.32         2.49          6.80      Q 0.225
+Macros                              11       28.26        0.02          28.29     MEN duty 0.605
+Combinational cells                 34,756   4.77         8.25          13.02     output 0.283
+Repair buffers                      3,926    0.96         3.92          4.88      output 0.235
+Hold delay cells                    640      0.33         0.10          0.43      output 0.206
+Tie, fill, antenna, scan enable     90,961                              0.00
+Total                               135,531                             87.89
+==================================  =======  ===========  ============  ========  ==============
+
+The three tree rows below the first are parts of it.
+
+The macros draw the same on every clock that they are enabled, 33.4 pJ for a write and 26.0 pJ for
+a read of the 2P 256x32 macro, 42.3 pJ and 36.0 pJ for the 1P 512x32 macro, and nothing while
+both enables are low.
+
+==========================  =====  ========  ========================================
+Macro                       mW     MEN duty  Use
+==========================  =====  ========  ========================================
+Delay line A, delay line B  7.15   0.992     write and read of one pair every clock
+Trace bank 0, each stream   1.83   0.603     writes 0.483, reads 0.120
+Trace bank 1, each stream   1.64   0.564     writes 0.459, reads 0.105
+Event queue                 0.09   0.001     one push and one pop for each event
+==========================  =====  ========  ========================================
+
+The lane units without their clock buffers, gates, hold cells and repair buffers:
+
+=====================  =====  ========  ========  =========  ========  ========
+Unit                   Flops  Flops mW  Logic mW  Macros mW  Lane A    Lane B
+=====================  =====  ========  ========  =========  ========  ========
+``u_predictor``        275    2.18      2.48                 4.66      4.64
+``u_envelope``         288    2.19      1.52                 3.71      3.64
+``u_power``            81     0.58      0.98                 1.57      1.56
+``u_delay``            99     0.79      0.01      7.15       7.95      7.92
+``u_trace``            247    1.94      0.01      6.95       8.90      8.85
+Other                  133    0.99      0.36                 1.35      1.09
+=====================  =====  ========  ========  =========  ========  ========
+
+The flop and logic columns are lane A's. The last two columns are each lane's total in mW.
+
+The leads from the earlier records, read against this report:
+
+- The ``sample_clk`` tree. Its 557 buffers and the 366 behind the gates are all buf_8 at the leaves
+  and buf_16 above, and they draw 8.75 mW of internal power for 6.83 mW of wire and pin
+  switching. Level 2 is 98 buf_16 that each drive about four buf_8 inputs, and 37 buf_16 and 55
+  buf_8 drive one or two loads. Confirmed, the largest saving.
+- Clock gates. The 7 gates cost 0.04 mW. The two recording-path gates pass 99.2% of the clock
+  edges on the workload, the readout's 91.2% and the coefficient gates' 92.2%, so the registers
+  behind them gain little. The MBIST and register-file gates stop their 560 registers. The
+  saving is elsewhere, in free-running registers that rarely load (below).
+- Macro enables per access. Each trace macro's enable is high exactly on its writes and reads
+  (0.603 = 0.483 + 0.120), so the idle bank of each pair draws nothing. The delay lines write and
+  read one pair on every clock, as the workload's delay of 16 samples needs. The event queue
+  draws 0.09 mW. Dropped.
+- The 640 hold delay cells draw 0.43 mW in all. Dropped as a saving, though the new tree must not
+  add many.
+- Sizes left by repair. The repair buffers' 4.88 mW is mostly the switching of the wires and
+  loads that they drive, which remain without them, and their internal power is 0.96 mW. Upsized
+  logic gates are few (79 nand2_2, 35 a21oi_2). Dropped.
+
+Free-running flops whose outputs toggle on under 5% of the clocks draw 3.94 mW, almost all of it
+clock pins, and the outputs of 322 of them never toggle. Gating a register costs one sg13g2_slgcp_1 and its
+subtree's top buffer and saves 43.2 fJ a cycle for each flop on every clock that the enable is
+low.
+
+Savings
+~~~~~~~
+
+Each saving below rests on the report line quoted, and its estimate is in mW at the typical
+corner. The estimates of flop gating are flops x 43.2 fJ x 120 MHz x (1 - enable duty), with the
+enable's duty measured on the workload, less the enable's own flops. Each new gate's cell and top
+buffer cost about 10 to 20 uW more.
+
+== ==========================================  ============================================  ========
+Id Saving                                      Report line                                   Estimate
+== ==========================================  ============================================  ========
+P1 Tree buffers sized to their loads           clock buffers 938, 8.75 internal, 6.83        7.1
+                                               switching, 15.58 mW
+P2 Trace-bank read capture loads only in the   bist_rdata, of it 256 trace-bank flops, each  1.13
+   clock after a read of its macro             macro read on 0.105 to 0.120 of the clocks
+P3 Event queue read capture loads only in the  entry 48 flops, 0.22 mW, Q 0.0001             0.22
+   clock after a pop
+P4 Crossing histories load while a bit is set  history_a, history_b 62 flops, reach 31       0.49
+   or a crossing arrives, the window mask in   flops, 0.49 mW, Q below 0.001
+   the clock after a configuration write
+P5 Threshold copies for five clocks after a    threshold 40 flops a lane, rdata_hold 27      0.50
+   configuration write, the bridge's read      flops, 0.37 mW
+   hold on its acknowledged accesses
+P6 Delay line's short pipeline off while the   u_delay flops 99 a lane, 0.79 mW              0.75
+   macro serves the delay
+== ==========================================  ============================================  ========
+
+The savings add up to 10.2 mW. From release 1.2's 87.89 mW they leave about 77.7 mW, and on the
+estimate's basis, which reads the release flow 1.04 mW higher than sign-off, about 78.7 mW.
+P2 to P6 are RTL changes. Each gate uses the ``clock_gate`` wrapper with ``test_scan_en`` on its
+test enable, so scan shift passes every gated flop. Each enable is exact: it is high on every
+clock on which the ungated register would load a new value, so the function at the ports is
+unchanged, and sign-off's equivalence check proves the netlist's gates against the RTL's
+enables. The capture enables are the functional or the BIST read of the clock before, so MBIST
+compares fresh data. P6 serves delays of 8 samples and more from the macro, so its 72 flops a
+lane (the short pipeline and the odd-delay register) are idle whenever DELAY is 8 or more and
+even, as on the workload's 16.
+
+The goal is judged by sign-off's ``power_mw`` on the final layout of one whole run. A trial must
+read at most 79 mW at the clock tree stage on the estimate below before it is routed. If the run
+misses the goal, ``radio_trigger:goals:power_mw`` goes into signoff/pending with its figure and
+what limits it. The next savings, in order, are a leaf slew target of 0.18 ns (about 0.2 mW on
+the estimate) and gates for the free-running registers that remain below a Q rate of 0.05
+(about 1.5 mW over some twenty registers). The macros' power is left as it is, since no enable
+is high without an access. The power run weighs each of a macro's enable states by the product
+of its pins' duties, as if the enables were independent, so it reads the trace macros below their
+per-access energies (1.83 mW for a bank-0 macro against 2.97 mW from its writes and reads).
+
+Estimates come from ``scripts/power_estimate.tcl`` (``make workload-activity`` and then ``make
+power-estimate``), at the typical corner on placement estimates or global routes. The activity
+comes from the locked testbench's workload run on the stage's own gate-level netlist, without
+delays, so it has no glitches. On the clock tree stage of the release flow on the same synthesis
+it reads 88.93 mW, against release 1.2's 87.89 mW on its routed layout in sign-off, and the
+combinational and repair cells 18.83 mW (17.90 mW). P1 was judged this way on the clock tree
+stage of one synthesis, with the release flow's tree and with the sized tree.
+
+=====================================  ==============  ==============
+Clock tree stage, estimate             Release flow    Sized buffers
+=====================================  ==============  ==============
+Total, mW                              88.93           81.83
+Clock buffers, mW                      15.87           9.15
+Flops, mW                              25.57           25.32
+Hold delay cells                       524             333
+buf_2 / buf_4 / buf_8 / buf_16         0/0/656/263     621/195/50/50
+Register insertion, mean, slow, ns     2.17            2.39
+Register clock-pin slew, max, typical  0.05 ns         0.10 ns
+Setup slack after repair, ns           +0.21           +0.15
+=====================================  ==============  ==============
+
+On the global routes of the sized tree the mean register insertion reads 1.925 ns, the skew
+0.578 ns and the largest register clock-pin slew 0.159 ns at the slow corner, against 1.721 ns,
+0.497 ns and 0.074 ns for release 1.2, within the targets of 2.0 ns, 0.8 ns and 0.25 ns.
 
 Power grid
 ----------
