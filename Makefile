@@ -518,8 +518,19 @@ power-estimate:
 power-split-check:
 	OUT=$(CHECKS)/power_split tests/cases/power_split/run.sh
 
+# Abstract against release 1.2's
+# Outline, pins and pin order are frozen, so the abstract must equal release 1.2's, whose
+# SHA-256 is kept in tests/fixtures.
+.PHONY: lef-check
+LEF_REFERENCE ?= tests/fixtures/release-1.2-lef.sha256
+lef-check:
+	@test -f $(VIEWS)/$(DESIGN).lef || { echo "lef-check: FAIL: $(VIEWS)/$(DESIGN).lef does not exist"; exit 1; }
+	@expected=$$(cut -d' ' -f1 $(LEF_REFERENCE)); actual=$$(sha256sum < $(VIEWS)/$(DESIGN).lef | cut -d' ' -f1); \
+	if [ -n "$$expected" ] && [ "$$expected" = "$$actual" ]; then echo "lef-check: PASS, the LEF equals release 1.2's"; \
+	else echo "lef-check: FAIL, the LEF's SHA-256 is $$actual, release 1.2's $$expected"; exit 1; fi
+
 # Every own check, each run even when one before it fails
-OWN_CHECKS := scan-sim mbist-sim xcheck clock-report clock-bounds current-density tm2-spacing view-check
+OWN_CHECKS := scan-sim mbist-sim xcheck clock-report clock-bounds current-density tm2-spacing view-check lef-check
 
 own-checks:
 	@failed=""; \
