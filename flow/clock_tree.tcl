@@ -301,7 +301,7 @@ proc drive_groups {groups prefix master} {
 # end at that level. Every path from the top to a register passes the same number of stages.
 # A clock gate with its buffer stands for two stages, since the gate's weak output and the wire
 # to its buffer take about as long as one buffer stage.
-proc build_levels {name sinks entries leaf_span} {
+proc build_levels {name sinks entries leaf_span {top_loads 4}} {
   set pool $sinks
   set level 0
   while {1} {
@@ -316,7 +316,7 @@ proc build_levels {name sinks entries leaf_span} {
         incr pending
       }
     }
-    if {[llength $pool] <= 4 && !$pending} {
+    if {[llength $pool] <= $top_loads && !$pending} {
       return [list $level $pool]
     }
     set span [expr {$level == 0 ? $leaf_span : 1e12}]
@@ -389,7 +389,9 @@ foreach iterm $sinks {
   lappend entries [list [expr {$levels + 2}] {*}[pin_centre $iterm] $iterm]
   puts "clock_tree: gate [$inst getName], [llength $loads] registers, joins at level [expr {$levels + 2}]"
 }
-lassign [build_levels sample_clk_tree $free_sinks $entries $leaf_span] levels top
+# The root takes up to 8 nodes. With the gates that release 2.0 adds, a limit of 4 left 5 to 8
+# nodes at level 6, and the extra level cost every register about 0.3 ns of insertion.
+lassign [build_levels sample_clk_tree $free_sinks $entries $leaf_span 8] levels top
 foreach item $top {
   [lindex $item 2] connect $root
 }
@@ -412,13 +414,6 @@ foreach item $top {
 }
 puts "clock_tree: apb_clk, [llength $apb_sinks] registers, $levels levels below the root"
 
-# Size the tree buffers to their loads
-# Every tree buffer takes the smallest size whose loads see at most 0.16 ns of slew at the slow
-# corner on placement estimates, from the leaves up, since a buffer's load holds the inputs of
-# the buffers below it. Levels 3 and up and the gates' top buffers drive long wires, where a weak
-# driver's delay follows the wire's length, so they are held to 0.10 ns to keep the skew. Sized at 8 and 16 throughout, release 1.2's buffers drew 8.7 mW of
-# internal power for 6.8 mW of wire and pin switching. The port, trunk, root and macro branch
-# buffers keep their sizes.
 # Resize a buffer and estimate its nets again
 # replace_cell leaves both nets without parasitics, and a net without them reads as no wire.
 proc resize_clock_buffer {inst master} {
@@ -428,6 +423,14 @@ proc resize_clock_buffer {inst master} {
   }
 }
 
+# Size the tree buffers to their loads
+# Every tree buffer takes the smallest size whose loads see at most 0.16 ns of slew at the slow
+# corner on placement estimates, from the leaves up, since a buffer's load holds the inputs of
+# the buffers below it. Levels 3 and up and the gates' top buffers drive long wires, where a weak
+# driver's delay follows the wire's length, so they are held to 0.08 ns to keep the skew and the
+# insertion. Sized at 8 and 16 throughout, release 1.2's buffers drew 8.7 mW of internal power
+# for 6.8 mW of wire and pin switching. The port, trunk, root and macro branch buffers keep their
+# sizes.
 proc size_clock_buffers {target upper_target} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -475,7 +478,7 @@ proc size_clock_buffers {target upper_target} {
   return $sizes
 }
 
-set clock_slew_targets {0.16 0.10}
+set clock_slew_targets {0.16 0.08}
 puts "clock_tree: sized [size_clock_buffers {*}$clock_slew_targets]"
 
 # Balance the register tree
