@@ -485,7 +485,7 @@ puts "clock_tree: sized [size_clock_buffers {*}$clock_slew_targets]"
 # Each node keeps its level, but may move to another parent one level up, so that the mean
 # arrival at the registers below it comes closest to the mean of all registers. A clock gate may
 # move to a parent at any level above it, since its own subtree can be far slower than a buffer. Parents take at
-# most 4 loads and lie within a fifth of the core's width. Two rounds on estimated wires take
+# most 4 loads, the root 8, and lie within a fifth of the core's width. Two rounds on estimated wires take
 # most of the difference left by unequal wire lengths and by the clock gates.
 proc node_registers {net} {
   set registers {}
@@ -564,7 +564,8 @@ proc balance_tree {levels nodes_by_level reach} {
       dict for {name parent} $candidates {
         lassign $parent net arrival px py loads
         set distance [expr {(abs($px - $x) + abs($py - $y)) / double([$block getDbUnitsPerMicron])}]
-        if {($distance > $reach && !$gate) || ($loads >= 5 && $net ne [$input getNet])} {
+        set room [expr {$name eq "sample_clk_root_buffer" ? 9 : 5}]
+        if {($distance > $reach && !$gate) || ($loads >= $room && $net ne [$input getNet])} {
           continue
         }
         set cost [expr {abs($arrival + 0.0002 * $distance + $below - $target) + 0.0001 * $distance}]
@@ -619,8 +620,9 @@ foreach round {1 2} {
 # stands two strap pitches east of the original instead, and a second copy of the same buffer
 # two more, since a copy far away would hang a long wire on the port, on the gate's weak output
 # or on the trunk, and two copies in one rail bay would draw twice the current through its stacks.
-# A clock gate's top buffer drives wires across the die to its subtree, which global routes read
-# up to a tenth longer than the placement estimate, so it splits at nine tenths of the limit.
+# A gate's top buffer is never split, since each copy would hang on the gate's weak output. In a
+# trial three copies of the MBIST gate's top buffer put 100 fF on the gate, whose edge then came
+# 0.65 ns late, and its registers were the latest of the tree.
 proc split_heavy_drivers {limit {pattern {^(sample_clk|apb_clk|.*_clock_).*_buffer$}}} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -635,8 +637,7 @@ proc split_heavy_drivers {limit {pattern {^(sample_clk|apb_clk|.*_clock_).*_buff
     set net [[$inst findITerm X] getNet]
     set load [sta::Net_capacitance [sta::find_net [$net getName]] [sta::find_scene slow] max]
     set loads [clock_loads $net]
-    set bound [expr {[regexp {_clock_top} [$inst getName]] ? 0.9 * $limit : $limit}]
-    if {$load > $bound && [llength $loads] >= 2} {
+    if {$load > $limit && [llength $loads] >= 2 && ![regexp {_clock_top} [$inst getName]]} {
       lappend heavy [list $inst $net $loads $near]
     }
   }
@@ -672,14 +673,6 @@ proc split_heavy_drivers {limit {pattern {^(sample_clk|apb_clk|.*_clock_).*_buff
 foreach pass {1 2} {
   set split [split_heavy_drivers 200e-15]
   puts "clock_tree: split pass $pass, $split drivers above 200 fF"
-}
-
-# Split the gates' top buffers further
-# The MBIST gate's registers sit beside every macro, so the top of its subtree drives wires across
-# the die, and in a trial its top buffer still drove 289 fF after two passes.
-foreach pass {3 4} {
-  set split [split_heavy_drivers 200e-15 {_clock_top(_split[_\d]*)?_buffer$}]
-  puts "clock_tree: split pass $pass, $split gate top buffers above 180 fF"
 }
 
 # Size the copies
