@@ -746,7 +746,7 @@ are the faults found, with what was done about each.
      - Each buffer is sized with the buffers above it at buf_16 and its parent is sized later,
        so its own output edge is slower than the edge it was sized for.
      - moderate
-     - The slew targets (0.16 ns, 0.10 ns from level 3 up) lie well inside the own check's
+     - The slew targets (0.16 ns, 0.08 ns from level 3 up) lie well inside the own check's
        0.25 ns at the slow corner and 0.12 ns at the fast corner, and inside sign-off's 150 ps
        at typical, and the edges are measured on global routes and on the final layout. The SDC sets no
        clock-path transition limit.

@@ -373,7 +373,9 @@ parts that each hold a whole number of full clusters, so the leaves fill up to 8
 span cuts them. A cluster of one or two registers that the span leaves behind joins the nearest
 cluster with room, as long as the joined cluster spans at most twice the limit, since a leaf
 that drives one register runs early and its buffer serves no bound. The levels above the
-leaves group the buffers below them in groups of up to 4.
+leaves group the buffers below them in groups of up to 4, and the root takes up to 8. With the
+eighteen gates of release 2.0 a root of 4 loads left 5 to 8 nodes at level 6 and added a seventh
+level, which cost every register about 0.3 ns of insertion.
 
 The tree's upper nets are long. In the release 1.0 run, global routing assigned them to
 Metal2 to Metal4, whose extracted resistance is about 0.44 ohm/um, and a single wire of 300 fF
@@ -410,7 +412,8 @@ Drivers                                             Bound   Largest in the relea
 ==================================================  ======  ==================================
 The port's buffer and its copies                    300 fF  276 fF
 The root, the macro branch's driver, levels 4 to 6  400 fF  366 fF
-of the free registers' tree, and their copies
+of the free registers' tree, and their copies, the
+gates' top buffers
 Levels 1 to 3, the clock gates' subtrees, the       200 fF  195 fF
 macro lanes and the APB tree
 ==================================================  ======  ==================================
@@ -466,19 +469,22 @@ buf_8 at every leaf and a buf_16 at every node above, and it drew 8.75 mW of int
 gates' subtrees and of the APB tree now takes the smallest of buf_2, buf_4, buf_8 and buf_16 whose
 loads see at most 0.16 ns of slew at the slow corner on placement estimates. Levels count from
 the leaves, which are level 1. Levels 3 and up and the gates' top buffers drive long wires, where
-a weak driver's delay follows the wire's length, so they are held to 0.10 ns to keep the skew. Each buffer is sized from the leaves up with the
+a weak driver's delay follows the wire's length, so they are held to 0.08 ns to keep the skew and
+the insertion. Each buffer is sized from the leaves up with the
 buffers above it at buf_16, so that it sees a sharp edge at its input, and the tree is sized
 after it is built, after the split and after the last balance round. The port's buffers, the
 trunk, the root and the macro branch keep their sizes. The port's buffers are
-``sample_clk_trunk_buffer`` and its copies. A gate's top buffer splits at 180 fF on placement
-estimates, since global routes read its wires across the die longer, and it gets two more split
-passes than the other buffers, because the MBIST gate's registers sit beside every macro.
+``sample_clk_trunk_buffer`` and its copies. A gate's top buffer is never split, since each copy
+would hang on the gate's weak output. In the release-2.0 run three copies of the MBIST gate's top
+buffer put 100 fF on the gate, whose edge then came 0.65 ns late, and the MBIST registers, which
+sit beside every macro, arrived last, 1.04 ns after the earliest register on global routes.
 
 ``make clock-bounds`` holds every driver to its bound on the routing stage's global routes and is
-one of the own checks. It passes on release 1.2's global routes, where the largest load is the
-macro branch driver's 366 fF. Read on release 1.2's extracted wires instead, it fails on three
-drivers (``sample_clk_macro_buffer`` at 448 fF and the two recording gates' top buffers at 214 and
-244 fF), which is why the bounds stand on global routes.
+one of the own checks. A gate's top buffer drives the top of its subtree across the gate's
+registers, like levels 4 to 6, and takes their bound of 400 fF. The check passes on release 1.2's
+global routes, where the largest load is the macro branch driver's 366 fF. Read on release 1.2's
+extracted wires instead, it fails on ``sample_clk_macro_buffer`` at 448 fF, which is why the
+bounds stand on global routes.
 
 A clock gate's registers get a subtree of their own under a buffer beside the gate, and the
 gate joins the main tree two levels above the top of its subtree, since the gate's weak output
