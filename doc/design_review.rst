@@ -547,7 +547,16 @@ read again, and the cases below were traced on that run's layouts.
        A stack of 31 uA split as at (192.78, 918.54) would still read 70%,
        and no whole run has used the pitch yet (open). With the release
        grid, the release-1.1b run read 67.8% (VDD, (734.58, 1126.44)) and
-       62.4% (VSS, (192.78, 918.54)) at these stacks
+       62.4% (VSS, (192.78, 918.54)) at these stacks. In the release-2.0 run, at 1.25 times
+       77.69 mW, the worst VDD stack read 61.3% (128.78, 914.76), but a VSS stack at
+       (922.10, 699.30) read 82.9%, 10 um east of the macro branch's driver
+       ``sample_clk_macro_buffer``, a buf_16 at 65.6 uW that the tree's sizing leaves as it
+       is. The stack carries 131 uA at 1.25 times, about twice that driver's draw, and the
+       solver's seven resistors on its 11 cuts give one of them more than its share. The
+       sized tree and the lower power took the other stacks down, and a second VSS stack
+       read 70.0% (720.12, 1047.06). What holds these stacks there is a single heavy
+       clock driver in one rail bay with the release grid, whose 18.9 um pitch is not yet in
+       a whole run (open)
    * - F2
      - The ECO's first round in the release-1.1 run read +0.019 ns on its
        own timing after the repairs and -0.235 ns once extracted, against
@@ -589,7 +598,14 @@ read again, and the cases below were traced on that run's layouts.
        -0.132 ns (-1.219 ns in that run), with 9.71 pF estimated and 10.01
        pF extracted on 137 changed nets, so on that layout the round is
        still worse than its start, on the lane's power-estimate paths, for
-       a cause not yet traced. No whole run carries the change (open)
+       a cause not yet traced. No whole run carries the change (open).
+       In the release-2.0 run, with the estimates off, round 1 read +0.086 ns on its own
+       timing and -1.092 ns extracted. Its worst paths ran through nets that the round's
+       splits lengthened and that it timed without wire: the output of
+       ``u_lane_b.residual0[5]`` at 261 fF and 1.64 ns of slew, and the buf_1
+       ``place14540`` on the MBIST enable ``lane_bist_men`` at 294 fF and 1.84 ns, ahead of
+       ``u_lane_a.u_delay.u_memory.u_macro/A_BIST_MEN`` (-1.092 ns). ``ECO_ESTIMATES`` is
+       still 0 at head, so release 2.0's next run can take the estimates (open)
    * - F3
      - The plan bounded every clock driver at 200 fF at the slow corner, and the tree broke
        the bound at its top. In the release-1.1 run seven drivers stood above it on global
@@ -604,9 +620,11 @@ read again, and the cases below were traced on that run's layouts.
        with the reason from the current of each driver's rail bay (plan, Clock tree). The
        port's buffers take 300 fF, since their bays beside the middle macro row draw on the
        worst VSS stack of the grid estimate. The root, the macro branch's driver and levels
-       4 to 6 take 400 fF, and every other driver 200 fF. The tree is unchanged.
-       No check holds the tree to these bounds yet, and the run record
-       lists the drivers above 200 fF.
+       4 to 6 take 400 fF, and every other driver 200 fF. From release 2.0 ``make
+       clock-bounds``, one of the own checks, holds every driver to its bound on the routing
+       stage's global routes and fails on any above it, and the gates' top buffers take
+       400 fF. It passes on release 1.2's global routes and fails on release 1.2's extracted
+       wires (``sample_clk_macro_buffer`` at 448 fF).
      - The release-1.1b run on global routes, with eight drivers above 200 fF and
        largest loads of 276 fF (port's buffers), 366 fF (macro branch's driver) and 195 fF
        below level 4, register skew 0.497 ns and mean insertion 1.721 ns. The grid estimate
@@ -614,7 +632,9 @@ read again, and the cases below were traced on that run's layouts.
        (VDD) and 66.7% (VSS) at worst and 49.4% at the macro branch's driver. Its sign-off
        current density read Via1 67.8% (VDD) and 62.4% (VSS) at worst, and
        52.8% (VDD) and 53.9% (VSS) at the stacks of the macro branch's
-       driver (85.9 uW)
+       driver (85.9 uW). In the release-2.0 run ``make clock-bounds`` failed on one driver,
+       ``sample_clk_trunk_split_1_buffer`` at 408 fF against 300 fF, since the root's copies
+       hang on the port's copies by wires across half the core (open)
 
 ECO 1 review
 ------------
@@ -740,8 +760,9 @@ are the faults found, with what was done about each.
        compared too. The kit's Liberty gives the flop's clock-pin energy nearly flat in the
        input edge (0.0107 pJ at 0.10 ns, 0.0110 pJ at 0.33 ns).
      - Clock tree stage of the same synthesis, release flow against sized tree: total 88.93 to
-       81.83 mW, clock buffers 15.87 to 9.15 mW, flops 25.57 to 25.32 mW (estimates). The run's
-       sign-off power
+       81.83 mW, clock buffers 15.87 to 9.15 mW, flops 25.57 to 25.32 mW (estimates). The
+       release-2.0 run's sign-off power: 77.69 mW, clock buffers 8.63 mW, flops' clock pins
+       15.87 mW (18.85 in release 1.2)
    * - H2
      - Each buffer is sized with the buffers above it at buf_16 and its parent is sized later,
        so its own output edge is slower than the edge it was sized for.
@@ -762,8 +783,11 @@ are the faults found, with what was done about each.
        moves the budgets with it, and sign-off's ``clocks`` holds the port registers near that
        mean.
      - Global routes of the sized tree: mean insertion 1.925 ns, register skew 0.578 ns, latest
-       register 2.276 ns (release 1.2: 1.721, 0.497, 2.076 ns). The run's clock report and
-       ``clocks`` check
+       register 2.276 ns (release 1.2: 1.721, 0.497, 2.076 ns). With the new gates the
+       release-2.0 run missed both, extracted: mean insertion 2.019 ns and skew 1.095 ns, the
+       MBIST gate's registers 0.55 ns late behind three copies of its top buffer on the gate's
+       output. The fix (no split of a gate's top buffer) read 1.934 ns and 0.711 ns on trial
+       t5's global routes and is not in a whole run (open)
    * - H4
      - The enables of the crossing histories, the window mask, the threshold pipeline and the
        bridge's read hold were said to load never while the path runs, against a specification
@@ -785,15 +809,15 @@ are the faults found, with what was done about each.
      - The capture gates' enables are the functional read or the BIST read of the clock before.
        The short pipeline has no clear, and a tap reads it only once it has been written after
        the start, while the pipeline's gate opens in the start clock itself.
-     - mbist-sim on the final netlist (all 11 macros, and a stuck bit that fails its macro
-       alone), the bench's MBIST and delay runs
+     - mbist-sim on the release-2.0 run's final netlist (all 11 macros pass, and a stuck bit
+       fails its macro alone), the bench's MBIST and delay runs
    * - H6
      - The locked bench is a sample, and a mutant that ties an enable high cannot be seen at the
        ports.
      - moderate
      - Equivalence proves the netlist's gates against the RTL's enables. An enable tied high
        changes power only, so such a mutant survives by design and is listed with the others.
-     - sign-off ``equiv`` and ``mutants`` on the run
+     - sign-off ``equiv`` on the release-2.0 run (6 of 6), and ``mutants``
    * - H7
      - P2 counted the delay lines' capture registers, read on 99.2% of the clocks; P3 gave more
        than the 0.22 mW its flops draw; P6 matched neither 99 nor 198 flops.
@@ -809,13 +833,16 @@ are the faults found, with what was done about each.
      - The goal is sign-off's ``power_mw`` on the final layout of one whole run. A trial's
        estimate at the clock tree stage must read at most 79 mW before it is routed. A miss goes
        into signoff/pending with its figure, and the fallbacks are named.
-     - Power section, Savings
+     - Power section, Savings. The release-2.0 run's clock tree stage read 78.80 mW on the
+       estimate, and its sign-off 77.69 mW
    * - H9
      - The new gates' enable paths and hold were not budgeted.
      - moderate
      - Sign-off's ``slack`` check times clock gating setup and hold in every mode at both
        corners, and the ECO repairs them with the rest.
-     - sign-off ``slack`` on the run
+     - sign-off ``slack`` on the release-2.0 run passed every mode and corner but setup on 8
+       lane endpoints (-0.146 ns, open). The gates' enable paths were not read apart from the
+       rest (open)
    * - H10
      - The macros' per-access energies give 2.97 mW for a bank-0 trace macro, against 1.83 mW in
        the report.

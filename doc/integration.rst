@@ -235,6 +235,17 @@ Clock           Release 1.1, slow    Release 1.2, slow    Release 1.1, fast    R
 For software, reads of 0x034 and 0x038 now return the two noise levels without
 ``apb_slverr``, and every other address behaves as in release 1.1.
 
+Release 2.0
+-----------
+
+Release 2.0 lays the block out again with ECO 1 in the RTL and draws less power, and it is not
+made yet (README). The release-2.0 run's views keep release 1.2's abstract: ``make lef-check``
+compares the LEF with release 1.2's and passed, so the outline, pins, pin order and supply taps
+are the same. Its Liberty views, netlists, SPEF and GDS come from a layout that missed setup at
+the slow corner, and they are not a release. Once release 2.0 is made, the changes for chip
+integration are these: the block draws about 10 mW less on the workload, the clock tree's mean
+arrival moves, and the SDC's reference register may change. Software sees no change.
+
 SRAM models
 -----------
 

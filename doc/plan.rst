@@ -684,6 +684,12 @@ On the global routes of the sized tree the mean register insertion reads 1.925 n
 0.578 ns and the largest register clock-pin slew 0.159 ns at the slow corner, against 1.721 ns,
 0.497 ns and 0.074 ns for release 1.2, within the targets of 2.0 ns, 0.8 ns and 0.25 ns.
 
+The release-2.0 run (runs/release-2.0.rst) read 78.80 mW at its clock tree stage on this
+estimate and 77.69 mW in sign-off, within the goal. By class the clock buffers fell from 15.58 to
+8.63 mW and the flops' clock pins from 18.85 to 15.87 mW, while the hold delay cells rose from
+640 to 925. The run missed setup and the tree's skew and insertion, so release 2.0 was not made
+from it.
+
 Power grid
 ----------
 

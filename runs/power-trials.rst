@@ -69,8 +69,42 @@ estimates, 0.29 ns above t2, which would have put the extracted mean near the ta
         4    0.377    0.105    0.315    1.237 ^ sample_clk_tree_level7_1_buffer/X (sg13g2_buf_16)
 
 The root now takes up to 8 nodes, and levels 3 and up are sized to 0.08 ns instead of 0.10 ns.
-That change went straight into the whole run (runs/release-2.0.rst), whose clock tree stage is
-judged there.
+That change went straight into the whole run (runs/release-2.0.rst). Its clock tree stage read
+78.80 mW, but its global routes read a register skew of 1.043 ns against the target of 0.8 ns.
+
+Skew after the run, t4 to t6
+----------------------------
+
+The next three trials started again from the run's commit and placement, to the global routes.
+The register arrivals on global routes, grouped by the clock gate above each register, showed
+the MBIST gate's 438 registers at 2.35 to 2.56 ns, 0.55 ns behind the free registers (1.76 to
+2.00 ns). The gate's top buffer had three copies from the extra split passes, all on the gate's
+weak output:
+
+::
+
+   u_mbist_u_engine_gate_u_cell_clock_top_split_1_1_buffer 1.664 ns 157 fF
+   u_mbist.u_engine_gate.u_cell 1.315 ns 100 fF
+   sample_clk_root_split_1_buffer 0.667 ns 236 fF
+
+t4 let the balance rounds hang a node on the root up to its 8 loads, and the skew stayed at
+1.149 ns. t5 stopped splitting the gates' top buffers and bounded them at 400 fF like the upper
+levels: skew 0.711 ns, mean insertion 1.934 ns, setup +0.017 ns and hold +0.030 ns on global
+routes, with one copy of the port's buffer still at 408 fF against its bound of 300 fF. t6 split
+the port's buffers a third time: that copy fell to 363 fF, still over, while the mean insertion
+rose to 1.978 ns, so t6's pass was not kept. t5's change is committed after the run and has not
+been through a whole run.
+
+=====  ======  ===========  ==========  =========  ============  ===========  ==============
+Trial  Stage   Setup ns     Hold ns     Overflow   Skew ns       Insertion    Bound misses
+=====  ======  ===========  ==========  =========  ============  ===========  ==============
+run    grt     +0.015       +0.030      0          1.043         1.977        1 (408 fF)
+t4     grt     +0.004       +0.030      0          1.149         1.981        1 (409 fF)
+t5     grt     +0.017       +0.030      0          0.711         1.934        1 (408 fF)
+t6     grt     +0.028       +0.033      0          0.683         1.978        1 (363 fF)
+=====  ======  ===========  ==========  =========  ============  ===========  ==============
+
+Skew and insertion are the registers' at the slow corner, the insertion a mean.
 
 =====  ======  ===========  ==========  =========  ==============  ===========
 Trial  Stage   Setup ns     Hold ns     Overflow   Clock buf. mW   Total mW

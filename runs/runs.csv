@@ -52,3 +52,18 @@ eco1,eco1-edit,-4.042,-96.416,0.027,,0,1605835
 eco1,eco-1,-0.383,-4.474,0.017,,0,
 eco1,eco-2,0.029,0.000,0.016,,0,1606586
 eco1,signoff,0.138,,0.051,,0,
+t0,cts,0.210,0.000,0.050,,,1601494
+t1,grt,-0.015,-0.019,0.033,0,,
+t2,cts,0.153,0.000,0.043,,,
+t2,grt,0.011,0.000,0.031,0,,
+t3,cts,0.179,0.000,0.046,,,1597074
+t4,grt,0.004,0.000,0.030,0,,
+t5,grt,0.017,0.000,0.030,0,,
+t6,grt,0.028,0.000,0.033,0,,
+release-2.0,cts,0.203,0.000,0.046,,,1602190
+release-2.0,grt,0.015,0.000,0.030,0,,
+release-2.0,route,-1.002,-1.015,0.009,,0,
+release-2.0,eco-1,-1.092,,0.004,,,
+release-2.0,eco-2,-1.000,,0.004,,,
+release-2.0,eco-3,-0.381,-9.236,0.005,,0,1603745
+release-2.0,signoff,-0.146,-0.499,0.032,,,

@@ -32,6 +32,45 @@ repository now works towards release 2.0, which lays the block out again with
 ECO 1 in the RTL (ECO 1 below); release 2.0's lock adds a goal of at most
 80.0 mW on the workload's power, which release 1.2's 87.89 mW does not meet.
 
+Release 2.0 is not made yet. Its whole run, the release-2.0 run
+(runs/release-2.0.rst), was one `make signoff` in a fresh clone of f84aa86
+with `build/` linked to an empty folder. The workload's power came to
+**77.69 mW**, within the goal, with the clock tree's buffers sized to their
+loads and eighteen new clock gates (doc/plan.rst, Power). The run missed four
+targets: setup at the slow corner by 0.146 ns on 8 of 9,823 endpoints, after
+the ECO's three rounds each read about 1 ns worse once extracted (design
+review F2), the tree's register skew (1.095 ns against 0.8 ns) and mean
+insertion (2.019 ns against 2.0 ns), because the MBIST gate's registers
+arrived 0.55 ns late, and current density at one Via1 stack (82.9% against
+70%, design review F1). Sign-off ended in SIGNOFF FAIL with 28 checks passed
+and slack failed; DRC and LVS were clean. signoff/pending lists every miss. The tree's fix, committed
+after the run (4b0ca31), read a skew of 0.711 ns and a mean insertion of 1.934
+ns on the global routes of a trial (runs/power-trials.rst), and has not been
+through a whole run.
+
+| Figure | Release 1.2 (eco1 run) | Release-2.0 run |
+|---|---|---|
+| Workload power, typical | 87.89 mW | 77.69 mW |
+| Lanes A and B | 18.06 and 17.68 mW | 16.39 and 17.04 mW |
+| Macros | 28.29 mW | 28.29 mW |
+| Clock trees (consumer) | 15.62 mW | 8.70 mW |
+| Readout and control | 8.24 mW | 7.28 mW |
+| Clock buffers and their wires | 938 cells, 15.58 mW | 995 cells, 8.63 mW |
+| Flops' clock pins | 18.85 mW | 15.87 mW |
+| Clock gates | 7, 0.04 mW | 25, 0.07 mW |
+| Hold delay cells | 640, 0.43 mW | 925, 0.65 mW |
+| Repair buffers | 4.88 mW | 4.65 mW |
+| Setup, slow corner | +0.138 ns | -0.146 ns |
+| Hold, fast corner | +0.051 ns | +0.032 ns |
+| Register skew, slow, extracted | 0.580 ns | 1.095 ns |
+| Mean register insertion, slow | 1.738 ns | 2.019 ns |
+| Static IR drop at 1.25 times the power | 0.32% (VDD), 0.30% (VSS) | 0.27% (VDD), 0.26% (VSS) |
+| Current density at worst, 1.25 times | Via1 67.9% | Via1 82.9% (VSS), beside the macro branch's clock driver |
+
+The power rows come from sign-off's power run (`make power-table` divides it),
+and the tree's figures from `make clock-report`. The LEF equals release 1.2's
+(`make lef-check`), and the scan chains hold 1,099, 1,099, 1,099 and 1,098 flops.
+
 | Target | Required | Measured on ECO 1's layout | Run, commit |
 |---|---|---|---|
 | Sample clock, slow corner with OCV | 120 MHz (8.333 ns) | +0.138 ns, met in func, mbist and shift at every corner (slack 60 of 60) | eco1, 266032f |
@@ -295,9 +334,11 @@ does not measure, and `make own-checks` runs them all: the scan shift
 simulation of the final netlist (`make scan-sim`), memory BIST on the final
 netlist with a stuck-bit run (`make mbist-sim`), the four-state reset
 simulation (`make xcheck`), the clock tree against its targets (`make
-clock-report`), current density (`make current-density`), TopMetal2 spacing
-(`make tm2-spacing`) and the hand-off views in OpenROAD and OpenSTA (`make
-view-check`).
+clock-report`), each clock driver against its load bound on global routes
+(`make clock-bounds`), current density (`make current-density`), TopMetal2
+spacing (`make tm2-spacing`), the hand-off views in OpenROAD and OpenSTA
+(`make view-check`) and the LEF against release 1.2's (`make lef-check`,
+whose reference hash in tests/fixtures comes from release 1.2's views).
 
 | Command | What it does |
 |---|---|
@@ -309,6 +350,10 @@ view-check`).
 | `make eco-cones-check` | shows the cone finder's decisions on a one-minterm change, a restructured cone and an added register |
 | `make eco-checks` | shows the ECO's clock-wire and router-marker stops on a routed layout (`ANTENNA_ODB=` adds the antenna count) |
 | `make views` | GDS, LEF, Liberty at both corners, netlists, SPEF and SDC by mode in build/radio_trigger/views |
+| `make signoff RECORD_CHECKS=...` | records those checks' figures in runs/signoff.csv in a run of their own first, so that the sign-off run after it may be a release run (`SIGNOFF_ARGS=--release`) |
+| `make workload-activity` | simulates the workload on the clock tree stage's netlist and writes its activity as SAIF (`NETLIST=`, `ACTIVITY_ODB=` for another stage) |
+| `make power-estimate` | estimates the power of a stage (`POWER_STAGE=`, default 4_cts) at the typical corner from that activity, and divides it by consumer and class |
+| `make power-table` | divides sign-off's power run by consumer, class and unit into build/checks/power_table.rst |
 | `openroad -python -exit scripts/supply_trace.py ...` | traces the worst Via4 arrays and Via1 stacks of each rail to their landings and cells, from a layout, sign-off's current tables and its instance power |
 | `ESTIMATE_ODB=... ESTIMATE_POWER=... ESTIMATE_OUT=... openroad scripts/grid_estimate.tcl` | builds the grid of `flow/pdn.tcl` again on a routed layout and estimates its drop and current density at that layout's power |
 
