@@ -125,8 +125,11 @@ netlist, with its 25 clock gates, against the RTL, and the mutant survivors are 
 Own checks
 ----------
 
-The own checks ran on a copy of the run's build folder at the run's commit, beside the run's
-sign-off, so that their results came before the end of its DRC:
+The whole command took 2 hours 39 minutes (01:42:04 to 04:20:45 by the machine's clock) and
+exited with status 2. ``make own-checks`` ran after sign-off and ended ``own-checks: FAIL: clock-report clock-bounds
+current-density``, and ``make signoff`` printed ``make signoff: FAIL: record signoff
+own-checks``. The same checks had run before on a copy of the run's build folder at the run's
+commit, with the same results. Their lines:
 
 .. code-block:: text
 
@@ -189,9 +192,6 @@ What failed or went unchecked
   the MBIST gate's lateness (4b0ca31) was judged on trial t5's global routes only, and the port
   buffer bound is still missed there.
 - Current density missed at one Via1 stack beside the macro branch's driver (design review F1).
-- The current-density check ran on a copy of the run's build folder with the run's own current
-  tables, and the other own checks ran there too, beside the run's sign-off, before the run's
-  own ``make own-checks`` ended.
 - DRC ran without the deck's density rules and without the kit's extra rules (sign-off's notes).
 - The hold delay cells rose from 640 to 925, and their cause was not traced.
 - The gates' enable paths were not read apart from the rest of the setup and hold results.

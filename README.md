@@ -43,10 +43,10 @@ review F2), the tree's register skew (1.095 ns against 0.8 ns) and mean
 insertion (2.019 ns against 2.0 ns), because the MBIST gate's registers
 arrived 0.55 ns late, and current density at one Via1 stack (82.9% against
 70%, design review F1). Sign-off ended in SIGNOFF FAIL with 28 checks passed
-and slack failed; DRC and LVS were clean. signoff/pending lists every miss. The tree's fix, committed
-after the run (4b0ca31), read a skew of 0.711 ns and a mean insertion of 1.934
-ns on the global routes of a trial (runs/power-trials.rst), and has not been
-through a whole run.
+and slack failed, and DRC and LVS were clean. signoff/pending lists every
+miss. The tree's fix, committed after the run (4b0ca31), read a skew of 0.711
+ns and a mean insertion of 1.934 ns on the global routes of a trial
+(runs/power-trials.rst), and has not been through a whole run.
 
 | Figure | Release 1.2 (eco1 run) | Release-2.0 run |
 |---|---|---|
