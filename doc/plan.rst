@@ -353,12 +353,20 @@ ns in that run), with the changed nets' wire within 3% of extraction in sum. Sin
 differ from their estimate by up to 2.4 times, since the estimate knows no detour.
 
 The step is set by ``ECO_ESTIMATES`` in flow/config.mk and acts on the ECO and the final fix
-alike. At 0, the default, both stages time changed nets as release 1.1 did, with no wire until
-the next extraction, so that ``make`` rebuilds release 1.1's database. At 1 both stages estimate
-the changed nets as described here, stop a round on a changed net whose pins lie more than 10 um
-apart and that carries no wire, and the ECO writes each round's estimated and extracted wire to
-reports/6_eco_N_estimates.txt. The setting is part of both stages' inputs, so a change reruns
-them.
+alike. At 1, the default from release 2.0, both stages estimate the changed nets as described
+here, stop a round on a changed net whose pins lie more than 10 um apart and that carries no
+wire, and the ECO writes each round's estimated and extracted wire to
+reports/6_eco_N_estimates.txt. At 0 both stages time changed nets with no wire until the next
+extraction, as releases 1.1 and 1.2 did, which rebuilds their databases from their own commits.
+The setting is part of both stages' inputs, so a change reruns them.
+
+On a copy of the release-2.0 run's routed layout, which that run's ECO had taken through three
+rounds at 0 (-1.092, -1.000 and -0.381 ns extracted after each, in 4,885 s), the ECO at 1
+repaired round 1 to +0.006 ns on its own timing and read -0.192 ns extracted, and round 2
+repaired to +0.100 ns and read +0.098 ns, with no electrical pin left, in 2,715 s in all. The
+191 nets that round 1 changed held 15.73 pF estimated and 16.41 pF extracted. Round 1's
+remaining gap lay on the MBIST enable ``lane_bist_men``, whose new buffers drive long nets to
+every macro's ``A_BIST_MEN``: the longest read 0.413 pF estimated and 0.473 pF extracted.
 
 Clock tree
 ----------

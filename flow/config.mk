@@ -54,9 +54,9 @@ CLOCK_LAYERS := Metal2-TopMetal1
 # Timing ECO
 # 1 gives every net that a repair changed a placement estimate under the extraction of the
 # others, stops a round on a changed net without wire and compares the estimates with the next
-# extraction (flow/eco_procs.tcl). 0 times changed nets as release 1.1 did, the default, so that
-# the ECO and fix stages rebuild release 1.1's database.
-ECO_ESTIMATES ?= 0
+# extraction (flow/eco_procs.tcl). 0 times changed nets without wire, as releases 1.1 and 1.2
+# did, and rebuilds their databases from their own commits.
+ECO_ESTIMATES ?= 1
 
 # Placement
 FLOW_SDC := constraints/func.sdc
