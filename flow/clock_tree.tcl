@@ -136,8 +136,18 @@ set port_box [[lindex [[$block findBTerm sample_clk] getBPins] 0] getBBox]
 set port_x [expr {[$port_box xMax] + round(($::env(CORE_MARGIN) + 4 + 25.2) * $dbu)}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 lassign [off_macros $port_x $port_y] port_x port_y
-set trunk [clock_buffer sample_clk_trunk sg13g2_buf_16 $clock_net $port_x $port_y]
+set port_trunk [clock_buffer sample_clk_trunk sg13g2_buf_16 $clock_net $port_x $port_y]
+
+# Buffer the trunk halfway
+# The trunk crosses about 1,270 um of the core. Every load hung on it there adds a wire of that
+# length to the port's buffer, and in the release-2.0 run copies of the port's buffer drove up to
+# 408 fF. A second buffer halfway drives the far half, so that each of the two drives one wire,
+# and the root, its copies and the macro branch hang on the second one.
+lassign [off_macros [expr {($port_x + $root_x) / 2}] [expr {($port_y + $root_y) / 2}]] middle_x middle_y
+set trunk [clock_buffer sample_clk_trunk_middle sg13g2_buf_16 $port_trunk $middle_x $middle_y]
 set root [clock_buffer sample_clk_root sg13g2_buf_16 $trunk $root_x $root_y]
+puts [format "clock_tree: trunk buffers at (%.1f, %.1f) and (%.1f, %.1f) um" [expr {$port_x / $dbu}] \
+  [expr {$port_y / $dbu}] [expr {$middle_x / $dbu}] [expr {$middle_y / $dbu}]]
 foreach iterm $sinks {
   $iterm connect $root
 }
@@ -428,8 +438,10 @@ proc resize_clock_buffer {inst master} {
 # corner on placement estimates, from the leaves up, since a buffer's load holds the inputs of
 # the buffers below it. Levels 3 and up and the gates' top buffers drive long wires, where a weak
 # driver's delay follows the wire's length, so they are held to 0.08 ns to keep the skew and the
-# insertion. Sized at 8 and 16 throughout, release 1.2's buffers drew 8.7 mW of internal power
-# for 6.8 mW of wire and pin switching. The port, trunk, root and macro branch buffers keep their
+# insertion. The MBIST engine's subtree takes the tighter target at every level, since its
+# registers beside every macro are the latest of the tree, and its gate is closed outside an
+# MBIST run, so its buffers draw no power on the workload. Sized at 8 and 16 throughout, release
+# 1.2's buffers drew 8.7 mW of internal power for 6.8 mW of wire and pin switching. The port, trunk, root and macro branch buffers keep their
 # sizes.
 proc size_clock_buffers {target upper_target} {
   set block [ord::get_db_block]
@@ -469,7 +481,7 @@ proc size_clock_buffers {target upper_target} {
           set slew [expr {max($slew, [get_property $pin slew_max])}]
         }
       }
-      if {$slew <= ([lindex $item 0] > 2 ? $upper_target : $target)} {
+      if {$slew <= ([lindex $item 0] > 2 || [regexp {^u_mbist_} [$inst getName]] ? $upper_target : $target)} {
         break
       }
     }
@@ -484,8 +496,10 @@ puts "clock_tree: sized [size_clock_buffers {*}$clock_slew_targets]"
 # Balance the register tree
 # Each node keeps its level, but may move to another parent one level up, so that the mean
 # arrival at the registers below it comes closest to the mean of all registers. A clock gate may
-# move to a parent at any level above it, since its own subtree can be far slower than a buffer. Parents take at
-# most 4 loads, the root 8, and lie within a fifth of the core's width. Two rounds on estimated wires take
+# move to a parent at any level above it, since its own subtree can be far slower than a
+# buffer's. Parents take at most 4 loads, the root 8, and lie within a fifth of the core's width,
+# or two fifths for a gate. In a trial without that reach for gates, a level 5 buffer took the
+# lane A realign gate from 1,300 um away and drove 406 fF. Two rounds on estimated wires take
 # most of the difference left by unequal wire lengths and by the clock gates.
 proc node_registers {net} {
   set registers {}
@@ -565,7 +579,7 @@ proc balance_tree {levels nodes_by_level reach} {
         lassign $parent net arrival px py loads
         set distance [expr {(abs($px - $x) + abs($py - $y)) / double([$block getDbUnitsPerMicron])}]
         set room [expr {$name eq "sample_clk_root_buffer" ? 9 : 5}]
-        if {($distance > $reach && !$gate) || ($loads >= $room && $net ne [$input getNet])} {
+        if {$distance > ($gate ? 2 * $reach : $reach) || ($loads >= $room && $net ne [$input getNet])} {
           continue
         }
         set cost [expr {abs($arrival + 0.0002 * $distance + $below - $target) + 0.0001 * $distance}]
@@ -622,7 +636,9 @@ foreach round {1 2} {
 # or on the trunk, and two copies in one rail bay would draw twice the current through its stacks.
 # A gate's top buffer is never split, since each copy would hang on the gate's weak output. In a
 # trial three copies of the MBIST gate's top buffer put 100 fF on the gate, whose edge then came
-# 0.65 ns late, and its registers were the latest of the tree.
+# 0.65 ns late, and its registers were the latest of the tree. The two trunk buffers are never
+# split either, and the root's copies stand in a row east of the root, one strap pitch apart, so
+# that the trunk's far end stays short.
 proc split_heavy_drivers {limit {pattern {^(sample_clk|apb_clk|.*_clock_).*_buffer$}}} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -633,11 +649,11 @@ proc split_heavy_drivers {limit {pattern {^(sample_clk|apb_clk|.*_clock_).*_buff
     }
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
     set near [expr {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] \
-      || [$inst getName] eq "sample_clk_root_buffer"}]
+      || [regexp {^sample_clk_root} [$inst getName]]}]
     set net [[$inst findITerm X] getNet]
     set load [sta::Net_capacitance [sta::find_net [$net getName]] [sta::find_scene slow] max]
     set loads [clock_loads $net]
-    if {$load > $limit && [llength $loads] >= 2 && ![regexp {_clock_top} [$inst getName]]} {
+    if {$load > $limit && [llength $loads] >= 2 && ![regexp {_clock_top|^sample_clk_trunk} [$inst getName]]} {
       lappend heavy [list $inst $net $loads $near]
     }
   }
@@ -655,7 +671,11 @@ proc split_heavy_drivers {limit {pattern {^(sample_clk|apb_clk|.*_clock_).*_buff
       append name _1
       incr copies
     }
-    if {$near} {
+    if {$near && [regexp {^sample_clk_root} [$inst getName]]} {
+      set pitches [llength [lsearch -all -regexp [lmap item [$block getInsts] {$item getName}] {^sample_clk_root.*_buffer$}]]
+      lassign [[$block findInst sample_clk_root_buffer] getLocation] x y
+      lassign [off_macros [expr {$x + round($pitches * 50.4 * [$block getDbUnitsPerMicron])}] $y] x y
+    } elseif {$near} {
       lassign [$inst getLocation] x y
       lassign [off_macros [expr {$x + round($copies * 50.4 * [$block getDbUnitsPerMicron])}] $y] x y
     } else {
@@ -690,6 +710,34 @@ puts [format "clock_tree: balance after the split, mean register arrival %.3f ns
 
 # Size the moved nodes' parents
 puts "clock_tree: sized [size_clock_buffers {*}$clock_slew_targets]"
+
+# Place the trunk's middle buffer
+# The root's copies and the macro branch add their wires to the middle buffer's load, which read
+# 301 fF on global routes in a trial with the buffer halfway, against 131 fF on the port's
+# buffer. The middle buffer therefore takes the site along the trunk, one strap pitch apart, at
+# which the larger of the two loads is least on placement estimates.
+proc driver_load {inst} {
+  set net [[$inst findITerm X] getNet]
+  est::estimate_parasitic_net [get_nets [$net getName]]
+  return [sta::Net_capacitance [sta::find_net [$net getName]] [sta::find_scene slow] max]
+}
+
+set port_buffer [$block findInst sample_clk_trunk_buffer]
+set middle_buffer [$block findInst sample_clk_trunk_middle_buffer]
+lassign [centre [lmap item [clock_loads [[$middle_buffer findITerm X] getNet]] {lrange $item 0 1}]] load_x load_y
+set best {}
+for {set x [lindex [$port_buffer getLocation] 0]} {$x < $load_x} {set x [expr {$x + round(50.4 * $dbu)}]} {
+  lassign [off_macros $x $middle_y] site_x site_y
+  $middle_buffer setLocation [expr {round($site_x)}] [expr {round($site_y)}]
+  set loads [list [driver_load $port_buffer] [driver_load $middle_buffer]]
+  if {$best eq "" || [tcl::mathfunc::max {*}$loads] < [lindex $best 0]} {
+    set best [list [tcl::mathfunc::max {*}$loads] $site_x $site_y {*}$loads]
+  }
+}
+lassign $best largest middle_x middle_y port_load middle_load
+$middle_buffer setLocation [expr {round($middle_x)}] [expr {round($middle_y)}]
+puts [format "clock_tree: trunk's middle buffer at (%.1f, %.1f) um, %.0f fF, the port's buffer %.0f fF" \
+  [expr {$middle_x / $dbu}] [expr {$middle_y / $dbu}] [expr {$middle_load * 1e15}] [expr {$port_load * 1e15}]]
 
 # Report the leaf fill
 set fill {}
