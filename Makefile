@@ -102,7 +102,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 
 # Routing
 $(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb flow/route.tcl flow/macro_loads.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FLOW_SDC))
+	$(call stamp,$(BUILD)/4_cts.odb flow/route.tcl flow/eco_procs.tcl flow/macro_loads.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FLOW_SDC))
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(call run_stage,5_route,$(OPENROAD) flow/route.tcl)

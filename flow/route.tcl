@@ -34,19 +34,42 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.3
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose \
   -resistance_aware
 
+# Repair antennas
+# Diodes and the router's jumpers go in before the timing repairs, so that those see them. In the
+# release-2.0 run a jumper added after the last repair took one net from about 730 to 1,100 um,
+# its driver's slew to 3.1 ns, and the first extraction read setup 1.0 ns worse than the global
+# routes.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+
 # Repair on global routes
-estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+# Nets over the kit's fanout limit of 8 are split first, since repair_design leaves the MBIST pin
+# buffers and some of its own buffers above it, and the ECO then had to split them on routed
+# wires. The limits keep a fifth of margin, since extraction reads long nets with much coupling
+# 20% to 40% above their global routes, and weak drivers of such nets missed slew and setup in
+# the release-2.0 run. Timing is repaired in two rounds, so that cells which legalization moved
+# after the first are timed on their new routes.
+source flow/eco_procs.tcl
+set ::clock_nets [lindex [clock_tree_parts] 0]
 global_route -start_incremental
+split_wide_nets
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_1_grt_congestion_split.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_1_grt_congestion_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -max_passes 5
-repair_timing -hold -hold_margin 0.03
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.0 -max_passes 5
+  repair_timing -hold -hold_margin 0.03
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
+}
 check_placement -verbose
 
 # Report timing on global routes
@@ -67,19 +90,17 @@ puts "worst hold paths at the fast corner"
 report_checks -path_delay min -scenes fast -group_path_count 5 -format summary
 
 # Stop on open timing
-# Detailed routing takes most of the run, so it starts only when timing is nearly met. Global
-# routes read setup about half a nanosecond worse than extracted wires, which sets the bar.
+# Detailed routing takes most of the run, so it starts only when timing is nearly met. The worst
+# endpoint reads better on global routes than extracted, by 0.14 ns on release 1.1's routes and
+# by 0.81 ns on release 2.0's with the late jumper, while the bulk of near-critical endpoints
+# reads 0.2 to 0.3 ns better extracted. A single net that global routing detours can still read
+# 0.2 ns late, and the first ECO round closes that on its extracted wire, which sets the bar.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_slack < -0.5 || $hold_slack < -0.1} {
+if {$setup_slack < -0.3 || $hold_slack < -0.1} {
   write_db $out/5_1_grt_failed.odb
   error "route: timing is open on global routes (setup $setup_slack ns, hold $hold_slack ns)"
 }
-
-# Repair antennas
-# Diodes go in with a ratio margin, since detailed routes run longer than global ones.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-check_placement -verbose
 
 # Place fill
 # Decap cells break M1.b in the kit's rules, so only plain fill cells are used.
