@@ -133,7 +133,7 @@ puts [format "clock_tree: root at (%.1f, %.1f) um, centre of %d register clock p
 # through the one Via1 stack of that strap; in the release run that stack reached 74.4% of
 # its limit.
 set port_box [[lindex [[$block findBTerm sample_clk] getBPins] 0] getBBox]
-set port_x [expr {[$port_box xMax] + round(($::env(CORE_MARGIN) + 4 + 25.2) * $dbu)}]
+set port_x [expr {[$port_box xMax] + round(($::env(CORE_MARGIN) + 4 + $::env(PDN_METAL4_PITCH)) * $dbu)}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 lassign [off_macros $port_x $port_y] port_x port_y
 set port_trunk [clock_buffer sample_clk_trunk sg13g2_buf_16 $clock_net $port_x $port_y]
@@ -637,7 +637,7 @@ foreach round {1 2} {
 # A gate's top buffer is never split, since each copy would hang on the gate's weak output. In a
 # trial three copies of the MBIST gate's top buffer put 100 fF on the gate, whose edge then came
 # 0.65 ns late, and its registers were the latest of the tree. The two trunk buffers are never
-# split either, and the root's copies stand in a row east of the root, one strap pitch apart, so
+# split either, and the root's copies stand in a row east of the root, two strap pitches apart, so
 # that the trunk's far end stays short.
 proc split_heavy_drivers {limit {pattern {^(sample_clk|apb_clk|.*_clock_).*_buffer$}}} {
   set block [ord::get_db_block]
@@ -674,10 +674,10 @@ proc split_heavy_drivers {limit {pattern {^(sample_clk|apb_clk|.*_clock_).*_buff
     if {$near && [regexp {^sample_clk_root} [$inst getName]]} {
       set pitches [llength [lsearch -all -regexp [lmap item [$block getInsts] {$item getName}] {^sample_clk_root.*_buffer$}]]
       lassign [[$block findInst sample_clk_root_buffer] getLocation] x y
-      lassign [off_macros [expr {$x + round($pitches * 50.4 * [$block getDbUnitsPerMicron])}] $y] x y
+      lassign [off_macros [expr {$x + round($pitches * 2 * $::env(PDN_METAL4_PITCH) * [$block getDbUnitsPerMicron])}] $y] x y
     } elseif {$near} {
       lassign [$inst getLocation] x y
-      lassign [off_macros [expr {$x + round($copies * 50.4 * [$block getDbUnitsPerMicron])}] $y] x y
+      lassign [off_macros [expr {$x + round($copies * 2 * $::env(PDN_METAL4_PITCH) * [$block getDbUnitsPerMicron])}] $y] x y
     } else {
       lassign [off_macros {*}[centre $far]] x y
     }
@@ -714,7 +714,7 @@ puts "clock_tree: sized [size_clock_buffers {*}$clock_slew_targets]"
 # Place the trunk's middle buffer
 # The root's copies and the macro branch add their wires to the middle buffer's load, which read
 # 301 fF on global routes in a trial with the buffer halfway, against 131 fF on the port's
-# buffer. The middle buffer therefore takes the site along the trunk, one strap pitch apart, at
+# buffer. The middle buffer therefore takes the site along the trunk, two strap pitches apart, at
 # which the larger of the two loads is least on placement estimates.
 proc driver_load {inst} {
   set net [[$inst findITerm X] getNet]
@@ -726,7 +726,7 @@ set port_buffer [$block findInst sample_clk_trunk_buffer]
 set middle_buffer [$block findInst sample_clk_trunk_middle_buffer]
 lassign [centre [lmap item [clock_loads [[$middle_buffer findITerm X] getNet]] {lrange $item 0 1}]] load_x load_y
 set best {}
-for {set x [lindex [$port_buffer getLocation] 0]} {$x < $load_x} {set x [expr {$x + round(50.4 * $dbu)}]} {
+for {set x [lindex [$port_buffer getLocation] 0]} {$x < $load_x} {set x [expr {$x + round(2 * $::env(PDN_METAL4_PITCH) * $dbu)}]} {
   lassign [off_macros $x $middle_y] site_x site_y
   $middle_buffer setLocation [expr {round($site_x)}] [expr {round($site_y)}]
   set loads [list [driver_load $port_buffer] [driver_load $middle_buffer]]

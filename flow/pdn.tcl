@@ -47,9 +47,10 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 set metal4_width 4.4
 
 # Take the pitch from PDN_METAL4_PITCH
-# The release grid has 25.2 um. At 18.9 um every cell lies within 9.45 um of a stack of each
-# net instead of 12.6 um. In the release 1.1 run the Via1 stacks over 60% fed clock buffers of
-# 26 to 70 uW on the next segments of their rail.
+# Releases up to 1.2 have 25.2 um, release 2.0 has 18.9 um. At 18.9 um every cell lies within
+# 9.45 um of a stack of each net instead of 12.6 um. In the release-2.0 run at 25.2 um one Via1
+# stack beside the macro branch's driver reached 82.9% of the limit at 1.25 times the power, and
+# the same layout's grid estimate at 18.9 um gave 59.9% at worst.
 set metal4_pitch $::env(PDN_METAL4_PITCH)
 add_pdn_stripe -grid core -layer Metal4 -width $metal4_width -pitch $metal4_pitch \
   -offset [quarter_offset $metal4_pitch]
