@@ -401,24 +401,44 @@ between two Metal4 straps. In the closure run, upper buffers that drove 8 loads 
 microns drew up to 107 uW each and took the Via1 stacks of their bay to 90% of the current limit
 (Power grid, Results). So the upper levels take at most 4 loads, and after the tree is built
 every buffer whose load on placement estimates is above 200 fF at the slow corner hands the far
-half of its loads to a copy at their centre, in two passes. A copy of a buffer fed by the port,
-a clock gate or the trunk stands two strap pitches east of the original instead, and so does the
-second copy, two more pitches east. The macro branch's driver moves to the centre of its lane
-buffers once they are placed. The port's buffers stand one Metal4 pitch inside the core, so that
-each has a strap pair on both sides.
+half of its loads to a copy at their centre, in two passes. A copy of a buffer fed by a clock
+gate stands two strap pitches east of the original instead, and so does the second copy, two
+more pitches east. The root's copies stand in a row east of the root, two strap pitches apart.
+A gate's top buffer is never split. The macro branch's driver moves to the centre of its lane
+buffers once they are placed.
+
+The trunk is designed rather than split. The port's buffer stands one Metal4 pitch inside the
+core, so that it has a strap pair on both sides, and drives one wire east to the trunk's middle
+buffer. The middle buffer drives the root, the root's copies and the macro branch, all near the
+core's centre. Neither is split. The root lies about 1,140 um east and 210 um south of the port,
+and a single wire there holds about 254 fF on global routes with one load at its end. In the
+release-2.0 run the port's buffer was split instead, and each copy beside the port hung on
+the port and drove a wire across half the core to the root's copies, so one copy drove 408 fF
+against its bound of 300 fF (third split pass in a trial: 363 fF). After the tree is built, the
+middle buffer takes the site along the trunk, in steps of two strap pitches from the port's
+buffer towards the centre of its own loads, at which the larger of the two buffers' loads is
+least on placement estimates. The root's copies and the macro branch add their wires to the
+middle buffer's load, so that site lies past the trunk's half: x = 745 um in trial t8, where
+the port's buffer drove 156 fF and the middle buffer 261 fF on estimates, and 247 fF on global
+routes. The middle buffer stands north of the middle macro row like the port's buffer and
+takes the same bound of 300 fF. The second stage costs no insertion, since a buf_16 takes about
+0.12 ns plus 0.36 ps for each fF and the two halves together drive the same wire: on trial t7's
+global routes, with the middle buffer halfway, the root and its copies took the clock at 0.473
+to 0.476 ns, against 0.426 to 0.489 ns behind the three port buffers of the release-2.0 run,
+whose own inputs came 0.12 ns after the port since they hung side by side on the port's net.
 
 The split does not hold 200 fF at the top of the tree. It stops after its second pass, and a
-copy leaves the wires it drives as long as they were. The trunk from the port's buffer to the
-root is a single wire across about 1,270 um, which holds 254 fF on global routes with the root
-as its only load, and the loads of the macro branch's driver and of levels 4 to 6 lie up to
-1,500 um apart. In the release-1.1b run ten drivers stood above 200 fF on the placement estimates
+copy leaves the wires it drives as long as they were. The loads of the macro branch's driver
+and of levels 4 to 6 lie up to 1,500 um apart. In the release-1.1b run ten drivers stood above 200 fF on the placement estimates
 of the tree stage's result, and global routes read their loads 3% to 10% lower. The routed tree
 is therefore held to a bound for each level, on global routes at the slow corner.
 
 ==================================================  ======  ==================================
 Drivers                                             Bound   Largest in the release-1.1b run
 ==================================================  ======  ==================================
-The port's buffer and its copies                    300 fF  276 fF
+The trunk's buffers (the port's buffer and its       300 fF  276 fF
+copies up to release 1.2, the port's and the
+middle buffer from release 2.0)
 The root, the macro branch's driver, levels 4 to 6  400 fF  366 fF
 of the free registers' tree, and their copies, the
 gates' top buffers
@@ -480,9 +500,12 @@ the leaves, which are level 1. Levels 3 and up and the gates' top buffers drive 
 a weak driver's delay follows the wire's length, so they are held to 0.08 ns to keep the skew and
 the insertion. Each buffer is sized from the leaves up with the
 buffers above it at buf_16, so that it sees a sharp edge at its input, and the tree is sized
-after it is built, after the split and after the last balance round. The port's buffers, the
-trunk, the root and the macro branch keep their sizes. The port's buffers are
-``sample_clk_trunk_buffer`` and its copies. A gate's top buffer is never split, since each copy
+after it is built, after the split and after the last balance round. The trunk's buffers
+(``sample_clk_trunk_buffer`` and ``sample_clk_trunk_middle_buffer``), the root and the macro
+branch keep their sizes. The MBIST engine's subtree is held to 0.08 ns at every level. Its
+registers beside every macro were the latest of the tree in every run, and its gate is closed
+outside an MBIST run, so its buffers draw no power on the workload (44 nW for its 101 buffers in
+the release-2.0 run's sign-off power). A gate's top buffer is never split, since each copy
 would hang on the gate's weak output. In the release-2.0 run three copies of the MBIST gate's top
 buffer put 100 fF on the gate, whose edge then came 0.65 ns late, and the MBIST registers, which
 sit beside every macro, arrived last, 1.04 ns after the earliest register on global routes.

@@ -190,7 +190,7 @@ proc latency {pins} {
 }
 
 # Load bound of a clock driver in fF
-# The port's buffers, the root, the macro branch's driver, the upper levels of the free
+# The trunk's buffers, the root, the macro branch's driver, the upper levels of the free
 # registers' tree and the gates' top buffers drive wires across the core or across a gate's
 # registers. Every other driver has a short net.
 proc load_bound {name} {
@@ -330,7 +330,7 @@ puts $handle "Latency is the late arrival of the rising clock edge at each pin, 
 puts $handle "Slew is the largest late transition at those pins, in ns."
 puts $handle "Targets: [dict get $targets $corner]"
 if {$corner eq "slow" && $load_bounds} {
-  puts $handle "Load bounds: the port's buffers 300 fF, the root, the macro branch's driver, levels 4 to 6 of the free registers' tree and the gates' top buffers 400 fF, every other driver 200 fF"
+  puts $handle "Load bounds: the trunk's buffers 300 fF, the root, the macro branch's driver, levels 4 to 6 of the free registers' tree and the gates' top buffers 400 fF, every other driver 200 fF"
 }
 puts $handle ""
 puts $handle [format "Utilization of the core: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
