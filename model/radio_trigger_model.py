@@ -79,6 +79,38 @@ class Config:
         return 0x3 | (int(self.adapt) << 2) | (int(self.trig_en) << 3)
 
 
+# Writes while the path runs
+
+# Fields that a write changes while the path runs. DELAY, SETTLE, PFLOOR, MFLOOR and PRETRIG act
+# only at a start.
+RUNNING_FIELDS = ("mu", "thresh", "window", "deadtime", "adapt", "trig_en")
+
+
+@dataclass(frozen=True)
+class Write:
+    """A register field that holds value from pair offset pair on."""
+    pair: int
+    name: str
+    value: int
+
+
+class Settings:
+    """Step the stored configuration through a schedule of writes, one pair at a time."""
+
+    def __init__(self, config, schedule):
+        for write in schedule or ():
+            if write.name not in RUNNING_FIELDS:
+                raise ValueError(f"{write.name} cannot change while the path runs")
+        self.current = config.stored()
+        self.writes = deque(sorted(schedule or (), key=lambda write: write.pair))
+
+    def at(self, pair):
+        while self.writes and self.writes[0].pair <= pair:
+            write = self.writes.popleft()
+            self.current = replace(self.current, **{write.name: write.value}).stored()
+        return self.current
+
+
 # Lane
 
 @dataclass
@@ -92,9 +124,10 @@ class Lane:
     gradient_peak: int = 0
 
 
-def run_lane(samples, config, corrupt=None):
+def run_lane(samples, config, corrupt=None, schedule=None):
     """Run one lane from the start pair. samples[n - n0] is x[n]."""
     config = config.stored()
+    settings = Settings(config, schedule)
     order = config.order
     delay = config.delay
     count = len(samples) - len(samples) % 2
@@ -115,6 +148,7 @@ def run_lane(samples, config, corrupt=None):
         n = 2 * j
         x0 = samples[n]
         x1 = samples[n + 1]
+        pair_config = settings.at(j)
         lane.power.append(power)
         lane.mean.append(mean)
         lane.weights.append(tuple(weights))
@@ -132,12 +166,12 @@ def run_lane(samples, config, corrupt=None):
 
         # Quantized error and step
         step = None
-        if config.adapt and j >= config.settle:
+        if pair_config.adapt and j >= config.settle:
             level = lead(power)
             error_shift = max(0, level // 2 - 3)
             e0 = sat(rnd(r0, error_shift), 6)
             e1 = sat(rnd(r1, error_shift), 6)
-            norm_shift = min(31, max(0, level - error_shift + config.mu - 12))
+            norm_shift = min(31, max(0, level - error_shift + pair_config.mu - 12))
             step = []
             for k in range(1, order + 1):
                 gradient = e0 * taps[n - k + order] + e1 * taps[n + 1 - k + order]
@@ -166,9 +200,9 @@ def run_lane(samples, config, corrupt=None):
         lane.envelope += pair_energy
 
         # Crossing and mean
-        live = config.trig_en and j >= config.settle
+        live = pair_config.trig_en and j >= config.settle
         for value in pair_energy:
-            lane.crossing.append(live and 16 * value > config.thresh * mean)
+            lane.crossing.append(live and 16 * value > pair_config.thresh * mean)
         mean += (((pair_energy[0] + pair_energy[1]) >> 1) - mean) >> 10
 
     return lane
@@ -189,14 +223,15 @@ class Trigger:
         return self.pair | (self.odd << 20) | (self.peak << 32)
 
 
-def coincide(lane_a, lane_b, config):
-    config = config.stored()
-    window = config.window
+def coincide(lane_a, lane_b, config, schedule=None):
+    settings = Settings(config, schedule)
     last_a = -(1 << 30)
     last_b = -(1 << 30)
     quiet_until = -1
     triggers = []
     for j in range(len(lane_a.crossing) // 2):
+        pair_config = settings.at(j)
+        window = pair_config.window
         first = None
         for n in (2 * j, 2 * j + 1):
             cross_a = lane_a.crossing[n]
@@ -211,7 +246,7 @@ def coincide(lane_a, lane_b, config):
         if first is not None and j > quiet_until:
             peak = min(4095, max(lane_a.envelope[first], lane_b.envelope[first]) >> 13)
             triggers.append(Trigger(j, first & 1, peak))
-            quiet_until = j + config.deadtime
+            quiet_until = j + pair_config.deadtime
     return triggers
 
 
@@ -227,10 +262,10 @@ class Run:
     triggers: list
 
 
-def run(samples_a, samples_b, config, corrupt=None):
-    lane_a = run_lane(samples_a, config, corrupt)
-    lane_b = run_lane(samples_b, config)
-    triggers = coincide(lane_a, lane_b, config)
+def run(samples_a, samples_b, config, corrupt=None, schedule=None):
+    lane_a = run_lane(samples_a, config, corrupt, schedule)
+    lane_b = run_lane(samples_b, config, schedule=schedule)
+    triggers = coincide(lane_a, lane_b, config, schedule)
     return Run(config.stored(), list(samples_a), list(samples_b), lane_a, lane_b, triggers)
 
 

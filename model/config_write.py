@@ -1,0 +1,567 @@
+# Register writes while crossings arrive
+
+import argparse
+import math
+import os
+import random
+import sys
+import time
+from dataclasses import replace
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import radio_trigger_model as model  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+WRITES = os.path.join(ROOT, "tests", "cases", "config_write", "writes.txt")
+
+# Registers that the run writes, with their offsets and model fields
+REGISTERS = {
+    "MU": (0x00C, "mu"),
+    "THRESH": (0x01C, "thresh"),
+    "WINDOW": (0x020, "window"),
+    "DEADTIME": (0x024, "deadtime"),
+}
+
+NOISE_RMS = 150
+SETTLE = 64
+FIRST_ARRIVAL = SETTLE + 200
+SPACING = 300
+TAIL_PAIRS = 200
+DECIDE = 44
+MARKER = 56
+STRONG = 1.75
+NOISE_LEVEL = 0.6
+NOISE_PAIRS = 24
+BACKGROUND = 0.25
+LATENCY = 1
+SPAN = 60
+SEARCH = range(-10, 7)
+
+
+def base_config():
+    return model.Config(settle=SETTLE, mfloor=8 * NOISE_RMS * NOISE_RMS, thresh=0x50, window=8, deadtime=0,
+                        adapt=False)
+
+
+def read_writes(path):
+    writes = []
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            words = text.split()
+            if len(words) != 2 or words[0] not in REGISTERS:
+                raise SystemExit(f"config-write: FAIL: {path} line {number}: expected a register of "
+                                 f"{', '.join(REGISTERS)} and a value, read '{text}'")
+            writes.append((words[0], int(words[1], 0)))
+    if not writes:
+        raise SystemExit(f"config-write: FAIL: {path} lists no write")
+    return writes
+
+
+# Stimulus
+
+class Envelope:
+    """Eight-sample energy and running mean of one lane with adaptation off, where r = x."""
+
+    def __init__(self, mean):
+        self.squares = [0] * 8
+        self.energy = 0
+        self.mean = mean
+
+    def push(self, x0, x1):
+        energies = []
+        for x in (x0, x1):
+            self.squares.append(x * x)
+            self.energy += x * x - self.squares.pop(0)
+            energies.append(self.energy)
+        self.mean += (((energies[0] + energies[1]) >> 1) - self.mean) >> 10
+
+
+# Per sample of each lane: None for background noise, 0 for silence, else a burst or noise with
+# its energy over the lane's mean
+class Plan:
+
+    def __init__(self, pairs):
+        self.count = 2 * pairs
+        self.levels = [[None] * self.count, [None] * self.count]
+
+    def burst(self, lane, first, length, level, kind="burst"):
+        for n in range(first, first + length):
+            self.levels[lane][n] = (kind, level)
+
+    def crossing(self, lane, first, last, threshold):
+        # A burst at STRONG times the threshold crosses from its fifth sample to three samples past
+        # its end, as its energy ramps over the eight-sample sum.
+        if last - first < 6:
+            raise ValueError(f"crossing {first} to {last} is shorter than a burst")
+        self.burst(lane, first - 4, last - first + 2, STRONG * threshold / 16)
+
+    def silence(self, first, last):
+        for lane in (0, 1):
+            for n in range(max(first, 0), min(last + 1, self.count)):
+                if self.levels[lane][n] is None:
+                    self.levels[lane][n] = 0.0
+
+
+def window_probe(plan, boundary, old, new, threshold, lanes):
+    """Cross lane x until sample e and lane y from sample s, so that the pairs on either side of the
+    boundary, the first pair with the new window, fire or not by the window alone."""
+    x, y = lanes
+    low, high = sorted((old, new))
+    pairs = (high - low) // 2
+    if high == low:
+        # The last coincidence falls just before the boundary, near misses follow
+        e = 2 * boundary - low
+        s = e if low == 1 else e + 1
+    elif pairs >= 2:
+        # Pairs first..first+pairs-1 lie wholly in the zone where only the wider window fires
+        first = boundary - 1 - min(pairs - 2, 6)
+        e = 2 * first - low
+        s = e + max(1, low - 4)
+    else:
+        raise ValueError(f"a window change from {old} to {new} is too small to place around pair {boundary}")
+    last = e + high - 1 + 8
+    plan.crossing(x, e - 8, e, threshold)
+    plan.crossing(y, s, last, threshold)
+    plan.silence(e - 22, last + 12)
+
+
+def threshold_probe(plan, boundary, old, new, window, lanes):
+    """Keep lane y above both thresholds and lane x between them across the seven pairs before the
+    boundary and the three from it."""
+    x, y = lanes
+    low, high = sorted((old, new))
+    if low == high:
+        return window_probe(plan, boundary, window, window, low, lanes)
+    first = 2 * (boundary - 10)
+    last = 2 * (boundary + 3) + 1
+    plan.burst(x, first, last - first + 1, math.sqrt(low * high) / 16)
+    plan.crossing(y, first - 4, last + 6 + window + 8, high)
+    plan.silence(first - 20, last + window + 30)
+
+
+# Cross both lanes together before and after the probe
+def markers(plan, t, threshold):
+    for pair in (t - MARKER, t + 34):
+        for lane in (0, 1):
+            plan.burst(lane, 2 * pair, 6, STRONG * threshold / 16)
+
+
+# Raise the noise on both lanes, so that random crossings meet and miss at any distance
+def noise_burst(plan, first, pairs, threshold):
+    for lane in (0, 1):
+        plan.burst(lane, 2 * first, 2 * pairs, NOISE_LEVEL * threshold / 16, "noise")
+
+
+def noise(generator, count, rms):
+    bits = generator.getrandbits
+    values = []
+    for _ in range(count):
+        total = sum(bits(16) for _ in range(12))
+        values.append(((2 * total - 786420) * rms) >> 17)
+    return values
+
+
+# Set each amplitude from the lane's mean at its pair
+def synthesize(plan, config, generator):
+    background = [noise(generator, plan.count, NOISE_RMS) for _ in (0, 1)]
+    lanes = [Envelope(config.mfloor), Envelope(config.mfloor)]
+    samples = [[], []]
+    for j in range(plan.count // 2):
+        for lane in (0, 1):
+            pair = []
+            for n in (2 * j, 2 * j + 1):
+                level = plan.levels[lane][n]
+                if level is None:
+                    level = ("noise", BACKGROUND)
+                if level == 0.0:
+                    value = 0
+                else:
+                    amplitude = math.sqrt(level[1] * lanes[lane].mean / 8)
+                    if level[0] == "noise":
+                        value = model.sat(int(round(background[lane][n] * amplitude / NOISE_RMS)), 12)
+                    elif amplitude > 2047:
+                        raise ValueError(f"lane {'AB'[lane]} burst at sample {n} needs amplitude {amplitude:.0f}")
+                    else:
+                        value = int(round(amplitude)) * generator.choice((-1, 1))
+                pair.append(value)
+            samples[lane] += pair
+            lanes[lane].push(*pair)
+    return samples
+
+
+def generate(writes, seed, latency=None):
+    config = base_config()
+    generator = random.Random(seed)
+    arrivals = []
+    for index in range(len(writes)):
+        arrivals.append(FIRST_ARRIVAL + SPACING * index + generator.randrange(6))
+    pairs = arrivals[-1] + TAIL_PAIRS
+    plan = Plan(pairs)
+
+    # Lay a probe around each planned arrival
+    current = config.stored()
+    for index, ((name, value), t) in enumerate(zip(writes, arrivals)):
+        field = REGISTERS[name][1]
+        after = replace(current, **{field: value}).stored()
+        lanes = (0, 1) if index % 2 == 0 else (1, 0)
+        boundary = t + LATENCY + (latency or {}).get(field, 0)
+        threshold = max(current.thresh, after.thresh)
+        markers(plan, t, threshold)
+        noise_burst(plan, t + 50, NOISE_PAIRS, current.thresh if field != "thresh" else after.thresh)
+        if field == "window":
+            window_probe(plan, boundary, current.window, after.window, current.thresh, lanes)
+        elif field == "thresh":
+            threshold_probe(plan, boundary, current.thresh, after.thresh, current.window, lanes)
+        else:
+            window_probe(plan, t + LATENCY, current.window, current.window, current.thresh, lanes)
+        current = after
+
+    samples = synthesize(plan, config, generator)
+    return config, arrivals, samples
+
+
+# Files shared with the testbench
+
+def write_hex(path, values, digits):
+    with open(path, "w") as file:
+        for value in values:
+            file.write(f"{value & ((1 << (4 * digits)) - 1):0{digits}x}\n")
+
+
+def pack(samples_a, samples_b):
+    words = []
+    for j in range(len(samples_a) // 2):
+        fields = (samples_a[2 * j], samples_a[2 * j + 1], samples_b[2 * j], samples_b[2 * j + 1])
+        word = 0
+        for position, value in enumerate(fields):
+            word |= (value & 0xFFF) << (12 * position)
+        words.append(word)
+    return words
+
+
+def unpack(words):
+    samples_a = []
+    samples_b = []
+    for word in words:
+        fields = [model.to_signed(word >> (12 * position), 12) for position in range(4)]
+        samples_a += fields[0:2]
+        samples_b += fields[2:4]
+    return samples_a, samples_b
+
+
+def write_run(folder, config, writes, arrivals, samples):
+    stored = config.stored()
+    words = [stored.delay, stored.mu, stored.settle, stored.pfloor, stored.mfloor, stored.thresh,
+             stored.window, stored.deadtime, stored.pretrig, config.ctrl(), len(samples[0]) // 2, len(writes),
+             stored.order, 0, 0, 0]
+    write_hex(os.path.join(folder, "config.hex"), words, 8)
+    write_hex(os.path.join(folder, "stimulus.hex"), pack(*samples), 12)
+    schedule = []
+    for (name, value), t in zip(writes, arrivals):
+        schedule += [t, t - DECIDE, REGISTERS[name][0], value]
+    write_hex(os.path.join(folder, "schedule.hex"), schedule, 8)
+
+
+# Expected triggers
+
+# Writes as the model applies them, one of them shifted to another offset
+def schedule_of(writes, arrivals, shift=None, latency=None):
+    schedule = []
+    for index, ((name, value), t) in enumerate(zip(writes, arrivals)):
+        field = REGISTERS[name][1]
+        offset = LATENCY + (latency or {}).get(field, 0)
+        if shift and shift[0] == index:
+            offset = shift[1]
+        schedule.append(model.Write(t + offset, field, value))
+    return schedule
+
+
+class Crossings:
+    """Recompute crossings and triggers for other schedules from one run of the model.
+
+    With adaptation off the residual, envelope and mean do not depend on MU or THRESH, so only the
+    comparison and the coincidence have to be repeated."""
+
+    def __init__(self, result, config):
+        if config.adapt:
+            raise ValueError("schedules are compared with adaptation off only")
+        self.result = result
+        self.config = config
+
+    def triggers(self, schedule):
+        lanes = []
+        for lane in (self.result.lane_a, self.result.lane_b):
+            settings = model.Settings(self.config, schedule)
+            crossing = []
+            for j, mean in enumerate(lane.mean):
+                pair_config = settings.at(j)
+                live = pair_config.trig_en and j >= self.config.settle
+                for n in (2 * j, 2 * j + 1):
+                    crossing.append(live and 16 * lane.envelope[n] > pair_config.thresh * mean)
+            lanes.append(model.Lane(envelope=lane.envelope, crossing=crossing, mean=lane.mean))
+        return model.coincide(lanes[0], lanes[1], self.config, schedule)
+
+
+def around(triggers, t):
+    return [(trigger.pair, trigger.odd, trigger.peak) for trigger in triggers if abs(trigger.pair - t) <= SPAN]
+
+
+# Triggers around each write, and whether a write one pair early or late would show
+def analyse(writes, arrivals, result, config, latency=None):
+    crossings = Crossings(result, config)
+    expected = result.triggers
+    rows = []
+    current = config.stored()
+    for index, ((name, value), t) in enumerate(zip(writes, arrivals)):
+        field = REGISTERS[name][1]
+        after = replace(current, **{field: value}).stored()
+        changed = field in ("thresh", "window") and getattr(after, field) != getattr(current, field)
+        offset = LATENCY + (latency or {}).get(field, 0)
+        near = around(expected, t)
+        row = {
+            "index": index, "name": name, "value": value, "field": field, "arrival": t, "offset": offset,
+            "old": getattr(current, field), "new": getattr(after, field), "changed": changed,
+            "before": sum(1 for trigger in near if trigger[0] <= t),
+            "after": sum(1 for trigger in near if trigger[0] > t),
+            "early": None, "late": None,
+        }
+        if changed:
+            for key, shift in (("early", offset - 1), ("late", offset + 1)):
+                moved = crossings.triggers(schedule_of(writes, arrivals, (index, shift), latency))
+                row[key] = around(moved, t) != near
+        rows.append(row)
+        current = after
+    return rows, crossings
+
+
+# Offsets from the arrival that give the trigger pairs seen around a write
+def acts_from(crossings, writes, arrivals, index, observed, latency=None):
+    t = arrivals[index]
+    seen = [pair for pair in observed if abs(pair - t) <= SPAN]
+    matches = []
+    for offset in SEARCH:
+        moved = crossings.triggers(schedule_of(writes, arrivals, (index, offset), latency))
+        if [trigger[0] for trigger in around(moved, t)] == seen:
+            matches.append(offset)
+    return matches
+
+
+def offsets_text(offsets):
+    if not offsets:
+        return "no offset from t-10 to t+6"
+    if offsets == list(range(offsets[0], offsets[-1] + 1)) and len(offsets) > 1:
+        return f"t{offsets[0]:+d} to t{offsets[-1]:+d}"
+    return ", ".join(f"t{offset:+d}" for offset in offsets)
+
+
+def parse_latency(items):
+    latency = {}
+    for item in items or ():
+        field, _, offset = item.partition("=")
+        fields = {name for _, name in REGISTERS.values()}
+        if field.lower() not in fields or not offset.lstrip("+-").isdigit():
+            raise SystemExit(f"config-write: FAIL: --acts-from takes FIELD=OFFSET, read '{item}'")
+        latency[field.lower()] = int(offset) - LATENCY
+    return latency
+
+
+# Generate
+
+def command_generate(arguments):
+    started = time.time()
+    writes = read_writes(arguments.writes)
+    latency = parse_latency(arguments.acts_from)
+    os.makedirs(arguments.out, exist_ok=True)
+    source = os.path.abspath(arguments.writes)
+    if source.startswith(ROOT + os.sep):
+        source = os.path.relpath(source, ROOT)
+    print(f"config-write: {len(writes)} writes from {source}, seed {arguments.seed}", flush=True)
+    try:
+        config, arrivals, samples = generate(writes, arguments.seed, latency)
+    except ValueError as error:
+        print(f"config-write: FAIL: {error}", flush=True)
+        return 1
+    result = model.run(samples[0], samples[1], config, schedule=schedule_of(writes, arrivals, latency=latency))
+    rows, _ = analyse(writes, arrivals, result, config, latency)
+    weak = [row for row in rows if row["before"] == 0 or row["after"] == 0
+            or (row["changed"] and not (row["early"] and row["late"]))]
+    write_run(arguments.out, config, writes, arrivals, samples)
+    print(f"config-write: {len(samples[0]) // 2} pairs, {len(result.triggers)} triggers at the planned arrivals, "
+          f"written to {arguments.out} in {time.time() - started:.1f} s", flush=True)
+    for row in weak:
+        print(f"config-write: FAIL: write {row['index']} ({row['name']} {row['value']:#x}) at planned pair "
+              f"{row['arrival']}: {row['before']} triggers before, {row['after']} after, one pair early "
+              f"{'shows' if row['early'] else 'hidden'}, one pair late {'shows' if row['late'] else 'hidden'}")
+    return 1 if weak else 0
+
+
+# Check
+
+def read_bench(folder):
+    path = os.path.join(folder, "bench.txt")
+    if not os.path.exists(path):
+        raise SystemExit(f"config-write: FAIL: {path} does not exist, the simulation did not run")
+    log = {"writes": [], "triggers": [], "events": [], "lost": None, "done": False, "m0": None, "errors": 0}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            words = line.split()
+            if not words:
+                continue
+            try:
+                if words[0] == "M0":
+                    log["m0"] = int(words[1])
+                elif words[0] == "WRITE":
+                    index, address, data, planned, predicted, arrival, phase = (int(word, 0) for word in words[1:8])
+                    log["writes"].append({"index": index, "address": address, "data": data, "planned": planned,
+                                          "predicted": predicted, "arrival": arrival, "phase": phase})
+                elif words[0] == "TRIG":
+                    log["triggers"].append(int(words[1]))
+                elif words[0] == "EVENT":
+                    log["events"].append((int(words[1], 16), int(words[2], 16)))
+                elif words[0] == "LOST":
+                    log["lost"] = int(words[1], 16)
+                elif words[0] == "ERRORS":
+                    log["errors"] = int(words[1])
+                elif words[0] == "DONE":
+                    log["done"] = True
+                else:
+                    raise ValueError(words[0])
+            except (ValueError, IndexError):
+                raise SystemExit(f"config-write: FAIL: {path} line {number} cannot be read: {line.strip()}")
+    driven = os.path.join(folder, "driven.hex")
+    if not os.path.exists(driven):
+        raise SystemExit(f"config-write: FAIL: {driven} does not exist")
+    with open(driven) as file:
+        log["driven"] = [int(line, 16) for line in file if line.strip()]
+    return log
+
+
+def command_check(arguments):
+    started = time.time()
+    writes = read_writes(arguments.writes)
+    latency = parse_latency(arguments.acts_from)
+    log = read_bench(arguments.run)
+    failures = []
+
+    def failed(message):
+        failures.append(message)
+        print(f"config-write: FAIL: {message}", flush=True)
+
+    # Bench state at the end
+    if not log["done"]:
+        failed("the testbench did not finish its run")
+    if log["errors"]:
+        failed(f"the testbench reported {log['errors']} errors")
+    if len(log["writes"]) != len(writes):
+        failed(f"{len(log['writes'])} of {len(writes)} writes arrived in the sample domain")
+    for entry, (name, value) in zip(log["writes"], writes):
+        if entry["address"] != REGISTERS[name][0] or entry["data"] != value:
+            failed(f"write {entry['index']} arrived as {entry['data']:#x} at {entry['address']:#05x}, "
+                   f"expected {name} {value:#x}")
+    if failures:
+        print("config-write: FAIL", flush=True)
+        return 1
+
+    # Expected triggers at the arrivals the DUT shows
+    config = base_config()
+    arrivals = [entry["arrival"] for entry in log["writes"]]
+    samples_a, samples_b = unpack(log["driven"])
+    print(f"config-write: model of {len(log['driven'])} pairs, writes acting from pair t+{LATENCY} after their "
+          f"arrival t" + "".join(f", {field} from t{LATENCY + offset:+d}" for field, offset in latency.items()),
+          flush=True)
+    result = model.run(samples_a, samples_b, config, schedule=schedule_of(writes, arrivals, latency=latency))
+    rows, crossings = analyse(writes, arrivals, result, config, latency)
+    if [trigger.pair for trigger in crossings.triggers(schedule_of(writes, arrivals, latency=latency))] != \
+            [trigger.pair for trigger in result.triggers]:
+        failed("the recomputed crossings disagree with the model run")
+    expected = [trigger.pair for trigger in result.triggers]
+    observed = log["triggers"]
+
+    # Each write
+    phases = set()
+    for row, entry in zip(rows, log["writes"]):
+        t = row["arrival"]
+        phases.add(round(entry["phase"] / 500))
+        near_expected = [pair for pair in expected if abs(pair - t) <= SPAN]
+        near_observed = [pair for pair in observed if abs(pair - t) <= SPAN]
+        match = near_expected == near_observed
+        change = f"{row['old']:#04x} -> {row['new']:#04x}" if row["field"] == "thresh" else \
+            f"{row['old']} -> {row['new']}"
+        print(f"write {row['index']:2d}  {row['name']:<8} {row['value']:#07x}  arrived at pair {t} "
+              f"(planned {entry['planned']}, predicted {entry['predicted']}), APB edge {entry['phase'] / 1000:.3f} ns "
+              f"after a sample edge", flush=True)
+        notes = [f"{row['field']} {change}", f"{row['before']} triggers up to t, {row['after']} after"]
+        if row["changed"]:
+            shown = [side for side, key in (("one pair early", "early"), ("one pair late", "late")) if row[key]]
+            notes.append("timing shows " + (" and ".join(shown) if shown else "neither way"))
+            matches = acts_from(crossings, writes, arrivals, row["index"], observed, latency)
+            notes.append(f"DUT acts from {offsets_text(matches)}, expected t{row['offset']:+d}")
+        print("          " + ", ".join(notes) + ("  ok" if match else "  MISMATCH"), flush=True)
+        if not match:
+            extra = sorted(set(near_observed) - set(near_expected))
+            missing = sorted(set(near_expected) - set(near_observed))
+            failed(f"write {row['index']}: triggers differ around pair {t}, DUT only at {extra or 'none'}, "
+                   f"model only at {missing or 'none'}")
+        if row["before"] == 0 or row["after"] == 0:
+            failed(f"write {row['index']}: no trigger {'before' if row['before'] == 0 else 'after'} pair {t}")
+        if row["changed"] and not (row["early"] and row["late"]):
+            failed(f"write {row['index']}: a write one pair early or late would give the same triggers")
+
+    # Whole run
+    if observed != expected:
+        extra = sorted(set(observed) - set(expected))
+        missing = sorted(set(expected) - set(observed))
+        failed(f"trig_out: {len(observed)} triggers against {len(expected)}, DUT only at {extra[:8] or 'none'}, "
+               f"model only at {missing[:8] or 'none'}")
+
+    # Events against trig_out, and against the model where both have the trigger
+    events = log["events"]
+    if [stamp >> 1 for stamp, _ in events] != observed:
+        failed(f"{len(events)} events read do not name the {len(observed)} trig_out pairs in order")
+    by_pair = {trigger.pair: trigger for trigger in result.triggers}
+    wrong = 0
+    for stamp, info in events:
+        trigger = by_pair.get(stamp >> 1)
+        if trigger is None:
+            continue
+        if trigger.stamp() != stamp or trigger.peak != info & 0xFFF or (info >> 14) & 0x3FFFF != 1:
+            if wrong < 5:
+                failed(f"event at pair {stamp >> 1}: stamp {stamp:#010x} header {info:#010x}, expected stamp "
+                       f"{trigger.stamp():#010x}, PEAK {trigger.peak}, PPS set and LOST clear")
+            wrong += 1
+    if log["lost"] != 0:
+        failed(f"LOST reads {log['lost']}, so the queue dropped triggers")
+    if len(phases) < 3:
+        failed(f"the writes met only {len(phases)} phases of the sample clock")
+    traced = sum(1 for _, info in events if (info >> 12) & 1)
+    print(f"config-write: {len(writes)} writes, {len(observed)} trig_out pulses against {len(expected)} in the model, "
+          f"{len(events)} events read ({traced} traced), APB edges at {len(phases)} phases of the sample clock, "
+          f"checked in {time.time() - started:.1f} s", flush=True)
+    print(f"config-write: {'FAIL' if failures else 'PASS'}", flush=True)
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Stimulus and check of the register write test")
+    parser.add_argument("--writes", default=WRITES, help="list of register writes")
+    commands = parser.add_subparsers(dest="command", required=True)
+    making = commands.add_parser("generate", help="write the stimulus and the write schedule")
+    making.add_argument("--out", required=True)
+    making.add_argument("--seed", type=int, default=1)
+    making.add_argument("--acts-from", action="append", metavar="FIELD=OFFSET",
+                        help="place the probes for FIELD acting from pair t+OFFSET after its arrival t")
+    checking = commands.add_parser("check", help="compare a testbench run with the model")
+    checking.add_argument("--run", required=True, help="folder of the testbench run")
+    checking.add_argument("--acts-from", action="append", metavar="FIELD=OFFSET",
+                          help="let FIELD act from pair t+OFFSET after its arrival t instead of t+1")
+    arguments = parser.parse_args()
+    if arguments.command == "generate":
+        return command_generate(arguments)
+    return command_check(arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

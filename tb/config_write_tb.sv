@@ -1,0 +1,361 @@
+// Configuration writes while crossings arrive
+
+`timescale 1ns/1ps
+
+module config_write_tb;
+
+  // Limits
+  localparam int MAX_PAIRS = 32768;
+  localparam int MAX_WRITES = 64;
+  localparam int TAIL_PAIRS = 64;
+  localparam int TRACED_WORDS = 2050;
+  localparam int DRAIN_LIMIT = 400000;
+  localparam int PROGRESS_PAIRS = 1000;
+
+  // The bridge takes apb_sel at the rising apb_clk edge after the setup phase starts, and the
+  // request then passes two synchronizer stages, so the registers load at the third sample edge
+  // after that apb_clk edge.
+  localparam longint APB_PERIOD_PS = 20000;
+  localparam longint APB_SETUP_PS = 10000;
+  localparam int ACCESS_EDGES = 3;
+
+  // Both clocks have edges on the picosecond grid and drift by a few picoseconds every 100 ns, so an
+  // APB edge this close to a sample edge is never used for a write.
+  localparam longint RACE_PS = 300;
+
+  // Resets and reader
+  logic sample_rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
+  logic readout_ready = 1'b1;
+
+  `include "tb/radio_trigger_harness.svh"
+
+  // Reporting
+  int error_count = 0;
+  int log_file = 0;
+  int driven_file = 0;
+
+  task automatic note(input string message);
+    $display("[%0t] config_write: %s", $time, message);
+  endtask
+
+  task automatic fail(input string message);
+    error_count++;
+    $display("[%0t] config_write: BENCH FAIL %s", $time, message);
+  endtask
+
+  // Take $realtime at the caller, since inside a function it reads whole nanoseconds
+  function automatic longint picoseconds(input real nanoseconds);
+    return longint'(nanoseconds * 1000.0);
+  endfunction
+
+  // Clock edges
+  longint edge_count = 0;
+  longint rise_ps = 0;
+  longint period_ps = 0;
+  longint apb_fall_ps = 0;
+
+  always @(posedge sample_clk) begin
+    if (rise_ps != 0) period_ps = picoseconds($realtime) - rise_ps;
+    rise_ps = picoseconds($realtime);
+    edge_count <= edge_count + 1;
+  end
+
+  always @(negedge apb_clk) begin
+    apb_fall_ps = picoseconds($realtime);
+  end
+
+  // Run inputs
+  string run_dir = "";
+  string files [3] = '{"config.hex", "stimulus.hex", "schedule.hex"};
+  logic [31:0] run_config [16];
+  logic [47:0] stimulus [MAX_PAIRS];
+  logic [31:0] schedule [4 * MAX_WRITES];
+  int pairs = 0;
+  int writes = 0;
+
+  function automatic bit readable(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  // Stop at a bad input
+  // A Verilator run ends at $finish only once the process waits, so each caller returns after it.
+  task automatic stop(input string message);
+    fail(message);
+    $display("config_write: BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic load_run(output bit loaded);
+    loaded = 0;
+    if (!$value$plusargs("run=%s", run_dir)) begin
+      stop("no +run=DIR given");
+      return;
+    end
+
+    // Mark every word, since a short file leaves the rest as it was and Verilator has no X
+    foreach (run_config[i]) run_config[i] = '1;
+    foreach (schedule[i]) schedule[i] = '1;
+    foreach (files[i]) begin
+      if (!readable({run_dir, "/", files[i]})) begin
+        stop($sformatf("cannot open %s/%s", run_dir, files[i]));
+        return;
+      end
+    end
+    $readmemh({run_dir, "/config.hex"}, run_config);
+    if (run_config[12] == '1 || run_config[10] == 0 || run_config[10] > MAX_PAIRS - TAIL_PAIRS
+        || run_config[11] == 0 || run_config[11] > MAX_WRITES) begin
+      stop("config.hex does not give the pair and write counts within the bench limits");
+      return;
+    end
+    pairs = int'(run_config[10]);
+    writes = int'(run_config[11]);
+    $readmemh({run_dir, "/stimulus.hex"}, stimulus, 0, pairs - 1);
+    $readmemh({run_dir, "/schedule.hex"}, schedule, 0, 4 * writes - 1);
+    for (int i = 0; i < writes; i++) begin
+      if (schedule[4 * i] >= MAX_PAIRS || schedule[4 * i + 1] >= MAX_PAIRS || schedule[4 * i + 2] > 32'hFFF) begin
+        stop($sformatf("schedule.hex has no entry for write %0d", i));
+        return;
+      end
+    end
+    log_file = $fopen({run_dir, "/bench.txt"}, "w");
+    driven_file = $fopen({run_dir, "/driven.hex"}, "w");
+    if (log_file == 0 || driven_file == 0) begin
+      stop($sformatf("cannot write into %s", run_dir));
+      return;
+    end
+    note($sformatf("%0d pairs and %0d writes from %s", pairs, writes, run_dir));
+    loaded = 1;
+  endtask
+
+  // Write timing
+  typedef struct {
+    longint start_ps;
+    longint predicted;
+    longint phase_ps;
+  } timing_t;
+
+  timing_t timing [MAX_WRITES];
+  int timed = 0;
+  int started = 0;
+  int arrived = 0;
+
+  // Stream state
+  longint m0 = 0;
+  bit streaming = 0;
+  bit streamed = 0;
+  int next_index = 0;
+  int hold_left = 0;
+  longint driven_pairs = 0;
+
+  // Choose the APB edge for write i
+  // The write must arrive at the pair that carries stimulus line arrival[i]. The first usable APB
+  // edge whose arrival is not earlier is taken, and the stream repeats its current line for the
+  // pairs by which that arrival is late, so that the probe around the arrival stays aligned.
+  task automatic time_write(input int i);
+    longint target;
+    longint start;
+    longint posedge_ps;
+    longint since;
+    longint arrival;
+    longint phase;
+    target = edge_count + 1 + longint'(schedule[4 * i]) - longint'(next_index);
+    arrival = -1;
+    for (int k = 1; k < 200; k++) begin
+      start = apb_fall_ps + k * APB_PERIOD_PS;
+      posedge_ps = start + APB_SETUP_PS;
+      since = posedge_ps - rise_ps;
+      phase = since % period_ps;
+      if (start <= picoseconds($realtime) || phase < RACE_PS || phase > period_ps - RACE_PS) continue;
+      arrival = edge_count + since / period_ps + ACCESS_EDGES;
+      if (arrival >= target) break;
+    end
+    if (arrival < target) begin
+      fail($sformatf("no APB edge found for write %0d", i));
+      arrival = target;
+    end
+    hold_left = int'(arrival - target);
+    timing[i].start_ps = start;
+    timing[i].predicted = arrival - m0;
+    timing[i].phase_ps = phase;
+    timed = i + 1;
+  endtask
+
+  // Make the writes at their APB edges
+  initial begin : writer
+    logic [31:0] ignored;
+    bit error;
+    bit completed;
+    wait (streaming);
+    while (started < writes) begin
+      wait (timed > started);
+      while (picoseconds($realtime) < timing[started].start_ps) @(negedge apb_clk);
+      if (picoseconds($realtime) != timing[started].start_ps) fail($sformatf("write %0d started late", started));
+      apb_transfer(1'b1, schedule[4 * started + 2][11:0], schedule[4 * started + 3], ignored, error, completed);
+      if (!completed || error) fail($sformatf("write %0d to 0x%03h did not complete cleanly", started,
+                                              schedule[4 * started + 2]));
+      started++;
+    end
+  end
+
+  // Readout state
+  int trigger_count = 0;
+  int events_read = 0;
+  int traced_read = 0;
+  int word_index = 0;
+  int event_words = 2;
+  logic [31:0] event_stamp;
+
+  // Sample side: probes and monitors first, then the next pair
+  always @(negedge sample_clk) begin
+    logic [47:0] word;
+
+    // Write strobe of the register file, before any gate's own enable
+    // A strobe seen now loads the registers at the next edge, the pair the write arrives with.
+    if (dut.u_register_file.write && streaming) begin
+      longint arrival;
+      arrival = edge_count + 1 - m0;
+      if (arrived >= writes || {20'd0, dut.u_register_file.access_addr, 2'b00} != schedule[4 * arrived + 2]
+          || dut.u_register_file.access_wdata != schedule[4 * arrived + 3]) begin
+        fail($sformatf("unexpected write of 0x%08h to 0x%03h at pair %0d", dut.u_register_file.access_wdata,
+                       {dut.u_register_file.access_addr, 2'b00}, arrival));
+      end else begin
+        $fdisplay(log_file, "WRITE %0d 0x%03h 0x%08h %0d %0d %0d %0d", arrived, schedule[4 * arrived + 2],
+                  schedule[4 * arrived + 3], schedule[4 * arrived], timing[arrived].predicted, arrival,
+                  timing[arrived].phase_ps);
+        note($sformatf("write %0d of 0x%08h to 0x%03h arrived at pair %0d, planned %0d, predicted %0d",
+                       arrived, schedule[4 * arrived + 3], schedule[4 * arrived + 2], arrival,
+                       schedule[4 * arrived], timing[arrived].predicted));
+        if (arrival != timing[arrived].predicted) fail($sformatf("write %0d arrived off its predicted pair",
+                                                                 arrived));
+        arrived++;
+      end
+    end
+
+    // Trigger output
+    if (trig_out) begin
+      trigger_count++;
+      $fdisplay(log_file, "TRIG %0d", edge_count - 8 - m0);
+    end
+
+    // Readout words, taken at the next edge since readout_ready stays high
+    if (readout_valid) begin
+      if (word_index == 0) begin
+        event_stamp = readout_data;
+        if (readout_last) fail("readout_last on header word 0");
+        word_index = 1;
+      end else begin
+        if (word_index == 1) begin
+          event_words = readout_data[12] ? TRACED_WORDS : 2;
+          $fdisplay(log_file, "EVENT %08h %08h", event_stamp, readout_data);
+          events_read++;
+          if (readout_data[12]) traced_read++;
+        end
+        if (readout_last != (word_index == event_words - 1)) begin
+          fail($sformatf("readout_last %0d on word %0d of %0d", readout_last, word_index, event_words));
+        end
+        word_index = (word_index == event_words - 1) ? 0 : word_index + 1;
+      end
+    end
+
+    // Next pair
+    word = '0;
+    if (streaming && edge_count + 1 >= m0) begin
+      if (timed < writes && hold_left == 0 && next_index == int'(schedule[4 * timed + 1])) time_write(timed);
+      if (next_index < pairs) word = stimulus[next_index];
+      if (hold_left > 0) hold_left--;
+      else next_index++;
+      $fdisplay(driven_file, "%012h", word);
+      driven_pairs++;
+      if (driven_pairs % PROGRESS_PAIRS == 0) begin
+        note($sformatf("pair %0d, line %0d of %0d, %0d writes arrived, %0d triggers, %0d events read",
+                       driven_pairs, next_index, pairs, arrived, trigger_count, events_read));
+      end
+      if (next_index >= pairs + TAIL_PAIRS) begin
+        streaming = 0;
+        streamed = 1;
+      end
+    end
+    {adc_b_sample1, adc_b_sample0, adc_a_sample1, adc_a_sample0} = word;
+  end
+
+  // Watchdog
+  initial begin
+    #5_000_000;
+    stop("watchdog expired");
+  end
+
+  // Run
+  initial begin
+    logic [31:0] lost;
+    logic [31:0] status;
+    int quiet;
+    int waited;
+    bit loaded;
+    load_run(loaded);
+    if (!loaded) begin
+      @(negedge sample_clk);
+      $finish;
+    end
+
+    // Reset both domains
+    @(negedge apb_clk);
+    sample_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #200;
+    sample_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    repeat (20) @(negedge sample_clk);
+
+    // Configure, then start at the pair that gets time stamp 0
+    apb_write_register(REG_DELAY, run_config[0]);
+    apb_write_register(REG_MU, run_config[1]);
+    apb_write_register(REG_SETTLE, run_config[2]);
+    apb_write_register(REG_PFLOOR, run_config[3]);
+    apb_write_register(REG_MFLOOR, run_config[4]);
+    apb_write_register(REG_THRESH, run_config[5]);
+    apb_write_register(REG_WINDOW, run_config[6]);
+    apb_write_register(REG_DEADTIME, run_config[7]);
+    apb_write_register(REG_PRETRIG, run_config[8]);
+    apb_write_register(REG_CTRL, run_config[9] | CTRL_ENABLE | CTRL_SYNC_START);
+    repeat (4) @(negedge sample_clk);
+    pps_in = 1'b1;
+    m0 = edge_count + 3;
+    $fdisplay(log_file, "M0 %0d", m0);
+    streaming = 1;
+    note($sformatf("1PPS raised, stimulus starts at edge %0d", m0));
+    repeat (64) @(negedge sample_clk);
+    pps_in = 1'b0;
+
+    // Stream, then drain the readout
+    wait (streamed);
+    quiet = 0;
+    waited = 0;
+    while (quiet < 32 && waited < DRAIN_LIMIT) begin
+      @(negedge sample_clk);
+      waited++;
+      if (events_read == trigger_count && word_index == 0 && !readout_valid) quiet++;
+      else quiet = 0;
+    end
+    if (quiet < 32) fail($sformatf("readout did not drain: %0d of %0d events read", events_read, trigger_count));
+    if (arrived != writes) fail($sformatf("%0d of %0d writes arrived", arrived, writes));
+
+    // Lost triggers and status
+    apb_read_register(REG_LOST, lost);
+    apb_read_register(REG_STATUS, status);
+    $fdisplay(log_file, "LOST %08h", lost);
+    note($sformatf("%0d triggers, %0d events read, %0d traced, LOST %0d, STATUS 0x%08h", trigger_count,
+                   events_read, traced_read, lost, status));
+    $fdisplay(log_file, "ERRORS %0d", error_count);
+    $fdisplay(log_file, "DONE");
+    $fclose(log_file);
+    $fclose(driven_file);
+    $display("config_write: BENCH %s", (error_count == 0) ? "DONE" : "FAIL");
+    $finish;
+  end
+
+endmodule
