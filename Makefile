@@ -378,22 +378,27 @@ model:
 	python3 model/make_cases.py
 
 # Register writes while the path runs
-# The testbench writes THRESH, WINDOW and other registers while crossings arrive, and every trigger
-# is compared with the model, in which each write acts from the pair after the one it arrives with.
+# The testbench writes THRESH, WINDOW, DEADTIME, CTRL and MU while crossings arrive, and every
+# trigger, event header and traced word is compared with the model, in which each write acts from
+# the pair after the one it arrives with.
 # CONFIG_WRITE_ARGS go to the test, for example --acts-from window=-4 to expect WINDOW from pair
 # t-4 after its arrival t.
-.PHONY: config-write-sim config-write-check
+.PHONY: config-write-sim config-write-check config-write-patches
 CONFIG_WRITE := $(BUILD)/config_write
 CONFIG_WRITE_ARGS ?=
 
 config-write-sim:
 	scripts/config_write_sim --out $(CONFIG_WRITE)/rtl --jobs $(THREADS) $(CONFIG_WRITE_ARGS)
 
-# Gate enables one clock late
+# Gate enables and the dead time one clock late
 # Each patch in tests/cases/config_write/ is applied to a copy of rtl/ in the build folder, and
 # the test must fail on every copy and pass on rtl/ itself.
 config-write-check:
 	OUT=$(CONFIG_WRITE) JOBS=$(THREADS) ARGS="$(CONFIG_WRITE_ARGS)" tests/cases/config_write/run.sh
+
+# Write the dead time mutant again from rtl/coincidence.sv
+config-write-patches:
+	tests/cases/config_write/make_deadtime_late.py
 
 # Continuous integration
 ci:

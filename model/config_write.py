@@ -6,7 +6,7 @@ import os
 import random
 import sys
 import time
-from dataclasses import replace
+from dataclasses import dataclass, replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import radio_trigger_model as model  # noqa: E402
@@ -16,11 +16,13 @@ WRITES = os.path.join(ROOT, "tests", "cases", "config_write", "writes.txt")
 
 # Registers that the run writes, with their offsets and model fields
 REGISTERS = {
-    "MU": (0x00C, "mu"),
-    "THRESH": (0x01C, "thresh"),
-    "WINDOW": (0x020, "window"),
-    "DEADTIME": (0x024, "deadtime"),
+    "CTRL": (0x000, ("adapt", "trig_en")),
+    "MU": (0x00C, ("mu",)),
+    "THRESH": (0x01C, ("thresh",)),
+    "WINDOW": (0x020, ("window",)),
+    "DEADTIME": (0x024, ("deadtime",)),
 }
+FIELDS = ("mu", "thresh", "window", "deadtime", "adapt", "trig_en")
 
 NOISE_RMS = 150
 SETTLE = 64
@@ -28,6 +30,11 @@ FIRST_ARRIVAL = SETTLE + 200
 SPACING = 300
 TAIL_PAIRS = 200
 DECIDE = 44
+FOLLOW_GAP = 10
+FOLLOW_DECIDE = 2
+QUIET = 2600
+ADAPT_SPACING = 100
+ADAPT_NOISE = 1.0
 MARKER = 56
 STRONG = 1.75
 NOISE_LEVEL = 0.6
@@ -43,6 +50,27 @@ def base_config():
                         adapt=False)
 
 
+@dataclass(frozen=True)
+class Entry:
+    """One line of the write list."""
+    name: str
+    value: int
+    follow: bool = False
+    side: str = None
+    adapting: bool = False
+
+    def fields(self):
+        if self.name == "CTRL":
+            return {"adapt": bool(self.value & 0x4), "trig_en": bool(self.value & 0x8)}
+        return {REGISTERS[self.name][1][0]: self.value}
+
+    def field(self):
+        """The field whose timing the probe shows."""
+        if self.name == "CTRL":
+            return "adapt" if self.adapting else "trig_en"
+        return REGISTERS[self.name][1][0]
+
+
 def read_writes(path):
     writes = []
     with open(path) as file:
@@ -51,10 +79,39 @@ def read_writes(path):
             if not text:
                 continue
             words = text.split()
-            if len(words) != 2 or words[0] not in REGISTERS:
-                raise SystemExit(f"config-write: FAIL: {path} line {number}: expected a register of "
-                                 f"{', '.join(REGISTERS)} and a value, read '{text}'")
-            writes.append((words[0], int(words[1], 0)))
+            where = f"{path} line {number}"
+            if len(words) < 2 or words[0] not in REGISTERS or any(word not in ("follow", "before", "after")
+                                                                   for word in words[2:]):
+                raise SystemExit(f"config-write: FAIL: {where}: expected a register of {', '.join(REGISTERS)}, "
+                                 f"a value and optionally follow, before or after, read '{text}'")
+            try:
+                value = int(words[1], 0)
+            except ValueError:
+                raise SystemExit(f"config-write: FAIL: {where}: '{words[1]}' is not a number")
+            sides = [word for word in words[2:] if word != "follow"]
+            adapting = bool(writes and writes[-1].adapting or words[0] == "CTRL" and value & 0x4)
+            entry = Entry(words[0], value, "follow" in words[2:], sides[0] if sides else None, adapting)
+
+            # Keep the path running
+            # A CTRL write that clears ENABLE or SYNC_START would stop or restart the run.
+            if entry.name == "CTRL" and value & 0x103 != 0x3:
+                raise SystemExit(f"config-write: FAIL: {where}: CTRL must keep ENABLE and SYNC_START set and "
+                                 f"MBIST_START clear, read {value:#x}")
+
+            # Keep adaptation to the end of the list
+            # The probes of the other writes are laid out for a residual equal to the input, and the
+            # coefficients stay where adaptation leaves them.
+            if adapting and (entry.name not in ("CTRL", "MU") or entry.follow
+                             or entry.name == "CTRL" and not value & 0x8):
+                raise SystemExit(f"config-write: FAIL: {where}: after ADAPT is set only MU and CTRL writes with "
+                                 f"TRIG_EN set may follow, each in its own place")
+            if entry.side and entry.name != "DEADTIME" or len(sides) > 1:
+                raise SystemExit(f"config-write: FAIL: {where}: before or after is given once, for DEADTIME only")
+            if entry.follow and not writes:
+                raise SystemExit(f"config-write: FAIL: {where}: the first write cannot follow another")
+            if entry.follow and "WINDOW" in (entry.name, writes[-1].name):
+                raise SystemExit(f"config-write: FAIL: {where}: a WINDOW probe does not fit between close writes")
+            writes.append(entry)
     if not writes:
         raise SystemExit(f"config-write: FAIL: {path} lists no write")
     return writes
@@ -142,9 +199,50 @@ def threshold_probe(plan, boundary, old, new, window, lanes):
     plan.silence(first - 20, last + window + 30)
 
 
-# Cross both lanes together before and after the probe
-def markers(plan, t, threshold):
-    for pair in (t - MARKER, t + 34):
+# Cross both lanes in every sample from pair first to pair last
+def coincidence_run(plan, first, last, threshold):
+    for lane in (0, 1):
+        plan.crossing(lane, 2 * first, 2 * last + 1, threshold)
+
+
+def deadtime_probe(plan, boundary, old, new, threshold, side):
+    """Fire in every pair from the decisive trigger on, so that the spacing of the triggers shows which
+    DEADTIME each of them started. With side before, the decisive trigger falls on the last pair of the
+    old value, with side after on the first pair of the new one."""
+    if old == 0:
+        first = boundary - 5
+        last = boundary + 2 * new + 3
+    elif side == "before":
+        first = boundary - 1
+        last = boundary + old + 2 * new + 3
+    else:
+        first = boundary
+        last = boundary + max(old, new) + new + 3
+    coincidence_run(plan, first, last, threshold)
+    plan.silence(2 * (first - 12), 2 * (last + 6))
+    return last
+
+
+def trig_en_probe(plan, boundary, threshold):
+    """Fire in every pair across the boundary, so that the first or last trigger marks it."""
+    coincidence_run(plan, boundary - 6, boundary + 5, threshold)
+    plan.silence(2 * (boundary - 18), 2 * (boundary + 11))
+    return boundary + 5
+
+
+def threshold_run(plan, boundary, old, new):
+    """Hold both lanes between the two thresholds across the boundary, for a write that follows
+    another closely and leaves no room for the probe with crossings of one lane."""
+    low, high = sorted((old, new))
+    for lane in (0, 1):
+        plan.burst(lane, 2 * (boundary - 8), 28, math.sqrt(low * high) / 16)
+    plan.silence(2 * (boundary - 18), 2 * (boundary + 12))
+    return boundary + 6
+
+
+# Cross both lanes together before and after the probes
+def markers(plan, before, after, threshold):
+    for pair in (before, after):
         for lane in (0, 1):
             plan.burst(lane, 2 * pair, 6, STRONG * threshold / 16)
 
@@ -192,35 +290,108 @@ def synthesize(plan, config, generator):
     return samples
 
 
+# Writes that follow each other closely, as lists of indices
+def groups_of(writes):
+    groups = []
+    for index, entry in enumerate(writes):
+        if entry.follow:
+            groups[-1].append(index)
+        else:
+            groups.append([index])
+    return groups
+
+
 def generate(writes, seed, latency=None):
     config = base_config()
     generator = random.Random(seed)
     arrivals = []
-    for index in range(len(writes)):
-        arrivals.append(FIRST_ARRIVAL + SPACING * index + generator.randrange(6))
-    pairs = arrivals[-1] + TAIL_PAIRS
+    slot = 0
+    for entry in writes:
+        offset = generator.randrange(6)
+        if entry.follow:
+            arrivals.append(arrivals[-1] + FOLLOW_GAP)
+        else:
+            arrivals.append(FIRST_ARRIVAL + SPACING * slot + offset)
+            slot += 1
+
+    # Place the adaptation writes inside the trace of one event
+    # The quiet stretch before it lets the readout send every earlier trace, so that a bank is free
+    # and has recorded PRETRIG pairs when the event's trigger comes.
+    adapting = [index for index, entry in enumerate(writes) if entry.adapting]
+    traced = None
+    if adapting:
+        stored = config.stored()
+        if len(adapting) == len(writes):
+            raise ValueError("the list has no write before adaptation is set")
+        traced = arrivals[adapting[0] - 1] + QUIET
+        first = traced - ADAPT_SPACING * (len(adapting) - 1) // 2
+        for k, index in enumerate(adapting):
+            arrivals[index] = first + ADAPT_SPACING * k
+        if first < traced - stored.pretrig + 8 or arrivals[-1] > traced + model.TRACE_PAIRS - stored.pretrig - 8:
+            raise ValueError(f"{len(adapting)} adaptation writes {ADAPT_SPACING} pairs apart do not fit into "
+                             f"the trace of pair {traced}")
+    pairs = max(arrivals[-1], traced or 0) + TAIL_PAIRS
     plan = Plan(pairs)
 
-    # Lay a probe around each planned arrival
-    current = config.stored()
-    for index, ((name, value), t) in enumerate(zip(writes, arrivals)):
-        field = REGISTERS[name][1]
-        after = replace(current, **{field: value}).stored()
-        lanes = (0, 1) if index % 2 == 0 else (1, 0)
-        boundary = t + LATENCY + (latency or {}).get(field, 0)
-        threshold = max(current.thresh, after.thresh)
-        markers(plan, t, threshold)
-        noise_burst(plan, t + 50, NOISE_PAIRS, current.thresh if field != "thresh" else after.thresh)
-        if field == "window":
-            window_probe(plan, boundary, current.window, after.window, current.thresh, lanes)
-        elif field == "thresh":
-            threshold_probe(plan, boundary, current.thresh, after.thresh, current.window, lanes)
-        else:
-            window_probe(plan, t + LATENCY, current.window, current.window, current.thresh, lanes)
-        current = after
+    # Find where each group of probes ends
+    # The markers and the noise are laid first and the probes over them, as the probes clear their
+    # surroundings only where nothing is laid yet. The first pass lays the probes on a scratch plan.
+    layout = lay_probes(Plan(pairs), writes, arrivals, config, latency)
+    for first, end, states in layout:
+        markers(plan, first - MARKER, end, max(state.thresh for state in states))
+        noise_burst(plan, end + 16, NOISE_PAIRS, states[-1].thresh)
+    lay_probes(plan, writes, arrivals, config, latency)
+
+    # Keep the noise up while the predictor adapts, and trigger once in the middle
+    if traced is not None:
+        for lane in (0, 1):
+            plan.burst(lane, 2 * (traced - 300), 2 * 600, ADAPT_NOISE, "noise")
+        coincidence_run(plan, traced, traced + 3, max(state.thresh for _, _, states in layout for state in states))
 
     samples = synthesize(plan, config, generator)
-    return config, arrivals, samples
+    return config, arrivals, samples, traced
+
+
+# Lay a probe around each planned arrival
+def lay_probes(plan, writes, arrivals, config, latency):
+    current = config.stored()
+    layout = []
+    for group in groups_of(writes):
+        if writes[group[0]].adapting:
+            current = replace(current, **writes[group[0]].fields()).stored()
+            continue
+        states = [current]
+        end = arrivals[group[-1]] + 34
+        close = len(group) > 1
+        for index in group:
+            entry = writes[index]
+            t = arrivals[index]
+            after = replace(current, **entry.fields()).stored()
+            field = entry.field()
+            lanes = (0, 1) if index % 2 == 0 else (1, 0)
+            boundary = t + LATENCY + (latency or {}).get(field, 0)
+            last = t
+            if field == "window":
+                window_probe(plan, boundary, current.window, after.window, current.thresh, lanes)
+            elif field == "thresh" and close:
+                last = threshold_run(plan, boundary, current.thresh, after.thresh)
+            elif field == "thresh":
+                threshold_probe(plan, boundary, current.thresh, after.thresh, current.window, lanes)
+            elif field == "deadtime":
+                side = entry.side or ("before" if current.deadtime == 0 else None)
+                if side is None:
+                    raise ValueError(f"write {index} (DEADTIME {entry.value}) needs before or after, since the "
+                                     f"dead time before it is {current.deadtime}")
+                last = deadtime_probe(plan, boundary, current.deadtime, after.deadtime, after.thresh, side)
+            elif field == "trig_en":
+                last = trig_en_probe(plan, boundary, current.thresh)
+            else:
+                window_probe(plan, t + LATENCY, current.window, current.window, current.thresh, lanes)
+            end = max(end, last + after.deadtime + 4)
+            current = after
+            states.append(current)
+        layout.append((arrivals[group[0]], end, states))
+    return layout
 
 
 # Files shared with the testbench
@@ -260,8 +431,9 @@ def write_run(folder, config, writes, arrivals, samples):
     write_hex(os.path.join(folder, "config.hex"), words, 8)
     write_hex(os.path.join(folder, "stimulus.hex"), pack(*samples), 12)
     schedule = []
-    for (name, value), t in zip(writes, arrivals):
-        schedule += [t, t - DECIDE, REGISTERS[name][0], value]
+    for index, (entry, t) in enumerate(zip(writes, arrivals)):
+        decide = arrivals[index - 1] + FOLLOW_DECIDE if entry.follow else t - DECIDE
+        schedule += [t, decide, REGISTERS[entry.name][0], entry.value]
     write_hex(os.path.join(folder, "schedule.hex"), schedule, 8)
 
 
@@ -270,12 +442,12 @@ def write_run(folder, config, writes, arrivals, samples):
 # Writes as the model applies them, one of them shifted to another offset
 def schedule_of(writes, arrivals, shift=None, latency=None):
     schedule = []
-    for index, ((name, value), t) in enumerate(zip(writes, arrivals)):
-        field = REGISTERS[name][1]
-        offset = LATENCY + (latency or {}).get(field, 0)
-        if shift and shift[0] == index:
-            offset = shift[1]
-        schedule.append(model.Write(t + offset, field, value))
+    for index, (entry, t) in enumerate(zip(writes, arrivals)):
+        for field, value in entry.fields().items():
+            offset = LATENCY + (latency or {}).get(field, 0)
+            if shift and shift[0] == index:
+                offset = shift[1]
+            schedule.append(model.Write(t + offset, field, value))
     return schedule
 
 
@@ -310,31 +482,84 @@ def around(triggers, t):
 
 
 # Triggers around each write, and whether a write one pair early or late would show
-def analyse(writes, arrivals, result, config, latency=None):
+def analyse(writes, arrivals, result, config, latency=None, traced=()):
     crossings = Crossings(result, config)
     expected = result.triggers
     rows = []
     current = config.stored()
-    for index, ((name, value), t) in enumerate(zip(writes, arrivals)):
-        field = REGISTERS[name][1]
-        after = replace(current, **{field: value}).stored()
-        changed = field in ("thresh", "window") and getattr(after, field) != getattr(current, field)
+    for index, (entry, t) in enumerate(zip(writes, arrivals)):
+        field = entry.field()
+        after = replace(current, **entry.fields()).stored()
+        changed = (field != "mu" or entry.adapting) and getattr(after, field) != getattr(current, field)
         offset = LATENCY + (latency or {}).get(field, 0)
         near = around(expected, t)
+
+        # Sides that the probe must show
+        # A trigger at t with a dead time running stops any trigger at t + 1, so a DEADTIME probe
+        # shows one side only, the one that its list line names, unless the old dead time is 0.
+        need = ("early", "late") if changed else ()
+        if changed and field == "deadtime" and current.deadtime != 0:
+            need = ("early",) if entry.side == "before" else ("late",)
         row = {
-            "index": index, "name": name, "value": value, "field": field, "arrival": t, "offset": offset,
-            "old": getattr(current, field), "new": getattr(after, field), "changed": changed,
+            "index": index, "name": entry.name, "value": entry.value, "field": field, "arrival": t,
+            "offset": offset, "old": getattr(current, field), "new": getattr(after, field), "changed": changed,
+            "need": need, "follow": entry.follow, "adapting": entry.adapting, "event": None,
             "before": sum(1 for trigger in near if trigger[0] <= t),
             "after": sum(1 for trigger in near if trigger[0] > t),
             "early": None, "late": None,
         }
-        if changed:
+
+        # Judge an adaptation write by the trace that covers it, as it moves no trigger
+        if entry.adapting:
+            row["event"] = covering(traced, t, config)
+            if changed and row["event"] is not None:
+                base = outcome(result, t, row["event"])
+                for key, shift in (("early", offset - 1), ("late", offset + 1)):
+                    moved = rerun(result, config, schedule_of(writes, arrivals, (index, shift), latency))
+                    row[key] = outcome(moved, t, row["event"]) != base
+        elif changed:
             for key, shift in (("early", offset - 1), ("late", offset + 1)):
                 moved = crossings.triggers(schedule_of(writes, arrivals, (index, shift), latency))
                 row[key] = around(moved, t) != near
         rows.append(row)
         current = after
     return rows, crossings
+
+
+# Traced events and adaptation
+
+def covering(traced, t, config):
+    """Return the traced event whose trace holds pair t and the pairs after it in which an update
+    shows."""
+    stored = config.stored()
+    for pair in traced:
+        if pair - stored.pretrig <= t and t + 8 < pair - stored.pretrig + model.TRACE_PAIRS:
+            return pair
+    return None
+
+
+def trace_of(result, pair):
+    try:
+        return model.trace_words(result, pair)
+    except ValueError:
+        return None
+
+
+def outcome(result, t, event):
+    return [trigger[0] for trigger in around(result.triggers, t)], trace_of(result, event)
+
+
+def rerun(result, config, schedule):
+    return model.run(result.samples_a, result.samples_b, config, schedule=schedule)
+
+
+def acts_from_adapting(result, config, writes, arrivals, index, seen, latency=None):
+    matches = []
+    for offset in SEARCH:
+        moved = rerun(result, config, schedule_of(writes, arrivals, (index, offset), latency))
+        if outcome(moved, arrivals[index], seen[2]) == seen[:2]:
+            matches.append(offset)
+    return matches
 
 
 # Offsets from the arrival that give the trigger pairs seen around a write
@@ -361,8 +586,7 @@ def parse_latency(items):
     latency = {}
     for item in items or ():
         field, _, offset = item.partition("=")
-        fields = {name for _, name in REGISTERS.values()}
-        if field.lower() not in fields or not offset.lstrip("+-").isdigit():
+        if field.lower() not in FIELDS or not offset.lstrip("+-").isdigit():
             raise SystemExit(f"config-write: FAIL: --acts-from takes FIELD=OFFSET, read '{item}'")
         latency[field.lower()] = int(offset) - LATENCY
     return latency
@@ -380,22 +604,41 @@ def command_generate(arguments):
         source = os.path.relpath(source, ROOT)
     print(f"config-write: {len(writes)} writes from {source}, seed {arguments.seed}", flush=True)
     try:
-        config, arrivals, samples = generate(writes, arguments.seed, latency)
+        config, arrivals, samples, traced = generate(writes, arguments.seed, latency)
     except ValueError as error:
         print(f"config-write: FAIL: {error}", flush=True)
         return 1
     result = model.run(samples[0], samples[1], config, schedule=schedule_of(writes, arrivals, latency=latency))
-    rows, _ = analyse(writes, arrivals, result, config, latency)
-    weak = [row for row in rows if row["before"] == 0 or row["after"] == 0
-            or (row["changed"] and not (row["early"] and row["late"]))]
+
+    # Take the first trigger of the burst as the traced event, as the bank is then held
+    if traced is not None:
+        traced = next((trigger.pair for trigger in result.triggers if abs(trigger.pair - traced) <= 4), traced)
+    rows, _ = analyse(writes, arrivals, result, config, latency, [traced] if traced is not None else ())
     write_run(arguments.out, config, writes, arrivals, samples)
-    print(f"config-write: {len(samples[0]) // 2} pairs, {len(result.triggers)} triggers at the planned arrivals, "
-          f"written to {arguments.out} in {time.time() - started:.1f} s", flush=True)
-    for row in weak:
-        print(f"config-write: FAIL: write {row['index']} ({row['name']} {row['value']:#x}) at planned pair "
-              f"{row['arrival']}: {row['before']} triggers before, {row['after']} after, one pair early "
-              f"{'shows' if row['early'] else 'hidden'}, one pair late {'shows' if row['late'] else 'hidden'}")
+    print(f"config-write: {len(samples[0]) // 2} pairs, {len(result.triggers)} triggers at the planned arrivals"
+          + (f", adaptation inside the trace of pair {traced}" if traced is not None else "")
+          + f", written to {arguments.out} in {time.time() - started:.1f} s", flush=True)
+    weak = 0
+    for row in rows:
+        problem = weakness(row)
+        if problem:
+            print(f"config-write: FAIL: write {row['index']} ({row['name']} {row['value']:#x}) at planned pair "
+                  f"{row['arrival']}: {problem}", flush=True)
+            weak += 1
     return 1 if weak else 0
+
+
+# What keeps a probe from showing the timing of its write
+def weakness(row):
+    if row["adapting"] and row["changed"] and row["event"] is None:
+        return "no traced event covers the write"
+    if not row["adapting"] and (row["before"] == 0 or row["after"] == 0):
+        return f"no trigger {'up to' if row['before'] == 0 else 'after'} the arrival"
+    hidden = [key for key in row["need"] if not row[key]]
+    if hidden:
+        return f"the write acting one pair {' or '.join(hidden)} would give the same " + \
+            ("trace and triggers" if row["adapting"] else "triggers")
+    return None
 
 
 # Check
@@ -404,7 +647,8 @@ def read_bench(folder):
     path = os.path.join(folder, "bench.txt")
     if not os.path.exists(path):
         raise SystemExit(f"config-write: FAIL: {path} does not exist, the simulation did not run")
-    log = {"writes": [], "triggers": [], "events": [], "lost": None, "done": False, "m0": None, "errors": 0}
+    log = {"writes": [], "triggers": [], "events": [], "traces": [], "lost": None, "done": False, "m0": None,
+           "errors": 0}
     with open(path) as file:
         for number, line in enumerate(file, 1):
             words = line.split()
@@ -421,6 +665,9 @@ def read_bench(folder):
                     log["triggers"].append(int(words[1]))
                 elif words[0] == "EVENT":
                     log["events"].append((int(words[1], 16), int(words[2], 16)))
+                    log["traces"].append([])
+                elif words[0] == "TRACE":
+                    log["traces"][-1].append(int(words[1], 16))
                 elif words[0] == "LOST":
                     log["lost"] = int(words[1], 16)
                 elif words[0] == "ERRORS":
@@ -457,10 +704,10 @@ def command_check(arguments):
         failed(f"the testbench reported {log['errors']} errors")
     if len(log["writes"]) != len(writes):
         failed(f"{len(log['writes'])} of {len(writes)} writes arrived in the sample domain")
-    for entry, (name, value) in zip(log["writes"], writes):
-        if entry["address"] != REGISTERS[name][0] or entry["data"] != value:
+    for entry, write in zip(log["writes"], writes):
+        if entry["address"] != REGISTERS[write.name][0] or entry["data"] != write.value:
             failed(f"write {entry['index']} arrived as {entry['data']:#x} at {entry['address']:#05x}, "
-                   f"expected {name} {value:#x}")
+                   f"expected {write.name} {write.value:#x}")
     if failures:
         print("config-write: FAIL", flush=True)
         return 1
@@ -473,7 +720,8 @@ def command_check(arguments):
           f"arrival t" + "".join(f", {field} from t{LATENCY + offset:+d}" for field, offset in latency.items()),
           flush=True)
     result = model.run(samples_a, samples_b, config, schedule=schedule_of(writes, arrivals, latency=latency))
-    rows, crossings = analyse(writes, arrivals, result, config, latency)
+    traces = {stamp >> 1: words for (stamp, info), words in zip(log["events"], log["traces"]) if (info >> 12) & 1}
+    rows, crossings = analyse(writes, arrivals, result, config, latency, sorted(traces))
     if [trigger.pair for trigger in crossings.triggers(schedule_of(writes, arrivals, latency=latency))] != \
             [trigger.pair for trigger in result.triggers]:
         failed("the recomputed crossings disagree with the model run")
@@ -488,27 +736,40 @@ def command_check(arguments):
         near_expected = [pair for pair in expected if abs(pair - t) <= SPAN]
         near_observed = [pair for pair in observed if abs(pair - t) <= SPAN]
         match = near_expected == near_observed
+        if row["event"] is not None:
+            match = match and traces[row["event"]] == trace_of(result, row["event"])
         change = f"{row['old']:#04x} -> {row['new']:#04x}" if row["field"] == "thresh" else \
             f"{row['old']} -> {row['new']}"
         print(f"write {row['index']:2d}  {row['name']:<8} {row['value']:#07x}  arrived at pair {t} "
               f"(planned {entry['planned']}, predicted {entry['predicted']}), APB edge {entry['phase'] / 1000:.3f} ns "
               f"after a sample edge", flush=True)
         notes = [f"{row['field']} {change}", f"{row['before']} triggers up to t, {row['after']} after"]
+        if row["follow"]:
+            notes.insert(0, f"{t - rows[row['index'] - 1]['arrival']} pairs after write {row['index'] - 1}")
+        if row["event"] is not None:
+            notes.append(f"in the trace of pair {row['event']}")
         if row["changed"]:
             shown = [side for side, key in (("one pair early", "early"), ("one pair late", "late")) if row[key]]
             notes.append("timing shows " + (" and ".join(shown) if shown else "neither way"))
-            matches = acts_from(crossings, writes, arrivals, row["index"], observed, latency)
+            if row["event"] is not None and match:
+                matches = [row["offset"]]
+            elif row["event"] is not None:
+                seen = (near_observed, traces[row["event"]], row["event"])
+                matches = acts_from_adapting(result, config, writes, arrivals, row["index"], seen, latency)
+            else:
+                matches = acts_from(crossings, writes, arrivals, row["index"], observed, latency)
             notes.append(f"DUT acts from {offsets_text(matches)}, expected t{row['offset']:+d}")
         print("          " + ", ".join(notes) + ("  ok" if match else "  MISMATCH"), flush=True)
-        if not match:
+        if not match and near_expected == near_observed:
+            failed(f"write {row['index']}: the trace of pair {row['event']} differs from the model")
+        elif not match:
             extra = sorted(set(near_observed) - set(near_expected))
             missing = sorted(set(near_expected) - set(near_observed))
             failed(f"write {row['index']}: triggers differ around pair {t}, DUT only at {extra or 'none'}, "
                    f"model only at {missing or 'none'}")
-        if row["before"] == 0 or row["after"] == 0:
-            failed(f"write {row['index']}: no trigger {'before' if row['before'] == 0 else 'after'} pair {t}")
-        if row["changed"] and not (row["early"] and row["late"]):
-            failed(f"write {row['index']}: a write one pair early or late would give the same triggers")
+        problem = weakness(row)
+        if problem:
+            failed(f"write {row['index']}: {problem}")
 
     # Whole run
     if observed != expected:
@@ -534,11 +795,27 @@ def command_check(arguments):
             wrong += 1
     if log["lost"] != 0:
         failed(f"LOST reads {log['lost']}, so the queue dropped triggers")
+
+    # Traced events against the model, samples and residuals word by word
+    for pair, words in sorted(traces.items()):
+        if pair not in by_pair:
+            continue
+        wanted = trace_of(result, pair)
+        if wanted is None or len(words) != len(wanted):
+            failed(f"trace of pair {pair}: {len(words)} words read, the model gives "
+                   f"{'none' if wanted is None else len(wanted)}")
+            continue
+        differ = [number for number, (word, model_word) in enumerate(zip(words, wanted)) if word != model_word]
+        if differ:
+            stream = ("A raw", "A whitened", "B raw", "B whitened")[differ[0] // model.TRACE_PAIRS]
+            failed(f"trace of pair {pair}: {len(differ)} of {len(words)} words differ, first word {differ[0]} "
+                   f"({stream}, pair {pair - result.config.pretrig + differ[0] % model.TRACE_PAIRS}), "
+                   f"read {words[differ[0]]:#010x}, expected {wanted[differ[0]]:#010x}")
     if len(phases) < 3:
         failed(f"the writes met only {len(phases)} phases of the sample clock")
-    traced = sum(1 for _, info in events if (info >> 12) & 1)
     print(f"config-write: {len(writes)} writes, {len(observed)} trig_out pulses against {len(expected)} in the model, "
-          f"{len(events)} events read ({traced} traced), APB edges at {len(phases)} phases of the sample clock, "
+          f"{len(events)} events read ({len(traces)} traced and compared), APB edges at {len(phases)} phases of the "
+          f"sample clock, "
           f"checked in {time.time() - started:.1f} s", flush=True)
     print(f"config-write: {'FAIL' if failures else 'PASS'}", flush=True)
     return 1 if failures else 0

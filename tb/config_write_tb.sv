@@ -152,10 +152,37 @@ module config_write_tb;
   int hold_left = 0;
   longint driven_pairs = 0;
 
+  // Find the n-th edge of either clock later than a time
+  // An edge within RACE_PS of the time is skipped, so that a result in doubt is the later one.
+  function automatic longint sample_edge(input longint after_ps, input int n);
+    return rise_ps + ((after_ps + RACE_PS - rise_ps) / period_ps + longint'(n)) * period_ps;
+  endfunction
+
+  function automatic longint apb_edge(input longint after_ps, input int n);
+    longint rise;
+    rise = apb_fall_ps + APB_SETUP_PS - APB_PERIOD_PS;
+    while (rise <= after_ps + RACE_PS) rise += APB_PERIOD_PS;
+    return rise + longint'(n - 1) * APB_PERIOD_PS;
+  endfunction
+
+  // Find the first APB edge at which the bridge takes a new request after write i
+  // The request and acknowledge each cross both synchronizers twice, rising and falling, and the
+  // bridge starts no transfer while either is still high.
+  function automatic longint bridge_idle(input int i);
+    longint taken;
+    longint answered;
+    longint released;
+    taken = sample_edge(timing[i].start_ps + APB_SETUP_PS, ACCESS_EDGES);
+    answered = apb_edge(taken, 3);
+    released = sample_edge(answered, 3);
+    return apb_edge(released, 3);
+  endfunction
+
   // Choose the APB edge for write i
   // The write must arrive at the pair that carries stimulus line arrival[i]. The first usable APB
   // edge whose arrival is not earlier is taken, and the stream repeats its current line for the
-  // pairs by which that arrival is late, so that the probe around the arrival stays aligned.
+  // pairs by which that arrival is late, so that the probe around the arrival stays aligned. A
+  // write that closely follows the one before it takes the first edge at which the bridge is free.
   task automatic time_write(input int i);
     longint target;
     longint start;
@@ -163,14 +190,17 @@ module config_write_tb;
     longint since;
     longint arrival;
     longint phase;
+    longint idle_ps;
     target = edge_count + 1 + longint'(schedule[4 * i]) - longint'(next_index);
+    idle_ps = (i > 0) ? bridge_idle(i - 1) : 0;
     arrival = -1;
     for (int k = 1; k < 200; k++) begin
       start = apb_fall_ps + k * APB_PERIOD_PS;
       posedge_ps = start + APB_SETUP_PS;
       since = posedge_ps - rise_ps;
       phase = since % period_ps;
-      if (start <= picoseconds($realtime) || phase < RACE_PS || phase > period_ps - RACE_PS) continue;
+      if (start <= picoseconds($realtime) || posedge_ps < idle_ps || phase < RACE_PS
+          || phase > period_ps - RACE_PS) continue;
       arrival = edge_count + since / period_ps + ACCESS_EDGES;
       if (arrival >= target) break;
     end
@@ -255,6 +285,7 @@ module config_write_tb;
           events_read++;
           if (readout_data[12]) traced_read++;
         end
+        if (word_index >= 2) $fdisplay(log_file, "TRACE %08h", readout_data);
         if (readout_last != (word_index == event_words - 1)) begin
           fail($sformatf("readout_last %0d on word %0d of %0d", readout_last, word_index, event_words));
         end

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Register write test on the gate enable mutants
+# Register write test on the mutants
 
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
