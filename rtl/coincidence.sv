@@ -47,9 +47,11 @@ module coincidence (
   output logic        lost_pulse
 );
 
-  logic [5:0]  window;
-  logic        window_written;
+  logic [5:0]  window_copy [5];
+  logic [15:0] deadtime_copy [6];
+  logic [5:0]  config_pending;
   logic        window_clk;
+  logic [5:0]  window;
   logic [30:0] reach;
   logic        wide;
   logic [30:0] history_a;
@@ -98,38 +100,60 @@ module coincidence (
 
   logic        transport;
 
-  // Clamp the window to 1..32
-  always_comb begin
-    if (cfg_window == 6'd0) begin
-      window = 6'd1;
-    end else if (cfg_window > 6'd32) begin
-      window = 6'd32;
-    end else begin
-      window = cfg_window;
-    end
-  end
-
-  // Reload the mask only after a configuration write
-  // cfg_window changes on no other clock, and the reset values of the mask match its reset value.
+  // Move the window and dead time copies for six clocks after a configuration write
+  // Pair j is decided between edges j + 5 and j + 6, so WINDOW passes five copies and the mask,
+  // and DEADTIME six copies, to act from the pair after the write. Both registers change only at
+  // a configuration write and the copies reset to their reset values, so no other clock is needed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_written <= 1'b0;
+      config_pending <= 6'h0;
     end else begin
-      window_written <= config_write;
+      config_pending <= {config_pending[4:0], config_write};
     end
   end
 
   clock_gate u_window_gate (
     .clk        (clk),
-    .enable     (window_written),
+    .enable     (|config_pending),
     .test_enable(test_scan_en),
     .gated_clk  (window_clk)
   );
 
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 5; s++) begin
+        window_copy[s] <= 6'd8;
+      end
+      for (int s = 0; s < 6; s++) begin
+        deadtime_copy[s] <= 16'd512;
+      end
+    end else begin
+      window_copy[0] <= cfg_window;
+      for (int s = 1; s < 5; s++) begin
+        window_copy[s] <= window_copy[s - 1];
+      end
+      deadtime_copy[0] <= cfg_deadtime;
+      for (int s = 1; s < 6; s++) begin
+        deadtime_copy[s] <= deadtime_copy[s - 1];
+      end
+    end
+  end
+
+  // Clamp the window to 1..32
+  always_comb begin
+    if (window_copy[4] == 6'd0) begin
+      window = 6'd1;
+    end else if (window_copy[4] > 6'd32) begin
+      window = 6'd32;
+    end else begin
+      window = window_copy[4];
+    end
+  end
+
   // Mark history samples inside the window
   // Bit k of a history is sample 2j-1-k. For sample0 the window reaches back W-1 samples, so bit k
-  // counts when k < W-1. For sample1 it reaches one sample less. The mask is registered, so a new
-  // WINDOW acts one pair later.
+  // counts when k < W-1. For sample1 it reaches one sample less. The mask is the sixth register
+  // behind cfg_window.
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       reach <= 31'h7F;
@@ -190,8 +214,8 @@ module coincidence (
       dead_count <= 16'h0;
       live       <= 1'b1;
     end else if (trigger) begin
-      dead_count <= cfg_deadtime;
-      live       <= (cfg_deadtime == 16'h0);
+      dead_count <= deadtime_copy[5];
+      live       <= (deadtime_copy[5] == 16'h0);
     end else if (dead_count != 16'h0) begin
       dead_count <= dead_count - 16'd1;
       live       <= (dead_count == 16'd1);
