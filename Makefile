@@ -503,6 +503,14 @@ view-check:
 	VIEWS=$(VIEWS) VIEW_CHECK_OUT=$(VIEW_CHECK) $(OPENROAD) scripts/view_check.tcl
 	VIEWS=$(VIEWS) VIEW_CHECK_OUT=$(VIEW_CHECK) sta -no_init -no_splash -exit scripts/view_check.tcl
 
+# Clock gate enables in every mode
+# Each gate's setup and hold check at both corners, on the stage's extracted parasitics.
+.PHONY: gate-slack
+GATE_STAGE ?= 6_final
+
+gate-slack:
+	GATE_STAGE=$(GATE_STAGE) $(OPENROAD) scripts/gate_slack.tcl
+
 # ECO stops on bad inputs
 # The clock-wire and router-marker cases need a routed layout; the antenna case takes a layout
 # with a known violation as ANTENNA_ODB and runs in a session of its own.
