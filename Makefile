@@ -457,6 +457,13 @@ current-density:
 	test -n "$$tables" || { echo "current-density: FAIL: no current tables in $(SIGNOFF_IR)"; exit 1; }; \
 	openroad -python -exit scripts/current_density.py $(FINAL_ODB) $(TECH_LEF) $$tables
 
+# Cut share of the current-density check on a small rail stack
+# Two cells that draw no power make the solver split the stack into more resistors, and the case
+# passes when the check reads a large rise that the solver's own current per cut does not show.
+.PHONY: current-density-share
+current-density-share:
+	OUT=$(CHECKS)/current_density_share tests/cases/current_density_share/run.sh
+
 # TopMetal2 spacing of the final layout
 tm2-spacing:
 	@test -f $(FINAL_GDS) || { echo "tm2-spacing: FAIL: $(FINAL_GDS) does not exist"; exit 1; }
