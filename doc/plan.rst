@@ -160,6 +160,15 @@ are read by the products of pair j + 4. Each coefficient fans out to both
 samples' products and to its own update, so these cones are placed together
 at the west end of the lane.
 
+A register value written at edge t acts from pair t + 1 (interface
+specification, Start and stop). A value read at stage s therefore passes s
+copies that move only in the clocks after a configuration write: THRESH five
+copies for the comparison at stage 5, WINDOW five copies and the window mask,
+and DEADTIME six copies, for the decision at stage 6. MU, CTRL.ADAPT and
+CTRL.TRIG_EN move with the pair's qualifiers. Up to release 1.2 the coincidence
+stage read WINDOW and DEADTIME directly, so they acted from pairs t - 4 and
+t - 5.
+
 Memories
 --------
 
@@ -227,8 +236,9 @@ recording path when no bank records, the readout when it is idle, the MBIST
 controller when no test runs, and the configuration registers between writes.
 From release 2.0 they also stop, to save power (Power), each macro's read
 capture register except in the clock after a read, the crossing histories
-while they are clear, the window mask and each lane's threshold copies except
-after a configuration write, the bridge's response hold between accesses, and
+while they are clear, the window mask with its window and dead-time copies for
+six clocks after a configuration write, each lane's threshold copies for five,
+the bridge's response hold between accesses, and
 the delay line's short pipeline and odd-delay register while the delay does not
 use them. Each enable is high on every clock on which the register would load
 a new value.
@@ -242,6 +252,31 @@ clock tree to the other gets a ``lockup_latch``, and no chain ends on the first
 stage of a synchronizer. In the ``shift`` mode both clocks run at 20 MHz from
 their pins. The ``mbist`` mode runs March C- over all 11 macros through their
 BIST ports.
+
+Register writes while the path runs
+-----------------------------------
+
+The locked testbench sets each register before a run starts. ``make config-write-sim`` writes
+THRESH, WINDOW, DEADTIME, MU, CTRL.ADAPT and CTRL.TRIG_EN while crossings arrive on both
+lanes, with the 43 writes listed in tests/cases/config_write/writes.txt: windows of 0, 1, 32 and
+above 32, thresholds from 3.0 to 8.0 both ways, dead times to and from 0, the trigger enable off
+and on, adaptation on with two step sizes, and pairs of writes that arrive as close together as
+the APB bridge allows (16 to 20 pairs). Each write is timed on an APB edge so that it arrives at
+a planned pair t, read from the register file's write strobe, and both lanes carry bursts that
+make the pairs beside t + 1 fire or miss by the new value alone. The model applies each write
+from pair t + 1 and must give every ``trig_out`` pulse, every event header and every word of the
+traced events. A write whose triggers would not change if it acted one pair earlier or later, or
+that has no trigger before and after it, fails the test. It runs in Verilator in about 80 s.
+
+``make config-write-check`` runs the test on rtl/ and on copies of it in which the window mask's
+enable, the threshold copies' enable or the dead time comes one clock late
+(tests/cases/config_write/), and passes only if rtl/ passes and every copy fails. It is part of
+``make ci``.
+
+On the RTL of release 1.2 the test failed: WINDOW acted from pair t - 4 and DEADTIME from
+t - 5, since the coincidence stage read both directly (Pipeline). With the copies of release 2.0
+it reads 557 ``trig_out`` pulses against 557 in the model and passes, and each of the three
+copies fails.
 
 Floorplan
 ---------
@@ -338,6 +373,18 @@ and 0.75 (resistance) on signal nets and 1.2 and 0.7 on clock nets.
 The ratios correct the averages, not the route of each net. In the comparison a single net's
 detour on global routes still moved the worst slack by more than a nanosecond, which is why
 the ECO repairs on extracted wires. All figures in this section are estimates from one layout.
+
+On the release-2.0 run's layout the sum of the extracted wire over the global-route estimate was
+0.92 over all signal nets: short nets read high on the estimate (0.54 under 20 um) and nets of
+200 to 800 um read 7% to 9% low, while long nets with more than half of their capacitance in
+coupling read 20% to 40% low. The worst endpoint therefore reads better on global routes than
+extracted, by 0.14 ns on release 1.1's routes, while the bulk of near-critical endpoints reads
+0.2 to 0.3 ns better extracted. The routing stage repairs antennas before it repairs timing, so
+that the diodes and jumpers are timed: in the release-2.0 run, which repaired antennas last, one
+jumper took a net from 730 to 1,100 um after the last timing, and the first extraction read
+setup 1.017 ns worse than the global routes. The stage then splits nets above the kit's fanout
+limit of 8, repairs slew and capacitance with a fifth of margin for the long coupled nets,
+repairs timing in two rounds and starts detailed routing at -0.3 ns or better.
 
 The ECO times every net that its repairs leave alone on the extraction of the round before.
 A net that a repair makes or reconnects has no extracted wire, and the kit's Liberty has no
@@ -450,8 +497,10 @@ The bounds come from the current of a buffer's rail bay. On the workload a buf_1
 uW plus 0.165 uW for each fF of its load on global routes at the slow corner. This is a fit of
 the release-1.1 run's sign-off power of its 157 free-running ``sample_clk`` buf_16 buffers against
 their loads, within 1.7 uW rms, and it gives about 51 uW at 200 fF, 67 uW at 300 fF and 84 uW at
-400 fF. Every driver above 200 fF is a buf_16 with Metal4 straps of both rails on both sides.
-Two of them share a rail bay with another clock buffer, the port's first copy with a leaf and
+400 fF. Every driver above 200 fF is a buf_16. In release 1.1b every one of them had Metal4 straps
+of both rails on both sides but the macro branch's driver, which stood 3.8 um inside its row's
+west end at the macro halo, where the west VSS strap has no Via1 stack, so it drew its VSS
+current from the east stack alone, in every release up to 2.0. Two of them share a rail bay with another clock buffer, the port's first copy with a leaf and
 its second copy with a level 2 buffer. The grid estimate of the release-1.1b run on its global
 routes, with the clock power from this fit and every other cell at its power in the release-1.1 run, 87.4
 mW in all, puts the stacks of the macro branch's driver at 49.4% (VSS) and 48.4% (VDD) of the
@@ -544,6 +593,31 @@ Register clock-pin slew, typical    0.15 ns         sign-off ``clocks``
 
 The skew target is a tenth of the period. Setup paths between registers of different gated
 branches lose up to the skew, and hold repair adds delay where a capturing register is late.
+
+The tree is judged on global routes, and detailed routing, extraction and the ECO move its
+figures after that. The table gives the change from the routing stage's global routes to the
+final extraction in each run that measured both.
+
+=============================  ==============  ==============  ===============================
+Run                            Skew            Mean insertion  Layout
+=============================  ==============  ==============  ===============================
+Release 1.1                    +0.012 ns       +0.025 ns       release tree
+Release 1.1b                   +0.061 ns       -0.006 ns       release tree
+Release 2.0                    +0.052 ns       +0.042 ns       sized tree, split port buffers
+Trial t7                       +0.068 ns       +0.049 ns       sized tree, trunk halfway
+ECO 1 on release 1.1b          +0.022 ns       +0.023 ns       late change on the final layout
+=============================  ==============  ==============  ===============================
+
+The tree therefore keeps a margin on global routes of the largest change seen plus a late
+change's: 0.068 + 0.022 = 0.09 ns on the skew and 0.049 + 0.023 = 0.072 ns on the insertion, so
+at most 0.71 ns of skew and 1.928 ns of mean insertion on global routes. The sized tree of
+release 2.0 is slower than release 1.2's by about 0.2 ns of insertion (1.925 against 1.721 ns on
+global routes before the new gates), and taking the sizing back would cost about 7 mW of the
+workload's power (estimates at the clock tree stage, 81.83 against 88.93 mW), three times the
+margin under the goal. The sizing is kept. The skew comes instead from the latest and earliest
+branches, and the fixes of release 2.0 act there: the MBIST subtree, the latest in every run, is
+sized to 0.08 ns at no workload power, and gates keep their parents within two fifths of the
+core.
 
 Power
 -----
@@ -661,7 +735,7 @@ P3 Event queue read capture loads only in the  entry 48 flops, 0.22 mW, Q 0.0001
    clock after a pop
 P4 Crossing histories load while a bit is set  history_a, history_b 62 flops, reach 31       0.49
    or a crossing arrives, the window mask in   flops, 0.49 mW, Q below 0.001
-   the clock after a configuration write
+   the six clocks after a configuration write
 P5 Threshold copies for five clocks after a    threshold 40 flops a lane, rdata_hold 27      0.50
    configuration write, the bridge's read      flops, 0.37 mW
    hold on its acknowledged accesses
@@ -985,21 +1059,37 @@ below a TopMetal1 landing. That strap is stiffer than the straps beside it, whic
 halo, so it takes the larger share of the clock-gate buffers under the macro.
 
 The figure the check gives these stacks comes from the solver's split of each 11-cut array into
-resistors. At (192.78, 918.54) the only Metal1 node in the west half of the array meets one
+resistors. The solver models each resistor as 20 ohm over the number of cuts it stands for, so
+its current is spread evenly over the cuts, while the check gives every resistor the same share
+of the cuts. At (192.78, 918.54) the only Metal1 node in the west half of the array meets one
 resistor, which carries 12.7 of the stack's 25.1 uA at the workload's power, while the six
 resistors of the east half carry 2.0 to 2.1 uA each. The check gives each of the 7 resistors 11/7 cuts and reads 69.9%. Spread
 over all 11 cuts, the same stack carries 2.85 uA a cut, 20% of the limit.
+
+The release-2.0 run's worst stack is the same case. At (922.10, 699.30), east of the macro
+branch's driver, a flop and a tie cell over the array split it into 7 resistors of 1, 1, 4, 1,
+1, 2 and 1 cuts, where release 1.2 had 3 of 5, 1 and 5. The solver put 3.76 to 3.79 uA on every
+cut at the workload's power, 32.7% of the limit at 1.25 times, about what the stack carried in
+release 1.2 (34.0%). The check read the 4-cut resistor's 15.04 uA as 11.96 uA a cut, 82.9%.
+``make current-density-share`` shows the effect on a small layout: a buf_16 beside an 11-cut
+stack reads 38.1%, and with a flop and a tie cell of no power over the stack the check reads
+71.4%, while the stack's current falls by 6% and the current per cut, weighted by the solver's
+cuts, falls from 34.9% to 28.3%. The check is kept as it is, so that a stack passes only when
+every resistor's share passes. The second stack, at (720.12, 1047.06), did carry more: the macro
+branch's copy now drives all three lane A buffers and shares a rail bay with one of them, 31.4%
+a cut against 17.7% in release 1.2, read as 70.0%.
 
 Stack spacing
 ~~~~~~~~~~~~~
 
 You can lower the current that reaches a stack from the next segments only by putting the
 stacks of each net closer together, since the buffers that draw it are placed after the grid
-is built. ``flow/pdn.tcl`` takes the Metal4 pitch from ``PDN_METAL4_PITCH``. The release grid
-keeps 25.2 um, the default in ``flow/config.mk``, and 18.9 um is the change studied here. You
-build it with ``make place PDN_METAL4_PITCH=18.9``. From a copy of the release-1.1 run's floorplan,
-``make pdn`` with the default gave the same 68,409 supply shapes and pins as the release 1.1
-run's power grid stage, and with 18.9 um the same 86,748 shapes as the estimate below.
+is built. ``flow/pdn.tcl`` takes the Metal4 pitch from ``PDN_METAL4_PITCH``. The grid of
+releases 1.0 to 1.2 has 25.2 um, and from release 2.0 the default in ``flow/config.mk`` is 18.9
+um. You build the earlier grid with ``make place PDN_METAL4_PITCH=25.2``. From a copy of the
+release-1.1 run's floorplan, ``make pdn`` at 25.2 um gave the same 68,409 supply shapes and pins
+as the release 1.1 run's power grid stage, and at 18.9 um the same 86,748 shapes as the estimate
+below.
 
 At 18.9 um every cell lies within 9.45 um of a stack of each net instead of 12.6 um, and each
 stack's own segment is three quarters as long. With the same loads the stacks in the table
@@ -1078,7 +1168,13 @@ at most 60% over the chip and 75% in any 800 um window.
 
 The margin under the bar depends on the solver's split. A stack of 31 uA at 1.25 times the
 power whose array is split like the one at (192.78, 918.54) reads 70%, and the worst stacks
-after the change carry 30.5 to 43.4 uA. No whole run has used the 18.9 um pitch yet.
+after the change carry 30.5 to 43.4 uA.
+
+On the release-2.0 run's layout and sign-off power the same estimate reads Via1 45.8% (VDD) and
+59.9% (VSS) at 18.9 um, against 61.3% and 82.9% at 25.2 um. It is the only change estimated that
+lowers the current of every stack: moving the macro branch's driver east gave 61.5% and 63.3%
+or 70.2%, depending on how the solver split the new stacks, and a driver for each lane 67.3%.
+Trial t9 is the first layout built at 18.9 um (runs/power-trials.rst).
 
 Results
 ~~~~~~~
