@@ -47,8 +47,10 @@ check_placement -verbose
 # buffers and some of its own buffers above it, and the ECO then had to split them on routed
 # wires. The limits keep a fifth of margin, since extraction reads long nets with much coupling
 # 20% to 40% above their global routes, and weak drivers of such nets missed slew and setup in
-# the release-2.0 run. Timing is repaired in two rounds, so that cells which legalization moved
-# after the first are timed on their new routes.
+# the release-2.0 run. repair_design can leave a slew miss without changing a cell, as it left a
+# buf_1 driving 500 um to the event queue's A_REN in trial t9, so the driver of each pin still
+# over takes its next size, as in the ECO. Timing is repaired in two rounds and slew once more
+# after them, so that cells which legalization moved are repaired on their new routes.
 source flow/eco_procs.tcl
 set ::clock_nets [lindex [clock_tree_parts] 0]
 global_route -start_incremental
@@ -56,19 +58,18 @@ split_wide_nets
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_1_grt_congestion_split.rpt
 
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
-global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_1_grt_congestion_design.rpt
-
-foreach round {1 2} {
+set ::eco_modes {func}
+foreach round {1 2 3} {
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0.0 -max_passes 5
-  repair_timing -hold -hold_margin 0.03
+  repair_design -slew_margin 20 -cap_margin 20
+  strengthen_drivers 5_1_grt_$round grt$round
+  if {$round < 3} {
+    repair_timing -setup -setup_margin 0.0 -max_passes 5
+    repair_timing -hold -hold_margin 0.03
+  }
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
+  global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_1_grt_congestion_$round.rpt
 }
 check_placement -verbose
 
