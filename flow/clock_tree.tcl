@@ -438,12 +438,13 @@ proc resize_clock_buffer {inst master} {
 # corner on placement estimates, from the leaves up, since a buffer's load holds the inputs of
 # the buffers below it. Levels 3 and up and the gates' top buffers drive long wires, where a weak
 # driver's delay follows the wire's length, so they are held to 0.08 ns to keep the skew and the
-# insertion. The MBIST engine's subtree takes the tighter target at every level, since its
+# insertion, and level 2 to 0.12 ns. On trial t10's global routes that bought back 0.039 ns of
+# mean insertion for 0.21 mW on the estimate, where 0.08 ns at level 2 gave 0.063 ns for 0.81 mW. The MBIST engine's subtree takes the tighter target at every level, since its
 # registers beside every macro are the latest of the tree, and its gate is closed outside an
 # MBIST run, so its buffers draw no power on the workload. Sized at 8 and 16 throughout, release
 # 1.2's buffers drew 8.7 mW of internal power for 6.8 mW of wire and pin switching. The port, trunk, root and macro branch buffers keep their
 # sizes.
-proc size_clock_buffers {target upper_target} {
+proc size_clock_buffers {targets} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
   set buffers {}
@@ -481,7 +482,8 @@ proc size_clock_buffers {target upper_target} {
           set slew [expr {max($slew, [get_property $pin slew_max])}]
         }
       }
-      if {$slew <= ([lindex $item 0] > 2 || [regexp {^u_mbist_} [$inst getName]] ? $upper_target : $target)} {
+      set level [expr {[regexp {^u_mbist_} [$inst getName]] ? 100 : [lindex $item 0]}]
+      if {$slew <= [lindex $targets [expr {min($level, 3) - 1}]]} {
         break
       }
     }
@@ -490,8 +492,8 @@ proc size_clock_buffers {target upper_target} {
   return $sizes
 }
 
-set clock_slew_targets {0.16 0.08}
-puts "clock_tree: sized [size_clock_buffers {*}$clock_slew_targets]"
+set clock_slew_targets {0.16 0.12 0.08}
+puts "clock_tree: sized [size_clock_buffers $clock_slew_targets]"
 
 # Balance the register tree
 # Each node keeps its level, but may move to another parent one level up, so that the mean
@@ -696,7 +698,7 @@ foreach pass {1 2} {
 }
 
 # Size the copies
-puts "clock_tree: sized [size_clock_buffers {*}$clock_slew_targets]"
+puts "clock_tree: sized [size_clock_buffers $clock_slew_targets]"
 
 # Balance again with the copies
 # Each copy stands at the level of the buffer that it was split from.
@@ -709,7 +711,7 @@ lassign [balance_tree [expr {$sample_levels + 1}] $nodes_by_level $reach] target
 puts [format "clock_tree: balance after the split, mean register arrival %.3f ns, %d nodes moved" $target $moved]
 
 # Size the moved nodes' parents
-puts "clock_tree: sized [size_clock_buffers {*}$clock_slew_targets]"
+puts "clock_tree: sized [size_clock_buffers $clock_slew_targets]"
 
 # Place the trunk's middle buffer
 # The root's copies and the macro branch add their wires to the middle buffer's load, which read
