@@ -547,8 +547,8 @@ gates' subtrees and of the APB tree now takes the smallest of buf_2, buf_4, buf_
 loads see at most 0.16 ns of slew at the slow corner on placement estimates. Levels count from
 the leaves, which are level 1. Levels 3 and up and the gates' top buffers drive long wires, where
 a weak driver's delay follows the wire's length, so they are held to 0.08 ns to keep the skew and
-the insertion. Each buffer is sized from the leaves up with the
-buffers above it at buf_16, so that it sees a sharp edge at its input, and the tree is sized
+the insertion, and level 2 is held to 0.12 ns for the insertion's margin.
+Each buffer is sized from the leaves up with the buffers above it at buf_16, so that it sees a sharp edge at its input, and the tree is sized
 after it is built, after the split and after the last balance round. The trunk's buffers
 (``sample_clk_trunk_buffer`` and ``sample_clk_trunk_middle_buffer``), the root and the macro
 branch keep their sizes. The MBIST engine's subtree is held to 0.08 ns at every level. Its
@@ -617,7 +617,9 @@ workload's power (estimates at the clock tree stage, 81.83 against 88.93 mW), th
 margin under the goal. The sizing is kept. The skew comes instead from the latest and earliest
 branches, and the fixes of release 2.0 act there: the MBIST subtree, the latest in every run, is
 sized to 0.08 ns at no workload power, and gates keep their parents within two fifths of the
-core.
+core. Trial t9 then read 1.929 ns on global routes, at the margin's edge, so level 2 is sized to
+0.12 ns instead of 0.16 ns: on trial t10 the insertion read 1.890 ns on global routes for 0.21 mW
+more on the clock tree stage's estimate (0.08 ns at level 2 gave 1.866 ns for 0.81 mW).
 
 Power
 -----
