@@ -864,3 +864,138 @@ are the faults found, with what was done about each.
        flops have an output that never toggles, and the 332 of the energy fit also have data
        inputs that never toggle. Slews are maxima and insertion means, at the corner named.
      - Power and Clock tree sections
+
+Release 2.0 run review
+----------------------
+
+The release-2.0 run (runs/release-2.0.rst) met the power goal and missed setup, the tree's skew
+and insertion, one load bound and current density. Its databases were traced again, and each
+fix was judged on trials from the placement of the head (runs/power-trials.rst, trials t7 to
+t9). The rows below are the faults found, with what was done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The first extraction read setup 1.017 ns worse than the global routes (+0.015 to
+       -1.002 ns), with 29 slew, capacitance or fanout pins. The routing stage repaired antennas
+       after its last timing repair, and one of the 103 jumpers took the two-pin net from the
+       o21ai_1 ``_57809_`` from about 730 to 1,100 um (120.6 to 207.4 fF), so its slew reached
+       3.1 ns. With that net's extracted wire scaled back to its timed length, the first
+       extraction read -0.013 ns. Of the 29 pins, 2 lay on that net, 2 were macro ``A_DIN``
+       pins on long Metal5 nets with much coupling (93 to 136 fF), 11 were buffers above the
+       fanout limit that no repair had split since placement, and 14 were nets that antenna
+       diodes took above the fanout limit. Long nets with more than half of their capacitance in
+       coupling read 20% to 40% low on global routes. Layers, modes and netlist changes were
+       ruled out: every net had the same pins, the routed layers followed the guides, and every
+       mode read the same worst path. The stage's comment said global routes read setup about
+       half a nanosecond worse than extraction. The worst endpoint read better on global routes,
+       by 0.14 ns in release 1.1 and 0.81 ns in release 2.0.
+     - serious
+     - The routing stage repairs antennas first, splits nets above 8 loads, repairs slew and
+       capacitance with a fifth of margin and repairs timing in two rounds, so that its last
+       timing sees every route. Detailed routing starts at -0.3 ns or better, and the comment
+       gives the measurement. The written 5_1_grt SPEF holds 8.6% less node capacitance than its
+       own net totals and reads 0.3 ns optimistic when it is read back. Only the clock report and
+       the load bounds read it, and their bounds were set on such files, so it is left as it is.
+     - Trial t9 (runs/power-trials.rst): global routes -0.215 ns, first extraction -0.063 ns,
+       with 8 electrical pins against 29. One of them, the event queue's ``A_REN`` at 1.12 ns
+       behind a buf_1 that repair_design had left, was seen on global routes, so the stage now
+       repairs slew in each round and once more after the timing rounds, and gives the driver
+       of each pin still over its next size: on t9's clock tree stage (trial rt3) its global
+       routes end with no electrical pin. Five are trace macro ``A_DIN`` pins at 0.60 to 0.62 ns
+       on long coupled nets and two are fanout pins from the diodes of the antenna repair after
+       detailed routing. The routing stage of rt3 has not been through detailed routing (open
+       until the whole run)
+   * - J2
+     - Each ECO round timed the nets that it changed without wire, repaired to +0.086, +0.003
+       and +0.094 ns on its own timing and read -1.092, -1.000 and -0.381 ns extracted, in
+       4,885 s.
+     - serious
+     - ``ECO_ESTIMATES`` is 1 by default. On a copy of the release-2.0 run's routed layout round
+       1 repaired to +0.006 ns and read -0.192 ns extracted (a gap of 0.198 ns, above the bar of
+       0.1 ns, on the MBIST enable's new buffers whose long nets read 10% to 15% low), and
+       round 2 read +0.098 ns against its own +0.100 ns, 2,715 s in all. On trial t7's layout,
+       whose routing stage left -0.103 ns, round 1 read +0.020 ns against its own +0.056 ns.
+     - Trial t9: round 1 repaired to +0.007 ns and read +0.003 ns extracted, with 95 changed
+       nets at 5.92 pF estimated and 6.31 pF extracted
+   * - J3
+     - The tree's fix of the MBIST gate was judged on global routes only, where it read skew
+       0.711 ns and mean insertion 1.934 ns, and the run's extraction had read insertion 0.042
+       ns above its global routes.
+     - moderate
+     - The plan derives the margins that the tree must keep on global routes from the measured
+       changes up to the final extraction, and the tree now keeps them. The MBIST engine's
+       subtree, whose registers were the latest of the tree in every run, is sized to 0.08 ns at
+       every level, which costs no workload power since its gate is closed outside MBIST, and a
+       gate's parents lie within two fifths of the core. The sized tree's slower stages were
+       not taken back: sizing added about 0.2 ns of insertion, and taking it back would give up
+       about 7 mW (Clock tree).
+     - Trial t9: register skew 0.409 ns and mean insertion 1.929 ns on global routes, 0.494 ns
+       and 1.982 ns on the final extraction after the ECO, against 0.8 ns and 2.0 ns. Its
+       insertion sat at the margin's edge, so level 2 is now sized to 0.12 ns: trial t10 read 0.372 ns and 1.890 ns on global routes,
+       not yet through detailed routing
+   * - J4
+     - One copy of the port's buffer drove 408 fF against its bound of 300 fF, since the root's
+       copies hung on the port's copies by wires across half the core.
+     - moderate
+     - The trunk is designed. The port's buffer drives one wire to a middle buffer, which drives
+       the root, the root's copies in a row beside it and the macro branch. Neither is split,
+       and the middle buffer takes the site along the trunk at which the larger of the two
+       loads is least. The bound of 300 fF stays.
+     - Trial t9's global routes: the middle buffer 269 fF, the root 357 fF, no driver above its
+       bound of 1,016
+   * - J5
+     - Via1 at 82.9% (VSS, (922.10, 699.30) um), beside the macro branch's driver.
+     - serious
+     - Traced: the driver, its straps and the 11-cut stack did not move. The solver split the
+       array into 7 resistors of 1, 1, 4, 1, 1, 2 and 1 cuts under a flop and a tie cell placed
+       over it, and the check gives each resistor 11/7 cuts, so it read the 4-cut resistor's
+       15.04 uA as 11.96 uA a cut. The solver's own currents are 3.76 to 3.79 uA on every cut,
+       32.7% of the limit at 1.25 times (34.0% in release 1.2). ``make current-density-share``
+       shows the effect on a small layout, and the check is kept as it is. The macro branch's
+       driver, 3.8 um inside its row's west end, has no VSS stack on its west side in any
+       release, against the plan's claim, which is corrected. The second stack did carry 78%
+       more, since the macro branch's copy drives all three lane A buffers from the bay of one
+       of them. The grid's Metal4 pitch is 18.9 um from release 2.0: on the release-2.0 layout
+       its estimate read 45.8% and 59.9% at worst, the only change estimated that lowers every
+       stack's current (moving the driver: 63.3% or 70.2% by the solver's split; a driver for
+       each lane: 67.3%).
+     - Trial t9, the first layout at 18.9 um: ``make current-density`` at 1.25 times its
+       sign-off power of 77.74 mW read Via1 38.9% (VDD) and 39.4% (VSS) at worst, and no layer
+       above 39.4% (Via4 35.9%). Not yet in a whole run
+   * - J6
+     - The hold delay cells rose from 640 to 925 (926 with one buffer) and were not traced.
+     - minor
+     - Traced on the release-2.0 layout: scan shift hops 372 to 534, MBIST captures 155 to 279
+       (218 of them launched under the new macro capture gates into the MBIST engine's
+       subtree, which clocked a median 0.31 ns later), ADC inputs into the lanes' sample
+       registers 0 to 45, macro data pins 107 to 56, other 6 to 12. 381 of the 926 lie on a path
+       with one of the 18 new gates. The clock tree stage inserted 818 and the routing stage
+       108. The tree's fix brings the MBIST subtree earlier.
+     - Trial t9: 379 hold cells, all from the clock tree stage: scan shift hops 319, MBIST
+       captures 15, ADC inputs 29, macro data pins 0, other 16, and 138 with a new gate on one
+       side. The capture clock comes after the launch clock for every one of them, by a median
+       0.150 ns (release 2.0: 0.261 ns). Why each class fell was not traced register by register
+   * - J7
+     - No run wrote THRESH or WINDOW while crossings arrived, and the gates' enable paths were
+       not read apart from the rest.
+     - serious
+     - ``make config-write-sim`` writes THRESH, WINDOW, DEADTIME, MU, CTRL.ADAPT and CTRL.TRIG_EN
+       43 times while crossings arrive and compares every trigger, every event header and the
+       traced events with the model, in which each write acts from the pair after its arrival.
+       It found that WINDOW acted from pair t - 4 and DEADTIME from t - 5 after an arrival at t,
+       since both were read at the coincidence stage, in every release so far. The coincidence
+       unit now carries both through copies behind the window gate, so both act from t + 1. ``make
+       config-write-check`` runs the test on copies of the RTL with the window mask's enable,
+       the threshold copies' enable or the dead time one clock late, and each fails.
+     - ``make config-write-check`` in ``make ci``: rtl/ passes with 557 of 557 ``trig_out``
+       pulses, and each of the three copies fails. ``make gate-slack`` on trial t9's final
+       layout: every one of the 25 gates in every mode at both corners, worst setup 2.014 ns and
+       worst hold 0.335 ns (runs/power-trials.rst)

@@ -483,7 +483,7 @@ is therefore held to a bound for each level, on global routes at the slow corner
 ==================================================  ======  ==================================
 Drivers                                             Bound   Largest in the release-1.1b run
 ==================================================  ======  ==================================
-The trunk's buffers (the port's buffer and its       300 fF  276 fF
+The trunk's buffers (the port's buffer and its      300 fF  276 fF
 copies up to release 1.2, the port's and the
 middle buffer from release 2.0)
 The root, the macro branch's driver, levels 4 to 6  400 fF  366 fF

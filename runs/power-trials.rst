@@ -115,3 +115,168 @@ t2     cts     +0.153       +0.043                 9.15            81.83
 t2     grt     +0.011       +0.031      0
 t3     cts     +0.179       +0.046                 9.11            79.04
 =====  ======  ===========  ==========  =========  ==============  ===========
+
+Second round, t7 to t9
+----------------------
+
+The next trials took the release-2.0 run's placement (same RTL and synthesis as 4b0ca31) to the
+global routes, each on its own build folder with 4 threads, and read the register arrivals by
+the clock gate above each register. t7 added the trunk's middle buffer halfway between the
+port's buffer and the root and stopped splitting the trunk. The port's copy at 408 fF was gone,
+but the middle buffer drove 301 fF against its bound of 300 fF, and the skew of 0.723 ns ran
+from the lane A threshold gate's 40 registers at 1.524 ns to the MBIST gate's at 2.247 ns.
+
+t8 tried three changes on top. In t8a the middle buffer took the site along the trunk at which
+the larger of the two buffers' loads is least, the MBIST subtree was sized to 0.08 ns at every
+level, and clock gates could also take a parent at their own level. Skew fell to 0.478 ns, but
+the mean insertion rose to 1.953 ns and the clock tree stage inserted 760 hold buffers. t8b
+dropped the own-level parents: skew 0.456 ns, insertion 1.939 ns, 674 hold buffers, and a level
+5 buffer at 406 fF against its bound of 400 fF, since the balance had hung the lane A realign
+gate on it from 1,300 um away. t8c held a gate's parents within two fifths of the core. That
+tree is the one committed (7067da5).
+
+::
+
+   sample_clk   registers    4322    1.706    1.897    2.110    0.404    0.161
+   sample_clk drivers above their load bound: 0 of 991; largest loads: sample_clk_root_buffer
+   351 fF (bound 400), u_mbist_u_engine_gate_u_cell_clock_top_buffer 326 fF (bound 400),
+   sample_clk_macro_buffer 256 fF (bound 400), sample_clk_trunk_middle_buffer 247 fF (bound 300)
+
+t8c's global routes read setup -0.449 ns on one path, from ``u_lane_b.residual0[3]`` to
+``u_lane_b.u_envelope.square0[17]``, whose last net joins two cells 60 um apart and held 115 fF,
+a detour. Trial rt ran the new routing stage (a1a750d) on t8c's clock tree stage: the same path
+read -0.197 ns, and every other endpoint +0.01 ns or better.
+
+t7 went on through detailed routing and the ECO with ``ECO_ESTIMATES=1``, with the routing stage
+of the release-2.0 run. Its first extraction read -0.103 ns against +0.007 ns on global routes,
+with 25 electrical pins. Round 1 repaired to +0.056 ns and read +0.020 ns extracted, with 166
+changed nets at 12.69 pF estimated and 12.83 pF extracted, in 1,791 s. Round 2 read +0.019 ns and
+hold +0.009 ns with no electrical pin, 2,880 s for the ECO in all. Its final extraction read mean
+insertion 1.958 ns and skew 0.791 ns against 1.909 ns and 0.723 ns on its global routes.
+
+A copy of the release-2.0 run's routed layout took the ECO again with ``ECO_ESTIMATES=1``:
+
+::
+
+   eco: 5_route setup -1.002 ns, hold 0.009 ns, 29 slew, capacitance or fanout pins
+   eco: 6_eco_1_repaired1 setup 0.006 ns, hold 0.009 ns, 0 slew, capacitance or fanout pins
+   eco: 191 changed nets, wire 15.734 pF estimated and 16.408 pF extracted at the slow corner
+   eco: 6_eco_1 setup -0.192 ns, hold 0.002 ns, 2 slew, capacitance or fanout pins
+   eco: 6_eco_2_repaired1 setup 0.100 ns, hold 0.002 ns, 0 slew, capacitance or fanout pins
+   eco: 6_eco_2 setup 0.098 ns, hold 0.002 ns, 0 slew, capacitance or fanout pins
+
+Trial t9 was the required trial of the head with every fix but the last routing-stage change: a
+fresh clone of c764856, ``make build/radio_trigger/6_final.odb THREADS=8`` from synthesis with
+``build/`` linked to an empty folder, then ``make signoff`` on the result. It has the designed
+trunk, the 18.9 um grid, the new routing stage, ``ECO_ESTIMATES=1`` and the RTL with the window
+and dead-time copies (4,453 registers on ``sample_clk``).
+
+::
+
+   clock_tree: trunk's middle buffer at (751.0, 909.0) um, 283 fF, the port's buffer 158 fF
+   [INFO RSZ-0032] Inserted 379 hold buffers.
+   power_estimate: total 78.596 mW (placement estimates, estimate)
+   on global routes
+   worst slack max -0.215
+   worst slack min 0.031
+   sample_clk   registers    4453    1.672    1.929    2.081    0.409    0.161
+   sample_clk drivers above their load bound: 0 of 1016; largest loads: sample_clk_root_buffer
+   357 fF (bound 400), sample_clk_trunk_middle_buffer 269 fF (bound 300)
+   eco: 5_route setup -0.063 ns, hold 0.044 ns, 8 slew, capacitance or fanout pins
+   eco: 6_eco_1_repaired1 setup 0.007 ns, hold 0.044 ns, 0 slew, capacitance or fanout pins
+   eco: 95 changed nets, wire 5.920 pF estimated and 6.305 pF extracted at the slow corner
+   eco: 6_eco_1 setup 0.003 ns, hold 0.056 ns, 1 slew, capacitance or fanout pins
+   eco: 6_eco_2_repaired1 setup 0.003 ns, hold 0.056 ns, 0 slew, capacitance or fanout pins
+   eco: 6_eco_2 setup -0.004 ns, hold 0.057 ns, 0 slew, capacitance or fanout pins
+
+The power estimate at the clock tree stage read 78.60 mW, under the bar of 79 mW. Global routing
+had no overflow. The worst setup paths on global routes ran from ``u_lane_b.residual1[3]`` and
+``[1]`` into the envelope's ``square1`` registers (-0.21 and -0.16 ns), the same kind of path as
+t8c's. The first extraction read 0.152 ns better than the global routes, and round 1 of the ECO
+read +0.003 ns extracted against its own +0.007 ns. Its first extraction read the register skew
+at 0.496 ns and the mean insertion at 1.982 ns, 0.087 ns and 0.053 ns above its global routes.
+
+Round 3 ended at +0.040 ns with hold +0.057 ns and no electrical pin, the ECO in 3,627 s, and the
+fix stage found nothing to repair. On t9's final extraction the register skew read 0.494 ns and
+the mean insertion 1.982 ns at the slow corner (targets 0.8 and 2.0 ns), and ``make gate-slack``
+timed the enable of each of the 25 clock gates in func, mbist and shift at both corners. The
+table gives each gate's worst over the three modes, in ns.
+
+=========================================================================  ==========  =========  ==========  =========
+Gate                                                                       Setup slow  Hold slow  Setup fast  Hold fast
+=========================================================================  ==========  =========  ==========  =========
+``u_apb_bridge.u_response_gate.u_cell``                                         6.506      1.146       7.479      0.419
+``u_coincidence.u_history_gate.u_cell``                                         3.910      1.513       6.527      0.558
+``u_coincidence.u_window_gate.u_cell``                                          5.896      1.362       7.200      0.504
+``u_event_queue.u_memory.u_capture_gate.u_cell``                                6.512      1.114       7.462      0.379
+``u_lane_a.u_delay.u_pipeline_gate.u_cell``                                     3.002      2.316       6.178      0.835
+``u_lane_a.u_delay.u_realign_gate.u_cell``                                      2.657      2.589       6.064      0.913
+``u_lane_a.u_predictor.u_coefficient_gate.u_cell``                              2.424      2.325       6.027      0.800
+``u_lane_a.u_threshold_gate.u_cell``                                            5.869      1.311       7.204      0.471
+``u_lane_a.u_trace.g_bank[0].g_stream[0].u_memory.u_capture_gate.u_cell``       6.625      1.112       7.491      0.416
+``u_lane_a.u_trace.g_bank[0].g_stream[1].u_memory.u_capture_gate.u_cell``       6.556      1.222       7.483      0.439
+``u_lane_a.u_trace.g_bank[1].g_stream[0].u_memory.u_capture_gate.u_cell``       6.520      1.142       7.458      0.397
+``u_lane_a.u_trace.g_bank[1].g_stream[1].u_memory.u_capture_gate.u_cell``       6.125      1.628       7.349      0.574
+``u_lane_a.u_trace.u_delay_gate.u_cell``                                        3.830      2.402       6.437      0.927
+``u_lane_b.u_delay.u_pipeline_gate.u_cell``                                     2.014      2.991       5.857      1.022
+``u_lane_b.u_delay.u_realign_gate.u_cell``                                      2.441      2.664       5.990      0.917
+``u_lane_b.u_predictor.u_coefficient_gate.u_cell``                              2.647      2.055       6.142      0.656
+``u_lane_b.u_threshold_gate.u_cell``                                            5.868      1.312       7.203      0.472
+``u_lane_b.u_trace.g_bank[0].g_stream[0].u_memory.u_capture_gate.u_cell``       6.575      1.034       7.494      0.335
+``u_lane_b.u_trace.g_bank[0].g_stream[1].u_memory.u_capture_gate.u_cell``       6.403      1.209       7.395      0.433
+``u_lane_b.u_trace.g_bank[1].g_stream[0].u_memory.u_capture_gate.u_cell``       6.394      1.292       7.456      0.417
+``u_lane_b.u_trace.g_bank[1].g_stream[1].u_memory.u_capture_gate.u_cell``       6.434      1.198       7.437      0.400
+``u_lane_b.u_trace.u_delay_gate.u_cell``                                        3.338      2.778       6.188      1.102
+``u_mbist.u_engine_gate.u_cell``                                                4.070      2.533       6.533      0.910
+``u_readout.u_clock_gate.u_cell``                                               2.712      2.283       6.077      0.825
+``u_register_file.u_config_gate.u_cell``                                        2.407      3.919       6.260      1.348
+=========================================================================  ==========  =========  ==========  =========
+
+t9 kept 379 hold delay cells, all from the clock tree stage, against 640 in release 1.2 and 926
+in the release-2.0 run. Each cell was traced through its worst hold path on the final
+extraction to the clock gates above its launch and capture registers, with the capture clock's
+lead over the launch clock at the fast corner.
+
+===========================================================  ======  ======  ====  ==============
+Class                                                        1.2     2.0     t9    Capture later
+===========================================================  ======  ======  ====  ==============
+Scan data hops                                               372     534     319   0.145 ns
+MBIST captures launched under a new gate                     0       218     15    0.182 ns
+MBIST captures launched from the free tree                   155     61      0
+ADC inputs into the lanes' sample registers                  0       45      29    0.914 ns
+Macro data pins                                              107     56      0
+Other functional inputs                                      6       12      16    0.162 ns
+Total                                                        640     926     379   0.150 ns
+===========================================================  ======  ======  ====  ==============
+
+The last column is t9's median. Why each class fell was not traced register by register.
+
+``make signoff`` on t9 then built the GDS and the views and ran sign-off and the own checks. The
+sign-off power read 77.74 mW, with the clock buffers at 8.57 mW. ``make current-density`` on the
+sign-off run's current tables at 1.25 times that power read Via1 38.9% (VDD) and 39.4% (VSS) at
+worst, against 61.3% and 82.9% in the release-2.0 run at 25.2 um, and no other layer above 35.9%.
+
+Trial t10 took t9's placement with level 2 of the tree sized to 0.12 ns, to the global routes.
+Its clock tree stage inserted 340 hold buffers, and its estimate read 78.81 mW, 0.21 mW above
+t9's. A first try at 0.08 ns read 79.41 mW, above the bar of 79 mW.
+
+=====  ======  ===========  ==========  =========  ============  ===========  ==============  ========
+Trial  Stage   Setup ns     Hold ns     Overflow   Skew ns       Insertion    Bound misses    Est. mW
+=====  ======  ===========  ==========  =========  ============  ===========  ==============  ========
+t7     grt     +0.007       +0.030      0          0.723         1.909        1 (301 fF)
+t7     final   +0.019       +0.009                 0.791         1.958
+t8a    grt     +0.003       +0.032      0          0.478         1.953        0
+t8b    grt     +0.003       +0.032      0          0.456         1.939        1 (406 fF)
+t8c    grt     -0.449       +0.037      0          0.404         1.897        0
+rt     grt     -0.197       +0.037      0
+t9     grt     -0.215       +0.031      0          0.409         1.929        0               78.60
+t9     route   -0.063       +0.044                 0.496         1.982
+t9     final   +0.040       +0.057                 0.494         1.982
+t10    grt     -0.235       +0.031      0          0.372         1.890        0               78.81
+=====  ======  ===========  ==========  =========  ============  ===========  ==============  ========
+
+Setup and hold are the flow's own figures at each stage, and "final" is the ECO's last
+extraction. Trial rt3 ran the last routing stage (5e19b46) on t9's clock tree stage: no
+electrical pin on global routes at -0.215 ns, and its first extraction read -0.020 ns with 5
+electrical pins (three trace macro ``A_DIN`` pins at 0.60 to 0.62 ns on coupled nets, two fanout
+pins from diodes added after detailed routing).
