@@ -243,8 +243,18 @@ made yet (README). The release-2.0 run's views keep release 1.2's abstract: ``ma
 compares the LEF with release 1.2's and passed, so the outline, pins, pin order and supply taps
 are the same. Its Liberty views, netlists, SPEF and GDS come from a layout that missed setup at
 the slow corner, and they are not a release. Once release 2.0 is made, the changes for chip
-integration are these: the block draws about 10 mW less on the workload, the clock tree's mean
-arrival moves, and the SDC's reference register may change. Software sees no change.
+integration are these.
+
+- The block draws about 10 mW less on the workload (77.74 mW on trial t9).
+- WINDOW and DEADTIME act from the pair after the write arrives, as the interface
+  specification says. Up to release 1.2 a new WINDOW already decided the coincidence of the
+  4 pairs before that pair, and a new DEADTIME the dead time of triggers in the 5 pairs
+  before it. Software that writes either register while the path runs sees the change
+  those few pairs later. MU, THRESH, CTRL.ADAPT and CTRL.TRIG_EN keep their timing.
+- The clock tree's mean register arrival moves (1.982 ns at the slow corner on trial t9,
+  1.738 ns in release 1.2), and with it the SDC's budgets and its reference register.
+- The grid's Metal4 straps stand at 18.9 um instead of 25.2 um inside the block. The abstract
+  does not change, since the LEF marks every routing layer as occupied over the block.
 
 SRAM models
 -----------

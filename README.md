@@ -32,43 +32,55 @@ repository now works towards release 2.0, which lays the block out again with
 ECO 1 in the RTL (ECO 1 below); release 2.0's lock adds a goal of at most
 80.0 mW on the workload's power, which release 1.2's 87.89 mW does not meet.
 
-Release 2.0 is not made yet. Its whole run, the release-2.0 run
+Release 2.0 is not made yet. Its first whole run, the release-2.0 run
 (runs/release-2.0.rst), was one `make signoff` in a fresh clone of f84aa86
 with `build/` linked to an empty folder. The workload's power came to
 **77.69 mW**, within the goal, with the clock tree's buffers sized to their
 loads and eighteen new clock gates (doc/plan.rst, Power). The run missed four
-targets: setup at the slow corner by 0.146 ns on 8 of 9,823 endpoints, after
-the ECO's three rounds each read about 1 ns worse once extracted (design
-review F2), the tree's register skew (1.095 ns against 0.8 ns) and mean
-insertion (2.019 ns against 2.0 ns), because the MBIST gate's registers
-arrived 0.55 ns late, and current density at one Via1 stack (82.9% against
-70%, design review F1). Sign-off ended in SIGNOFF FAIL with 28 checks passed
-and slack failed, and DRC and LVS were clean. signoff/pending lists every
-miss. The tree's fix, committed after the run (4b0ca31), read a skew of 0.711
-ns and a mean insertion of 1.934 ns on the global routes of a trial
-(runs/power-trials.rst), and has not been through a whole run.
+targets: setup at the slow corner by 0.146 ns, the tree's register skew
+(1.095 ns) and mean insertion (2.019 ns), one port buffer's load bound (408 fF
+against 300 fF) and current density at one Via1 stack (82.9% against 70%).
+Sign-off ended in SIGNOFF FAIL with 28 checks passed and slack failed.
 
-| Figure | Release 1.2 (eco1 run) | Release-2.0 run |
-|---|---|---|
-| Workload power, typical | 87.89 mW | 77.69 mW |
-| Lanes A and B | 18.06 and 17.68 mW | 16.39 and 17.04 mW |
-| Macros | 28.29 mW | 28.29 mW |
-| Clock trees (consumer) | 15.62 mW | 8.70 mW |
-| Readout and control | 8.24 mW | 7.28 mW |
-| Clock buffers and their wires | 938 cells, 15.58 mW | 995 cells, 8.63 mW |
-| Flops' clock pins | 18.85 mW | 15.87 mW |
-| Clock gates | 7, 0.04 mW | 25, 0.07 mW |
-| Hold delay cells | 640, 0.43 mW | 925, 0.65 mW |
-| Repair buffers | 4.88 mW | 4.65 mW |
-| Setup, slow corner | +0.138 ns | -0.146 ns |
-| Hold, fast corner | +0.051 ns | +0.032 ns |
-| Register skew, slow, extracted | 0.580 ns | 1.095 ns |
-| Mean register insertion, slow | 1.738 ns | 2.019 ns |
-| Static IR drop at 1.25 times the power | 0.32% (VDD), 0.30% (VSS) | 0.27% (VDD), 0.26% (VSS) |
-| Current density at worst, 1.25 times | Via1 67.9% | Via1 82.9% (VSS), beside the macro branch's clock driver |
+The second round fixed each miss at its cause (design review, rows J1 to J7):
+the routing stage now repairs antennas before timing and repairs slew and
+timing in rounds, the ECO times its changed nets on placement estimates, the
+clock trunk has a designed middle buffer, the MBIST subtree and level 2 are
+sized for the insertion's margin, and the grid's Metal4 straps stand at
+18.9 um. A new test (`make config-write-sim`) found that WINDOW and DEADTIME
+acted 5 and 6 pairs before the pair after their write in every release so
+far, against the interface specification, and the coincidence unit now carries
+both through copies. Trial t9, a fresh clone of c764856 taken through every
+stage and `make signoff` (runs/power-trials.rst), met every one of the four:
+setup +0.040 ns after the ECO, skew 0.494 ns and mean insertion 1.982 ns
+extracted, no clock driver above its bound and Via1 39.4% at worst, at
+77.74 mW. The commits after it change the routing stage's repair rounds and
+size level 2 of the tree to 0.12 ns, each judged on global routes (trials rt3
+and t10). signoff/pending is empty, and release 2.0 waits for one whole run of
+the current commit.
+
+| Figure | Release 1.2 (eco1 run) | Release-2.0 run | Trial t9 |
+|---|---|---|---|
+| Workload power, typical | 87.89 mW | 77.69 mW | 77.74 mW |
+| Lanes A and B | 18.06 and 17.68 mW | 16.39 and 17.04 mW | 16.88 and 17.00 mW |
+| Macros | 28.29 mW | 28.29 mW | 28.29 mW |
+| Clock trees (consumer) | 15.62 mW | 8.70 mW | 8.64 mW |
+| Readout and control | 8.24 mW | 7.28 mW | 6.94 mW |
+| Clock buffers and their wires | 938 cells, 15.58 mW | 995 cells, 8.63 mW | 1,006 cells, 8.57 mW |
+| Flops' clock pins | 18.85 mW | 15.87 mW | 15.89 mW (4,526 flops) |
+| Clock gates | 7, 0.04 mW | 25, 0.07 mW | 25 |
+| Hold delay cells | 640, 0.43 mW | 925, 0.65 mW | 379, 0.27 mW |
+| Setup, slow corner | +0.138 ns | -0.146 ns | passed (ECO's last extraction +0.040 ns) |
+| Hold, fast corner | +0.051 ns | +0.032 ns | passed (+0.057 ns) |
+| Register skew, slow, extracted | 0.580 ns | 1.095 ns | 0.494 ns |
+| Mean register insertion, slow | 1.738 ns | 2.019 ns | 1.982 ns |
+| Largest clock load over its bound, global routes | none | 408 fF (bound 300) | none |
+| Static IR drop, worst | 0.32% (VDD), 0.30% (VSS) at 1.25 times | 2.64 mV (VDD), 2.53 mV (VSS) | 2.65 mV (VDD), 2.37 mV (VSS) |
+| Current density at worst, 1.25 times | Via1 67.9% | Via1 82.9% (VSS), beside the macro branch's clock driver | Via1 39.4% (VSS) |
 
 The power rows come from sign-off's power run (`make power-table` divides it),
-and the tree's figures from `make clock-report`. The LEF equals release 1.2's
+and the tree's figures from `make clock-report`. Trial t9 is not the release
+candidate: its figures show what the whole run is expected to give. The LEF equals release 1.2's
 (`make lef-check`), and the scan chains hold 1,099, 1,099, 1,099 and 1,098 flops.
 
 | Target | Required | Measured on ECO 1's layout | Run, commit |
