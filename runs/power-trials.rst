@@ -251,7 +251,8 @@ Total                                                        640     926     379
 
 The last column is t9's median. Why each class fell was not traced register by register.
 
-``make signoff`` on t9 then built the GDS and the views and ran sign-off and the own checks. The
+``make signoff`` on t9 then built the GDS and the views (runs/trial-t9.png) and ran sign-off
+and the own checks. The
 sign-off power read 77.74 mW, with the clock buffers at 8.57 mW. ``make current-density`` on the
 sign-off run's current tables at 1.25 times that power read Via1 38.9% (VDD) and 39.4% (VSS) at
 worst, against 61.3% and 82.9% in the release-2.0 run at 25.2 um, and no other layer above 35.9%.

@@ -67,3 +67,9 @@ release-2.0,eco-1,-1.092,,0.004,,,
 release-2.0,eco-2,-1.000,,0.004,,,
 release-2.0,eco-3,-0.381,-9.236,0.005,,0,1603745
 release-2.0,signoff,-0.146,-0.499,0.032,,,
+trial-t9,cts,0.161,0.000,0.049,,,
+trial-t9,grt,-0.215,-0.371,0.031,0,,
+trial-t9,route,-0.063,,0.044,,0,
+trial-t9,eco-1,0.003,,0.056,,,
+trial-t9,eco-2,-0.004,,0.057,,,
+trial-t9,eco-3,0.040,,0.057,,0,
