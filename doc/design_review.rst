@@ -904,7 +904,8 @@ t9). The rows below are the faults found, with what was done about each.
        gives the measurement. The written 5_1_grt SPEF holds 8.6% less node capacitance than its
        own net totals and reads 0.3 ns optimistic when it is read back. Only the clock report and
        the load bounds read it, and their bounds were set on such files, so it is left as it is.
-     - Trial t9 (runs/power-trials.rst): global routes -0.215 ns, first extraction -0.063 ns,
+     - Trial t9 (runs/power-trials.rst): global routes -0.215 ns, first extraction -0.063 ns
+       (sign-off after the ECO: +0.225 ns),
        with 8 electrical pins against 29. One of them, the event queue's ``A_REN`` at 1.12 ns
        behind a buf_1 that repair_design had left, was seen on global routes, so the stage now
        repairs slew in each round and once more after the timing rounds, and gives the driver

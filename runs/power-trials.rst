@@ -252,7 +252,21 @@ Total                                                        640     926     379
 The last column is t9's median. Why each class fell was not traced register by register.
 
 ``make signoff`` on t9 then built the GDS and the views (runs/trial-t9.png) and ran sign-off
-and the own checks. The
+and the own checks. Sign-off passed 27 checks, DRC (3 of 3, 1,973 s) and LVS among them, and
+failed on two that a trial cannot pass: slack, whose 60 items all passed but whose pending row
+for the release-2.0 run's setup miss had nothing left to fail, and record, whose figures differ
+from the release-2.0 run's recorded ones.
+
+::
+
+   fail pending/*: nothing fails under the pending row radio_trigger:slack: remove the row
+   figures: ... power_mw=77.743 period_ns=8.333 setup_slack_ns=0.22494 hold_slack_ns=0.08007
+   SIGNOFF FAIL radio_trigger (not signed off): 27 passed; failed: slack, record
+   own-checks: PASS
+
+Every own check passed: scan shift through the four chains of 1,132, 1,132, 1,131 and 1,131
+flops, MBIST with the stuck-bit run, xcheck, the clock report, the load bounds, current density,
+TopMetal2 spacing, the views and the LEF, which equals release 1.2's. The
 sign-off power read 77.74 mW, with the clock buffers at 8.57 mW. ``make current-density`` on the
 sign-off run's current tables at 1.25 times that power read Via1 38.9% (VDD) and 39.4% (VSS) at
 worst, against 61.3% and 82.9% in the release-2.0 run at 25.2 um, and no other layer above 35.9%.

@@ -52,9 +52,11 @@ acted 5 and 6 pairs before the pair after their write in every release so
 far, against the interface specification, and the coincidence unit now carries
 both through copies. Trial t9, a fresh clone of c764856 taken through every
 stage and `make signoff` (runs/power-trials.rst), met every one of the four:
-setup +0.040 ns after the ECO, skew 0.494 ns and mean insertion 1.982 ns
+setup +0.225 ns in sign-off, skew 0.494 ns and mean insertion 1.982 ns
 extracted, no clock driver above its bound and Via1 39.4% at worst, at
-77.74 mW. The commits after it change the routing stage's repair rounds and
+77.74 mW. Its sign-off passed 27 checks, DRC and LVS among them, and failed
+only on the stale pending row and the record of the earlier run, and every
+own check passed. The commits after it change the routing stage's repair rounds and
 size level 2 of the tree to 0.12 ns, each judged on global routes (trials rt3
 and t10). signoff/pending is empty, and release 2.0 waits for one whole run of
 the current commit.
@@ -70,8 +72,8 @@ the current commit.
 | Flops' clock pins | 18.85 mW | 15.87 mW | 15.89 mW (4,526 flops) |
 | Clock gates | 7, 0.04 mW | 25, 0.07 mW | 25 |
 | Hold delay cells | 640, 0.43 mW | 925, 0.65 mW | 379, 0.27 mW |
-| Setup, slow corner | +0.138 ns | -0.146 ns | passed (ECO's last extraction +0.040 ns) |
-| Hold, fast corner | +0.051 ns | +0.032 ns | passed (+0.057 ns) |
+| Setup, slow corner | +0.138 ns | -0.146 ns | +0.225 ns |
+| Hold, fast corner | +0.051 ns | +0.032 ns | +0.080 ns |
 | Register skew, slow, extracted | 0.580 ns | 1.095 ns | 0.494 ns |
 | Mean register insertion, slow | 1.738 ns | 2.019 ns | 1.982 ns |
 | Largest clock load over its bound, global routes | none | 408 fF (bound 300) | none |
