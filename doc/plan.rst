@@ -414,6 +414,8 @@ repaired to +0.100 ns and read +0.098 ns, with no electrical pin left, in 2,715 
 191 nets that round 1 changed held 15.73 pF estimated and 16.41 pF extracted. Round 1's
 remaining gap lay on the MBIST enable ``lane_bist_men``, whose new buffers drive long nets to
 every macro's ``A_BIST_MEN``: the longest read 0.413 pF estimated and 0.473 pF extracted.
+On trials t7 and t9, whose routing stages left -0.103 and -0.063 ns, round 1 read +0.020 and
++0.003 ns extracted against its own +0.056 and +0.007 ns (runs/power-trials.rst).
 
 Clock tree
 ----------
