@@ -10,6 +10,7 @@ module lane #(
   input  logic [11:0]        adc_sample1,
   input  logic               run,
   input  logic               start,
+  input  logic               stop,
   input  logic               settled,
   input  logic [9:0]         cfg_delay,
   input  logic [3:0]         cfg_mu,
@@ -58,8 +59,10 @@ module lane #(
   logic [3:0]  error_shift;
   logic [4:0]  update_shift;
 
-  // Carry the pair qualifiers down the stages. A start drops the pairs still in
-  // flight, so that no older pair updates the state loaded at the start.
+  // Carry the pair qualifiers down the stages
+  // A start drops the pairs still in flight, so that no older pair updates the state loaded at the
+  // start. A stop drops the pairs behind the one after the stop pair. That pair is at stage 4, so it
+  // still moves the mean, and it has moved the coefficients, while the pair at stage 3 is kept out.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid    <= 6'd0;
@@ -69,7 +72,7 @@ module lane #(
         step[s] <= 4'd0;
       end
     end else begin
-      valid    <= {valid[4:0] & {5{!start}}, run};
+      valid    <= {valid[4:0] & {5{!(start || stop)}}, run};
       adapting <= {adapting[2:0], settled && cfg_adapt};
       arming   <= {arming[3:0], settled && cfg_trig_en};
       step[0]  <= cfg_mu;
@@ -161,7 +164,7 @@ module lane #(
     .rst_n       (rst_n),
     .test_scan_en(test_scan_en),
     .start       (start),
-    .update      (valid[3] && adapting[3]),
+    .update      (valid[3] && adapting[3] && !stop),
     .sample0     (sample0),
     .sample1     (sample1),
     .delayed0    (delayed0),

@@ -79,6 +79,7 @@ module radio_trigger #(
   logic [8:0]           pretrig;
   logic                 pair_valid;
   logic                 stage_valid;
+  logic                 stop;
   logic                 running;
   logic                 running_settled;
 
@@ -272,6 +273,7 @@ module radio_trigger #(
     .pretrig        (pretrig),
     .pair_valid     (pair_valid),
     .stage_valid    (stage_valid),
+    .stop           (stop),
     .running        (running),
     .running_settled(running_settled)
   );
@@ -297,6 +299,7 @@ module radio_trigger #(
     .adc_sample1 (adc_a_sample1),
     .run         (run),
     .start       (start),
+    .stop        (stop),
     .settled     (settled),
     .cfg_delay   (delay),
     .cfg_mu      (cfg_mu),
@@ -340,6 +343,7 @@ module radio_trigger #(
     .adc_sample1 (adc_b_sample1),
     .run         (run),
     .start       (start),
+    .stop        (stop),
     .settled     (settled),
     .cfg_delay   (delay),
     .cfg_mu      (cfg_mu),

@@ -27,6 +27,7 @@ module run_control (
   // Pair at stage 5
   input  logic        pair_valid,
   output logic        stage_valid,
+  output logic        stop,
 
   // Status
   output logic        running,
@@ -36,14 +37,13 @@ module run_control (
   logic        settle_zero;
   logic [15:0] settle_left;
   logic [5:0]  start_stage;
-  logic        cut;
+  logic [5:0]  disabled_stage;
   logic        stop_request;
-  logic        stop;
 
   // Start at the next pair
   assign settle_zero = (cfg_settle == 16'h0);
   assign start       = ~running & cfg_enable & ~mbist_busy & (~cfg_sync_start | pps_start);
-  assign run         = running | start;
+  assign run         = (running & ~stop) | start;
   assign settled     = start ? settle_zero : (settle_left == 16'h0);
 
   // Count the settling pairs
@@ -63,44 +63,39 @@ module run_control (
     if (!rst_n) begin
       delay   <= 10'd16;
       pretrig <= 9'd256;
-    end else if (!run) begin
+    end else if (!running && !start) begin
       delay   <= cfg_delay;
       pretrig <= cfg_pretrig;
     end
   end
 
-  // Follow the start pair to stage 5
+  // Follow the start pair and the ENABLE of each pair to stage 5
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_stage <= 6'h0;
+      start_stage    <= 6'h0;
+      disabled_stage <= 6'h0;
     end else begin
-      start_stage <= {start_stage[4:0], start};
+      start_stage    <= {start_stage[4:0], start};
+      disabled_stage <= {disabled_stage[4:0], ~cfg_enable};
     end
   end
 
   // Stop at stage 5
-  // The decision waits for stage 5 because the trigger of the pair before is known only then. The pairs
-  // that follow in the lanes were captured with run high and are dropped here instead.
-  assign stop_request = mbist_active | (~cfg_enable & ~post_recording);
-  assign stop         = pair_valid & ~start_stage[5] & ~cut & stop_request;
-  assign stage_valid  = pair_valid & (start_stage[5] | (~cut & ~stop));
+  // The decision waits for stage 5 because the trigger of the pair before is known only then. Only a
+  // pair captured after ENABLE was cleared can be the stop pair, so every pair captured before the
+  // write still gets its trigger decision. ENABLE set again before the decision cancels the stop.
+  // The stop drops the pairs behind the stop pair from the lanes.
+  assign stop_request = mbist_active | (disabled_stage[5] & ~cfg_enable & ~post_recording);
+  assign stop         = pair_valid & ~start_stage[5] & stop_request;
+  assign stage_valid  = pair_valid & ~stop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      cut     <= 1'b0;
-    end else begin
-      if (start) begin
-        running <= 1'b1;
-      end else if (stop) begin
-        running <= 1'b0;
-      end
-
-      if (stop) begin
-        cut <= 1'b1;
-      end else if (start_stage[5]) begin
-        cut <= 1'b0;
-      end
+    end else if (start) begin
+      running <= 1'b1;
+    end else if (stop) begin
+      running <= 1'b0;
     end
   end
 
