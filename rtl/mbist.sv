@@ -59,6 +59,7 @@ module mbist (
 
   logic         enable_sync;
   logic         enable_previous;
+  logic [2:0]   enable_startup;
   logic         request;
   logic         gate_enable;
   logic         engine_clk;
@@ -106,15 +107,19 @@ module mbist (
     .q    (enable_sync)
   );
 
+  // Ignore the first compare after reset, whose previous value is the reset value and not a sample
+  // of the pin, so that a pin already high at the release requests no run.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_previous <= 1'b0;
+      enable_startup  <= 3'b111;
     end else begin
       enable_previous <= enable_sync;
+      enable_startup  <= {enable_startup[1:0], 1'b0};
     end
   end
 
-  assign request = mbist_start | (enable_sync & ~enable_previous);
+  assign request = mbist_start | (enable_sync & ~enable_previous & ~enable_startup[2]);
 
   // Gate the controller when idle
   assign gate_enable = request | (phase != PHASE_IDLE) | busy;

@@ -38,7 +38,9 @@ module timestamp (
     end
   end
 
-  assign pps_start = pps_sync & ~pps_last;
+  // Ignore the first compare after reset, whose previous value is the reset value and not a sample
+  // of the pin, so that a pin already high at the release gives no edge.
+  assign pps_start = pps_sync & ~pps_last & ~startup[2];
 
   // Follow the zero pair to stage 5
   // The pulse travels instead of the count, so one 31-bit counter serves stage 6 directly.
