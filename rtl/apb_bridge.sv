@@ -4,10 +4,6 @@ module apb_bridge (
   // APB domain
   input  logic        apb_clk,
   input  logic        apb_rst_n,
-  // The sample reset status is read as a level as well as used as a reset
-  /* verilator lint_off SYNCASYNCNET */
-  input  logic        apb_sample_rst_n,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic        apb_sel,
   input  logic        apb_enable,
   input  logic        apb_write,
@@ -29,9 +25,13 @@ module apb_bridge (
   input  logic        access_error
 );
 
+  logic        sample_running;
+  logic        running_stage;
+  logic        sample_ready;
   logic        request;
   logic        request_seen;
   logic        acknowledge;
+  logic        acknowledge_stage;
   logic        acknowledge_seen;
   logic        transfer_start;
   logic        write_hold;
@@ -45,19 +45,30 @@ module apb_bridge (
   logic unused_enable;
   assign unused_enable = apb_enable;
 
-  // Pass acknowledge into the APB domain
-  // The synchronizer follows the sample reset, not the APB reset, so that after an APB reset
-  // it still shows an acknowledge that the sample side has not yet withdrawn.
-  sync_2ff u_acknowledge_sync (
-    .clk  (apb_clk),
-    .rst_n(apb_sample_rst_n),
-    .d    (acknowledge),
-    .q    (acknowledge_seen)
-  );
+  // Flag the sample domain out of reset
+  // The APB side reads this state as data, so it is a register of the sample domain that passes a
+  // synchronizer, and the responses never see the asynchronous reset itself.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_running <= 1'b0;
+    end else begin
+      sample_running <= 1'b1;
+    end
+  end
+
+  // Pass the reset state and acknowledge into the APB domain
+  // The synchronizers have no reset, so that after an APB reset they show the sample side's state
+  // at once. A sample reset clears acknowledge, and its fall passes like any other.
+  always_ff @(posedge apb_clk) begin
+    running_stage     <= sample_running;
+    sample_ready      <= running_stage;
+    acknowledge_stage <= acknowledge;
+    acknowledge_seen  <= acknowledge_stage;
+  end
 
   // Start a transfer
   assign transfer_start = apb_rst_n
-                        & apb_sample_rst_n
+                        & sample_ready
                         & apb_sel
                         & ~request
                         & ~apb_ready
@@ -83,7 +94,7 @@ module apb_bridge (
       apb_ready  <= 1'b0;
       apb_slverr <= 1'b0;
     end else if (request) begin
-      if (!apb_sample_rst_n) begin
+      if (!sample_ready) begin
         request    <= 1'b0;
         apb_ready  <= 1'b1;
         apb_slverr <= 1'b1;
@@ -94,7 +105,7 @@ module apb_bridge (
         apb_slverr <= error_hold;
         apb_rdata  <= rdata_hold;
       end
-    end else if (apb_sel && !apb_sample_rst_n) begin
+    end else if (apb_sel && !sample_ready) begin
       apb_ready  <= 1'b1;
       apb_slverr <= 1'b1;
       apb_rdata  <= 32'h0;

@@ -44,7 +44,6 @@ module radio_trigger #(
   // Resets
   logic                 sample_reset_n;
   logic                 apb_reset_n;
-  logic                 apb_sample_reset_n;
 
   // Register access
   logic                 access;
@@ -175,18 +174,10 @@ module radio_trigger #(
     .rst_n_out(apb_reset_n)
   );
 
-  reset_sync u_apb_sample_reset (
-    .clk      (apb_clk),
-    .rst_n_in (sample_rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(apb_sample_reset_n)
-  );
-
   // APB bridge
   apb_bridge u_apb_bridge (
     .apb_clk         (apb_clk),
     .apb_rst_n       (apb_reset_n),
-    .apb_sample_rst_n(apb_sample_reset_n),
     .apb_sel         (apb_sel),
     .apb_enable      (apb_enable),
     .apb_write       (apb_write),
