@@ -169,9 +169,10 @@ In scan shift you hold ``test_mode`` and ``test_scan_en`` high and drive both
 clock pins in phase from one tester clock at 20 MHz. The four chains run from
 ``test_scan_in[i]`` to ``test_scan_out[i]``. Chain 0 starts in the
 ``apb_clk`` registers and passes to the ``sample_clk`` registers through a
-lockup latch, which keeps the shift correct only when both clocks come from
-one source in phase. The shift mode therefore times ``sample_clk`` and
-``apb_clk`` as synchronous clocks of one period.
+lockup latch, which is transparent while its clock (``apb_clk``) is low. The
+latch keeps the shift correct only when both clocks come from one source in
+phase. The shift mode therefore times ``sample_clk`` and ``apb_clk`` as
+synchronous clocks of one period.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -180,16 +181,17 @@ You run memory BIST in functional conditions, with ``test_mode`` and
 ``test_scan_en`` low and ``sample_clk`` at speed.
 
 1. Request a run with a rising edge on ``test_mbist_en`` or by writing 1 to
-   CTRL.MBIST_START (bit 8 at offset 0x000).
+   CTRL.MBIST_START (bit 8 at offset 0x000). A request by either means while
+   a run is pending or active is ignored.
 2. The run starts once the readout is between events, and it discards queued
    events and frozen traces.
-3. After about 5,200 sample clocks ``test_mbist_done`` and STATUS.MBIST_DONE
-   rise.
+3. ``test_mbist_done`` and STATUS.MBIST_DONE rise at the end of the run. With
+   the readout idle, ``test_mbist_done`` rises 5,215 sample clocks after the
+   request.
 4. Read ``test_mbist_fail`` or STATUS.MBIST_FAIL for the result, and the
    MBIST register at offset 0x030 for the macro that failed.
 
-The sample path then starts again under its normal start rule. A write of
-MBIST_START while a run is pending or active is ignored.
+The sample path then starts again under its normal start rule.
 
 Release 1.2
 -----------

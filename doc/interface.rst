@@ -62,9 +62,10 @@ Start and stop
 After reset the sample path is stopped. It is *started* when CTRL.ENABLE is 1,
 no MBIST run is pending or active, and either CTRL.SYNC_START is 0 or a 1PPS
 edge arrives. With SYNC_START = 1 the first pair m0 is the pair that gets time
-stamp 0 from the next 1PPS edge, so you can align a run exactly. With
-SYNC_START = 0 the path starts within a few clocks of the write that sets
-ENABLE.
+stamp 0 from the next 1PPS edge, so you can align a run exactly. A 1PPS edge
+at edge k starts the path at pair k + 2 if the write that sets ENABLE has
+arrived by edge k + 1, and a later write waits for the next 1PPS edge. With
+SYNC_START = 0 the first pair m0 is the pair after the write arrives.
 
 At each start the lanes begin from a defined state. The coefficients are 0,
 the delay line counts as empty, the power estimate is PFLOOR, the envelope mean
@@ -90,14 +91,16 @@ when the event queue has room at that clock. The event is then pushed,
 ``trig_out`` pulses from edge j + 8 to edge j + 9, and if a bank can take the
 trigger its traces are frozen. With the queue full the trigger does neither.
 It is counted in LOST, it starts a dead time as any trigger does, and the next
-queued event carries the LOST flag. The queue push and the bank capture are
-one decision, so no bank is frozen without an event that refers to it.
+queued event carries the LOST flag. An MBIST run keeps a pending LOST flag for
+the next queued event. The queue push and the bank capture are one decision,
+so no bank is frozen without an event that refers to it. A dead time runs on
+through a stop, an MBIST run and the next start.
 
 An event's time stamp is the time stamp of its trigger sample. The time stamp
 of ``sample0`` of pair j is C(j), and that of ``sample1`` is C(j) + 1. C counts
 by 2 on every pair, is 0 for the pair named in Sample port timing, and stops at
-0xFFFFFFFE instead of wrapping. After reset C starts at 0, and STATUS.PPS_SEEN
-stays 0 until the first 1PPS edge.
+0xFFFFFFFE instead of wrapping. After reset C starts at 0 at the pair given in
+Resets, and STATUS.PPS_SEEN stays 0 until the first 1PPS edge.
 
 Event queue entry
 ~~~~~~~~~~~~~~~~~
@@ -114,10 +117,16 @@ Bits      Name      Meaning
 ========  ========  ====================================================
 
 The queue holds 256 entries in one single-port macro and is read first in,
-first out. The queue makes at most one access per clock. When a push and a pop
-fall in the same clock, the push goes first and the pop is made in the next
-clock, so a pop never misses an entry and an entry that is pushed into an
-empty queue can be popped one clock later.
+first out. The readout takes up to six events out of the queue ahead of its
+port, the one on the port among them. QUEUE_COUNT counts only the entries
+still in the queue.
+
+The queue makes at most one access per clock. When a push and a pop fall in
+the same clock, the push goes first and the pop waits for the first clock
+without a push. With a trigger on every pair (DEADTIME = 0) the readout
+therefore waits until the pushes stop or the queue is full. A pop never misses
+an entry, and an entry that is pushed into an empty queue can be popped one
+clock later.
 
 Trace banks
 ~~~~~~~~~~~
@@ -132,9 +141,9 @@ least PRETRIG pairs since it started recording. The bank then records pairs
 up to j - PRETRIG + 511 and freezes, holding pairs j - PRETRIG to
 j - PRETRIG + 511 of all four streams. A trigger that finds no such bank gives an
 event without traces. When a bank freezes, the other bank starts recording
-at the next pair if it is free. When a bank is freed and no bank records, the
-freed bank starts recording at the next pair while the path runs. A bank is
-freed when the last word of its event has been taken at the readout port.
+at the next pair if it is free. A bank is freed when the last word of its
+event is taken at the readout port, at edge L. If no bank records then, the
+freed bank starts recording at pair L - 5 while the path runs.
 
 Readout
 -------
@@ -167,6 +176,12 @@ every clock while words are available. A traced event is started, with its
 first header word, only once its bank has frozen, so that its words leave
 without a gap.
 
+An event's first word is on the port within 13 clocks of the latest of these:
+its push at edge j + 6 for a trigger at pair j, the take of the previous
+event's last word, and for a traced event the last pair of its trace. A pop
+that waits for the pushes to stop, as given in Event queue entry, delays it
+further.
+
 The mean number of clocks per traced event in a sustained run, with
 ``readout_ready`` held high and triggers arriving at least as fast as the
 readout can send them, is at most 2,060. It is measured from the first word of
@@ -186,8 +201,10 @@ except LOST.
 Offset   Name      Kind  Reset        Fields
 =======  ========  ====  ===========  ============================================================
 0x000    CTRL      RW    0x0000000C   0 ENABLE, 1 SYNC_START, 2 ADAPT, 3 TRIG_EN, 8 MBIST_START (write 1, reads 0)
-0x004    STATUS    RO    0            0 RUNNING, 1 SETTLED, 2 MBIST_BUSY, 3 MBIST_DONE, 4 MBIST_FAIL,
-                                      5 PPS_SEEN, 6 BANK0_FROZEN, 7 BANK1_FROZEN, 16:8 QUEUE_COUNT
+0x004    STATUS    RO    0            0 RUNNING, 1 SETTLED (the path runs and its SETTLE pairs have
+                                      passed), 2 MBIST_BUSY (from a request to the end of its run),
+                                      3 MBIST_DONE, 4 MBIST_FAIL, 5 PPS_SEEN, 6 BANK0_FROZEN,
+                                      7 BANK1_FROZEN, 16:8 QUEUE_COUNT
 0x008    DELAY     RW    16           9:0 D, in samples, 0 to 512; a field value above 512 is stored as 512
 0x00C    MU        RW    6            3:0 MU, step size 2^-MU
 0x010    SETTLE    RW    2048         15:0 pairs after a start without adaptation or trigger
@@ -206,10 +223,11 @@ Offset   Name      Kind  Reset        Fields
 0x060    COEF_B    RO    0            15:0 coefficient w_k of lane B at 0x060 + 4(k - 1), sign-extended
 =======  ========  ====  ===========  ============================================================
 
-COEF_A and COEF_B have ORDER registers each. A read returns the value at one
-edge during the access. The MBIST flags are numbered: 0 delay line A, 1 delay
-line B, 2 to 5 bank 0 (A raw, A whitened, B raw, B whitened), 6 to 9 bank 1 in
-the same order, 10 event queue.
+Each STATUS field follows what it reports within 8 clocks. COEF_A and COEF_B
+have ORDER registers each. A read returns the value at one edge during the
+access. The MBIST flags are numbered: 0 delay line A, 1 delay line B, 2 to 5
+bank 0 (A raw, A whitened, B raw, B whitened), 6 to 9 bank 1 in the same
+order, 10 event queue.
 
 NOISE_A and NOISE_B were added in release 1.2, so that the station can log the
 noise level of each polarization. Each returns the running mean M of its lane's
@@ -231,34 +249,45 @@ The bridge is an APB3 slave. It starts a transfer when ``apb_sel`` is high and
 no transfer is in progress, whether or not ``apb_enable`` is already high, so
 an access phase in the first cycle after ``apb_rst_n`` is released is also
 served. The access is carried out in the sample domain, and ``apb_ready``
-rises after it, typically 4 to 6 ``apb_clk`` cycles after the setup phase.
-``apb_ready`` is high for one cycle per transfer, during the access phase. A
-write has taken effect in the sample domain when ``apb_ready`` rises.
+rises after it, at most 7 ``apb_clk`` cycles after the setup phase at the
+rated clocks (5 or 6 when the bridge has been idle since the previous
+transfer). ``apb_ready`` is high for one cycle per transfer, during the access
+phase. A write has taken effect in the sample domain when ``apb_ready`` rises.
 
 Requests that meet on one resource are ordered as follows.
 
 * A configuration write while the path runs acts as given in Start and stop.
 * A write to LOST in the same clock as a lost trigger clears the count, and
   that trigger is not counted.
-* MBIST_START while a run is pending or active is ignored.
+* An MBIST request while a run is pending or active is ignored, whether it
+  comes from MBIST_START or from a rising edge on ``test_mbist_en``.
 * Registers, including CTRL, can be read and written during an MBIST run.
 
 MBIST
 -----
 
 An MBIST run is requested by writing CTRL.MBIST_START or by a rising edge on
-``test_mbist_en``. The request waits until the readout is between events, that
-is, no word of an event has been offered yet or the ``readout_last`` word has
-been taken and the output register is empty. While it waits, the readout
-starts no new event. The run then holds the whole sample path. ``trig_out``
-stays low, nothing is pushed, every functional memory enable is low from one
-clock before the BIST enable of a macro rises until one clock after it falls,
-and queued events and frozen traces are discarded. The run applies March C-
-to all 11 macros and takes about 5,200 clocks. At its end ``test_mbist_done``
-and STATUS.MBIST_DONE rise, ``test_mbist_fail`` and STATUS.MBIST_FAIL show
-whether any macro failed, and the MBIST register shows which. Both done flags
-fall when the next run starts. After the run the path starts again under the
-rule of Start and stop, with the lanes from their start state.
+``test_mbist_en``. A request is taken at the edge at which the write of
+MBIST_START arrives, or one edge after the first edge at which
+``test_mbist_en`` is high. A request by either means while a run is pending or
+active is ignored.
+
+The request waits until the readout is between events, that is, no word of an
+event has been offered yet or the ``readout_last`` word has been taken and the
+output register is empty. While it waits, the readout starts no new event. The
+run begins 5 clocks after the request, or at the next edge once the readout is
+between events if that is later. The run then holds the whole sample path.
+``trig_out`` stays low, nothing is pushed, every functional memory enable is
+low from one clock before the BIST enable of a macro rises until one clock
+after it falls, and queued events and frozen traces are discarded.
+
+The run applies March C- to all 11 macros, and ``test_mbist_done`` rises
+5,210 clocks after the run begins. At the end of the run STATUS.MBIST_DONE
+rises as well, ``test_mbist_fail`` and STATUS.MBIST_FAIL show whether any
+macro failed, and the MBIST register shows which. Both done flags and both
+fail flags fall, and the MBIST register clears, when the next run is
+requested. After the run the path starts again under the rule of Start and
+stop, with the lanes from their start state.
 
 Resets
 ------
@@ -273,10 +302,11 @@ Reset             Minimum low time            What it clears
 ================  ==========================  ==============================================
 
 Each reset asserts at once and is released through a two-stage synchronizer
-in its own domain. The sample domain runs from the second edge of
-``sample_clk`` after ``sample_rst_n`` rises. While ``sample_rst_n`` is low,
-``trig_out``, ``readout_valid``, ``test_mbist_done`` and ``test_mbist_fail``
-are low, so the readout port offers nothing.
+in its own domain. The sample domain runs from the third edge of
+``sample_clk`` after ``sample_rst_n`` rises, or from the first with
+``test_mode`` high, and the pair of that edge has C = 0. While
+``sample_rst_n`` is low, ``trig_out``, ``readout_valid``, ``test_mbist_done``
+and ``test_mbist_fail`` are low, so the readout port offers nothing.
 
 A reset of one domain alone leaves the other domain working. An APB transfer
 that meets a sample-domain reset, or starts while it is in force, completes
