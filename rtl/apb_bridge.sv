@@ -26,12 +26,10 @@ module apb_bridge (
 );
 
   logic        sample_running;
-  logic        running_stage;
   logic        sample_ready;
   logic        request;
   logic        request_seen;
   logic        acknowledge;
-  logic        acknowledge_stage;
   logic        acknowledge_seen;
   logic        transfer_start;
   logic        write_hold;
@@ -57,14 +55,21 @@ module apb_bridge (
   end
 
   // Pass the reset state and acknowledge into the APB domain
-  // The synchronizers have no reset, so that after an APB reset they show the sample side's state
+  // The synchronizers are never reset, so that after an APB reset they show the sample side's state
   // at once. A sample reset clears acknowledge, and its fall passes like any other.
-  always_ff @(posedge apb_clk) begin
-    running_stage     <= sample_running;
-    sample_ready      <= running_stage;
-    acknowledge_stage <= acknowledge;
-    acknowledge_seen  <= acknowledge_stage;
-  end
+  sync_2ff u_running_sync (
+    .clk  (apb_clk),
+    .rst_n(1'b1),
+    .d    (sample_running),
+    .q    (sample_ready)
+  );
+
+  sync_2ff u_acknowledge_sync (
+    .clk  (apb_clk),
+    .rst_n(1'b1),
+    .d    (acknowledge),
+    .q    (acknowledge_seen)
+  );
 
   // Start a transfer
   assign transfer_start = apb_rst_n

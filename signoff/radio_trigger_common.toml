@@ -97,6 +97,11 @@ from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge"]
 reason = "four-phase request and acknowledge of the APB bridge"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.sample_running"]
+reason = "the sample domain's out-of-reset flag, which the APB bridge's responses read as data"
+
+[[crossing]]
 scheme = "qualified"
 from = ["access_write", "access_addr", "access_wdata",
         "u_apb_bridge.rdata_hold", "u_apb_bridge.error_hold"]
