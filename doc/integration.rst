@@ -257,6 +257,18 @@ integration are these.
   1.738 ns in release 1.2), and with it the SDC's budgets and its reference register.
 - The grid's Metal4 straps stand at 18.9 um instead of 25.2 um inside the block. The abstract
   does not change, since the LEF marks every routing layer as occupied over the block.
+- Clearing CTRL.ENABLE stops the path at the first pair after the write, as Start and stop
+  gives. Up to release 1.2 the stop fell on the pair five clocks before the write, and
+  triggers of the pairs in between were dropped without an event or a LOST count. M and the
+  coefficients take the stop pair and the one after it, and ENABLE set again before the path
+  has stopped cancels the stop.
+- A rising edge on ``pps_in`` or ``test_mbist_en`` counts only after the pin has been low at a
+  running edge (Resets). Up to release 1.2 a pin that was high at the release of
+  ``sample_rst_n`` read as an edge, so a reset during a 1PPS pulse zeroed C and flagged every
+  event as aligned to the second, and ``test_mbist_en`` held high requested another run.
+- The APB bridge sees the sample reset through a synchronizer. A transfer in the first three
+  APB cycles after the sample domain leaves reset may complete with ``apb_slverr``, and a
+  transfer whose access was made before a sample reset completes as usual.
 
 SRAM models
 -----------

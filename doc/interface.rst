@@ -74,11 +74,18 @@ start and keep their values until the next start. SETTLE, PFLOOR and MFLOOR are
 read only at the start. MU, THRESH, WINDOW, DEADTIME, CTRL.ADAPT and
 CTRL.TRIG_EN act from the pair after the write arrives.
 
-Clearing ENABLE stops the path at the first pair at which no bank records a
-post-trigger trace, so that every queued event with traces has its full
-trace. A stop leaves queued events and frozen banks in place, and the bank that
-was recording becomes free. The time stamp, the event queue and the readout
-keep running whether the path runs or not.
+Clearing ENABLE stops the path at the stop pair s, the first pair after the
+write arrives at which no bank records a post-trigger trace, so that every
+queued event with traces has its full trace. Every pair before s gets its
+trigger decision. The pairs already taken, up to pair s + 1, still update M
+and the coefficients, which then keep their values. Those from the pair after
+the write on are taken with the settings that the write brings, so a CTRL
+write that clears ENABLE and sets ADAPT adapts the coefficients on them.
+STATUS.RUNNING falls at edge s + 6. Setting ENABLE again before the path has
+stopped, with a write that arrives by edge s + 5, cancels the stop, and the
+path runs on without a start. A stop leaves queued events and frozen banks in
+place, and the bank that was recording becomes free. The time stamp, the event
+queue and the readout keep running whether the path runs or not.
 
 Adaptation and the trigger stay off for the first SETTLE pairs after each start
 (STATUS.SETTLED is 0), as defined in the specification's Signal path section.
@@ -276,7 +283,8 @@ The request waits until the readout is between events, that is, no word of an
 event has been offered yet or the ``readout_last`` word has been taken and the
 output register is empty. While it waits, the readout starts no new event. The
 run begins 5 clocks after the request, or at the next edge once the readout is
-between events if that is later. The run then holds the whole sample path.
+between events if that is later. The run then holds the whole sample path and
+stops it at once, so the pairs in flight get no trigger decision.
 ``trig_out`` stays low, nothing is pushed, every functional memory enable is
 low from one clock before the BIST enable of a macro rises until one clock
 after it falls, and queued events and frozen traces are discarded.
@@ -308,11 +316,21 @@ in its own domain. The sample domain runs from the third edge of
 ``sample_rst_n`` is low, ``trig_out``, ``readout_valid``, ``test_mbist_done``
 and ``test_mbist_fail`` are low, so the readout port offers nothing.
 
+A rising edge on ``pps_in`` or ``test_mbist_en`` counts only when the pin is
+low at an edge at which the sample domain runs. A pin that is already high at
+the first running edge gives no edge until it has been low. After a reset
+during a 1PPS pulse, C therefore counts from the reset and PPS_SEEN stays 0
+until the next 1PPS edge, and ``test_mbist_en`` held high through a reset
+requests no run.
+
 A reset of one domain alone leaves the other domain working. An APB transfer
-that meets a sample-domain reset, or starts while it is in force, completes
-with ``apb_slverr`` and has no effect, and a read returns 0. A transfer in the
-first APB cycle after the sample domain has left reset may still complete with
-``apb_slverr``, and is then retried by the master. During ``apb_rst_n``
+that meets a sample-domain reset before the sample domain has made its access,
+or starts while the reset is in force, completes with ``apb_slverr`` and has
+no effect, and a read returns 0. One whose access was made before the reset
+completes as usual. The bridge sees the reset state through a synchronizer, so
+a transfer in the first three APB cycles after the sample domain has left
+reset may still complete with ``apb_slverr``, and is then retried by the
+master. During ``apb_rst_n``
 ``apb_ready`` and ``apb_slverr`` are low and no transfer is accepted. A write
 in flight when ``apb_rst_n`` asserts either takes effect in the sample domain
 or does not, and nothing else changes there. The sample path, the readout and
