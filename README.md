@@ -260,12 +260,14 @@ Release 2.0 lays the block out again, so ECO 1 is now in the RTL:
 eco/eco1/rtl.patch is applied to rtl/, and tb/ holds release 2.0's locked
 bench, which is release 1.2's bench with eco/eco1/tb.patch applied. design.json
 lists rtl/ as it is, and synthesis of rtl/ gives the same netlist, byte for
-byte, as ECO 1's patched copy gave in the eco1 run. ECO 1's own pieces are
-retired: eco/eco1/, its sign-off configuration
-(`signoff/radio_trigger_eco1.toml`, `radio_trigger_eco1.limits.toml`,
-`radio_trigger_eco1_frozen.toml`) and its make targets (`eco1-*`,
-`signoff-eco1`, `own-checks-eco1`, the `ECO1_*` variables and ECO 1's lines
-in `make ci`). `make signoff` builds and signs off one layout again. The
+byte, as ECO 1's patched copy gave in the eco1 run. The release-2.0 layout
+needs none of ECO 1's own pieces, and they stay in eco/eco1/ as they run at
+commit 266032f: the patches, design file and register renames, the sign-off
+configuration (eco/eco1/signoff/, in signoff/ at that commit) and the stage
+script (eco/eco1/flow/eco1.tcl, in flow/ at that commit). Neither make nor CI
+reads them here, and ECO 1's make targets (`eco1-*`, `signoff-eco1`,
+`own-checks-eco1`, the `ECO1_*` variables) exist only at 266032f, where the
+command below runs them. `make signoff` builds and signs off one layout. The
 functional ECO stage stays, taking an ECO folder (Late changes below).
 
 Release 1.2 stays buildable from its own commit. In a fresh clone
