@@ -223,12 +223,17 @@ request and acknowledge, each through ``sync_2ff``. Address, write data,
 direction and read data are held in registers that have no reset and load only
 when a transfer starts or is acknowledged, so they are stable whenever the
 other domain samples them. ``pps_in`` and ``test_mbist_en`` enter through
-``sync_2ff``. Every crossing is bounded by one sample period.
+``sync_2ff``, and each edge detector ignores its first compare after reset, so
+a pin that is high at the release gives no edge. Every crossing is bounded by
+one sample period.
 
 ``sample_rst_n`` and ``apb_rst_n`` assert asynchronously and are released
-through ``reset_sync`` in their own domain. ``sample_rst_n`` also has a
-``reset_sync`` in the APB domain, which tells the bridge that the sample domain
-is in reset. ``test_mode`` bypasses every reset synchronizer.
+through ``reset_sync`` in their own domain. The bridge learns that the sample
+domain is in reset from a sample-domain register that is set at the first
+running edge, through a ``sync_2ff`` in the APB domain, so no response decision
+reads an asynchronously asserted net. That synchronizer and the acknowledge's
+have no reset, so after an APB reset alone they show the sample side at once.
+``test_mode`` bypasses every reset synchronizer.
 
 Clock gates (``clock_gate``, built on sg13g2_slgcp_1 with its test enable on
 ``test_scan_en``) stop the coefficient registers when adaptation is off, the
