@@ -95,7 +95,7 @@ finish: gds views
 
 # Clock tree
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_tree.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RC_SETTINGS) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(FLOW_SDC) $(MACRO_HALO))
+	$(call stamp,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_tree.tcl flow/eco_procs.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RC_SETTINGS) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(FLOW_SDC) $(MACRO_HALO))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	$(call run_stage,4_cts,$(OPENROAD) flow/cts.tcl)

@@ -73,8 +73,13 @@ repair_design -slew_margin 20 -cap_margin 20
 
 # Repair setup and hold at both corners
 # Setup keeps 0.3 ns in hand for the longer wires of global routing. A small hold margin covers
-# the difference between these estimates and extracted wires.
+# the difference between these estimates and extracted wires. Chains of rebuffer cells are taken
+# out after the setup repair, and their nets repaired again without buffering.
+source flow/eco_procs.tcl
 repair_timing -setup -setup_margin 0.3 -max_passes 10
+if {[remove_rebuffer_chains cts 3] > 0} {
+  repair_timing -setup -setup_margin 0.3 -max_passes 10 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

@@ -298,6 +298,60 @@ proc split_wide_nets {} {
   return $split
 }
 
+# Remove chains of rebuffer cells
+# repair_timing can string buffers in series on one net and then fail on it. In one run it left
+# 70 buf_1 cells, 5 ns in all, on a lane B power-estimate path at the clock tree stage, and the
+# repairs that followed never took them out. Every chain of `length` or more rebuffer cells, each
+# the single load of the one before, is removed, so that the net can be repaired again without
+# new buffers.
+proc remove_rebuffer_chains {label length} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set follows [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads [[$load getInst] getName]
+          }
+        }
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+      dict set next [$inst getName] [lindex $loads 0]
+      dict set follows [lindex $loads 0] 1
+    }
+  }
+  set names {}
+  set chains 0
+  dict for {first second} $next {
+    if {[dict exists $follows $first]} {
+      continue
+    }
+    set chain [list $first]
+    set name $first
+    while {[dict exists $next $name]} {
+      set name [dict get $next $name]
+      lappend chain $name
+    }
+    if {[llength $chain] >= $length} {
+      lappend names {*}$chain
+      incr chains
+    }
+  }
+  puts "$label: [llength $names] rebuffer cells in $chains chains of $length or more"
+  # An empty list would make remove_buffers strip every buffer, the clock tree's too.
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
+
 # Repair every mode
 proc repair_modes {left label} {
   foreach pass {1 2} {
@@ -317,6 +371,9 @@ proc repair_modes {left label} {
     sta::set_cmd_scene [scene_name func slow]
     if {$pass == 1 && [dict get $left setup] < 0} {
       repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -max_passes 5
+      if {[remove_rebuffer_chains eco 3] > 0} {
+        repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffering -max_passes 5
+      }
     }
     if {[dict get $left hold] < 0} {
       repair_timing -hold -hold_margin 0.02

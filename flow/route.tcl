@@ -65,6 +65,9 @@ foreach round {1 2 3} {
   strengthen_drivers 5_1_grt_$round grt$round
   if {$round < 3} {
     repair_timing -setup -setup_margin 0.0 -max_passes 5
+    if {[remove_rebuffer_chains grt$round 3] > 0} {
+      repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_buffering
+    }
     repair_timing -hold -hold_margin 0.03
   }
   global_route -start_incremental
