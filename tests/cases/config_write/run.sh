@@ -38,10 +38,7 @@ patches=$(ls $cases/*.patch 2> /dev/null)
 for patch in $patches; do
   name=$(basename "$patch" .patch)
   copy="$out/$name"
-  rm -rf "$copy/rtl"
-  mkdir -p "$copy"
-  cp -r rtl "$copy/"
-  if ! patch -p1 -s -d "$copy" < "$patch"; then
+  if ! scripts/patched_copy "$copy" "$patch"; then
     check "$name fails" "the patch does not apply"
     continue
   fi
