@@ -400,6 +400,25 @@ config-write-check:
 config-write-patches:
 	tests/cases/config_write/make_deadtime_late.py
 
+# Edge detectors after a sample reset
+# The testbench raises pps_in and test_mbist_en around sample resets of the minimum length and
+# reads from the events' time stamps and PPS flags, STATUS and the MBIST outputs which rising
+# edges count.
+.PHONY: reset-edge-sim reset-edge-check
+RESET_EDGE := $(BUILD)/reset_edge
+
+reset-edge-sim:
+	scripts/reset_edge_sim --out $(RESET_EDGE)/rtl --jobs $(THREADS)
+
+# The test must pass on rtl/ and fail on a copy with the edge detectors as they were before their mend.
+reset-edge-check:
+	OUT=$(RESET_EDGE) JOBS=$(THREADS) tests/cases/reset_edge/run.sh
+
+# Write the before-mend patch again from the mend's commit
+.PHONY: mend-patches
+mend-patches:
+	scripts/before_mend_patch "Edge detectors of pps_in and test_mbist_en" tests/cases/reset_edge/before_mend.patch
+
 # Continuous integration
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
