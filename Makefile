@@ -414,10 +414,25 @@ reset-edge-sim:
 reset-edge-check:
 	OUT=$(RESET_EDGE) JOBS=$(THREADS) tests/cases/reset_edge/run.sh
 
-# Write the before-mend patch again from the mend's commit
+# Verilator lint
+# design.json's files are linted with the kit's SRAM models and the bench's clock gate model. A
+# SYNCASYNCNET report fails the lint, and so does a lint_off or lint_on pragma for it in rtl/.
+.PHONY: lint lint-check
+LINT := $(BUILD)/lint
+
+lint:
+	scripts/lint --out $(LINT)/rtl
+
+# The lint must pass on rtl/ and fail on the bridge before its mend, with and without its waiver,
+# on a waiver added to rtl/, on a syntax error and on a tool that reports nothing.
+lint-check:
+	OUT=$(LINT) tests/cases/lint/run.sh
+
+# Write the before-mend patches again from the mends' commits
 .PHONY: mend-patches
 mend-patches:
 	scripts/before_mend_patch "Edge detectors of pps_in and test_mbist_en" tests/cases/reset_edge/before_mend.patch
+	scripts/before_mend_patch "APB bridge: the sample reset state" tests/cases/lint/before_mend.patch
 
 # Continuous integration
 ci:
