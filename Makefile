@@ -438,6 +438,9 @@ mend-patches:
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory config-write-check
+	$(MAKE) --no-print-directory reset-edge-check
+	$(MAKE) --no-print-directory lint
+	$(MAKE) --no-print-directory lint-check
 	$(MAKE) --no-print-directory eco-cones-check
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan

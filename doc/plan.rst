@@ -278,6 +278,54 @@ t - 5, since the coincidence stage read both directly (Pipeline). With the copie
 it reads 557 ``trig_out`` pulses against 557 in the model and passes, and each of the three
 copies fails.
 
+Edge detectors after a sample reset
+-----------------------------------
+
+``make reset-edge-sim`` checks which rising edges of ``pps_in`` and ``test_mbist_en`` count after a
+release of ``sample_rst_n``, under the rules of the interface specification (Resets). Each case
+holds ``sample_rst_n`` low for 100 ns, the minimum low time, releases it between two edges and
+counts edges from edge R, the third rising edge of ``sample_clk`` after the release. The path is
+then started with SYNC_START = 0, and bursts on both lanes give events whose STAMP shows the pair
+at which C was 0 and whose header shows the PPS flag. STATUS is read after each start, and for the
+MBIST cases ``test_mbist_done`` is watched and STATUS polled for 6,500 clocks after R.
+
+=========================================  =======================================================
+Case                                       Expected on rtl/
+=========================================  =======================================================
+``pps_in`` high through the reset          PPS_SEEN 0, PPS flag 0 and C = 0 at pair R, then
+                                           C = 0 at pair k + 2 and both flags 1 after the next
+                                           rising edge k
+``pps_in`` first high at R - 1 or R        no edge, C = 0 at pair R
+``pps_in`` first high at R + 1 to R + 3    the edge counts, C = 0 at pair k + 2
+``test_mbist_en`` high through the reset   no run, STATUS 0, and ENABLE then starts the path
+``test_mbist_en`` first high at R          no run
+``test_mbist_en`` first high at R + 1      a run that passes in about 5,200 clocks
+=========================================  =======================================================
+
+``make reset-edge-check`` runs the test on rtl/ and on a copy with the edge detectors as they
+were before their mend (tests/cases/reset_edge/), and passes only if rtl/ passes and the copy
+fails. On the copy a pin that is high at the release reads as a rising edge, so the first three
+``pps_in`` cases see C = 0 at pair R + 2 with PPS_SEEN and the PPS flag set, the first two
+``test_mbist_en`` cases see a run end 5,216 clocks after R, and the other four cases pass. The
+test runs in Verilator in about 80 s, most of it the build, and is part of ``make ci``.
+
+Lint
+----
+
+``make lint`` runs Verilator's lint (``--lint-only -Wall``) on the files of design.json with the
+kit's SRAM models and the bench's clock gate model. It fails on every SYNCASYNCNET report, a net
+with an asynchronous assertion that is also read as data, and on a ``lint_off`` or ``lint_on``
+pragma for that rule anywhere in rtl/, so that a waiver cannot hide it. It also fails when
+Verilator stops with an error or prints nothing that the lint can read. The other warnings are
+counted by kind. On rtl/ there are 17, all of them in the kit's models and the bench's cell model
+except one PINCONNECTEMPTY for the unused read port of the two-port macro.
+
+``make lint-check`` runs the lint on rtl/ and on six cases (tests/cases/lint/): the APB bridge
+before its mend, which waived the warning with a pragma pair, the same bridge without the pragmas
+and with pragmas that name no rule, which both give one SYNCASYNCNET report on the APB copy of the
+sample reset, a waiver added to rtl/, a syntax error and a tool that prints nothing. It passes only
+if rtl/ passes and each case fails for its own reason. Both targets are part of ``make ci``.
+
 Floorplan
 ---------
 

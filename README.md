@@ -356,9 +356,14 @@ whose reference hash in tests/fixtures comes from release 1.2's views).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks, the register write test and its mutants, the cone finder's checks, the flow through placement, the floorplan check and the early sign-off |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks, the register write test and its mutants, the edge detector test on rtl/ and before its mend, the lint and its cases, the cone finder's checks, the flow through placement, the floorplan check and the early sign-off |
 | `make config-write-sim` | writes THRESH, WINDOW, DEADTIME, MU and CTRL while crossings arrive and compares every trigger, event header and traced event with the model |
 | `make config-write-check` | runs that test on rtl/ and on copies with the window mask's, the threshold copies' or the dead time's enable one clock late; passes only if rtl/ passes and every copy fails |
+| `make reset-edge-sim` | raises `pps_in` and `test_mbist_en` around sample resets of the minimum length and checks from the events' time stamps and PPS flags, STATUS and the MBIST outputs which rising edges count |
+| `make reset-edge-check` | runs that test on rtl/ and on a copy with the edge detectors before their mend; passes only if rtl/ passes and the copy fails |
+| `make lint` | Verilator's `-Wall` lint of the RTL with the kit's SRAM models; fails on a SYNCASYNCNET report or a pragma for it in rtl/, and counts the other warnings by kind |
+| `make lint-check` | runs the lint on rtl/ and on copies with the APB bridge before its mend, with and without its waiver, with a waiver added, with a syntax error and with a tool that prints nothing |
+| `make mend-patches` | writes the before-mend patches of both checks again from the mends' commits |
 | `make gate-slack` | setup and hold of every clock gate's enable in each mode at both corners, on a stage's extraction (`GATE_STAGE=`, default 6_final) |
 | `make current-density-share` | a small layout on which the current-density check reads a Via1 stack 33 points higher once the solver splits its cuts unevenly, while the stack's current falls |
 | `make model` | writes the test cases in tests/cases from the reference model |
