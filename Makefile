@@ -400,10 +400,47 @@ config-write-check:
 config-write-patches:
 	tests/cases/config_write/make_deadtime_late.py
 
+# Edge detectors after a sample reset
+# The testbench raises pps_in and test_mbist_en around sample resets of the minimum length and
+# reads from the events' time stamps and PPS flags, STATUS and the MBIST outputs which rising
+# edges count.
+.PHONY: reset-edge-sim reset-edge-check
+RESET_EDGE := $(BUILD)/reset_edge
+
+reset-edge-sim:
+	scripts/reset_edge_sim --out $(RESET_EDGE)/rtl --jobs $(THREADS)
+
+# The test must pass on rtl/ and fail on a copy with the edge detectors as they were before their mend.
+reset-edge-check:
+	OUT=$(RESET_EDGE) JOBS=$(THREADS) tests/cases/reset_edge/run.sh
+
+# Verilator lint
+# design.json's files are linted with the kit's SRAM models and the bench's clock gate model. A
+# SYNCASYNCNET report fails the lint, and so does a lint_off or lint_on pragma for it in rtl/.
+.PHONY: lint lint-check
+LINT := $(BUILD)/lint
+
+lint:
+	scripts/lint --out $(LINT)/rtl
+
+# The lint must pass on rtl/ and fail on the bridge before its mend, with and without its waiver,
+# on a waiver added to rtl/, on a syntax error and on a tool that reports nothing.
+lint-check:
+	OUT=$(LINT) tests/cases/lint/run.sh
+
+# Write the before-mend patches again from the mends' commits
+.PHONY: mend-patches
+mend-patches:
+	scripts/before_mend_patch "Edge detectors of pps_in and test_mbist_en" tests/cases/reset_edge/before_mend.patch
+	scripts/before_mend_patch "APB bridge: the sample reset state" tests/cases/lint/before_mend.patch
+
 # Continuous integration
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory config-write-check
+	$(MAKE) --no-print-directory reset-edge-check
+	$(MAKE) --no-print-directory lint
+	$(MAKE) --no-print-directory lint-check
 	$(MAKE) --no-print-directory eco-cones-check
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
