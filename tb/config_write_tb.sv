@@ -8,20 +8,8 @@ module config_write_tb;
   localparam int MAX_PAIRS = 32768;
   localparam int MAX_WRITES = 64;
   localparam int TAIL_PAIRS = 64;
-  localparam int TRACED_WORDS = 2050;
   localparam int DRAIN_LIMIT = 400000;
   localparam int PROGRESS_PAIRS = 1000;
-
-  // The bridge takes apb_sel at the rising apb_clk edge after the setup phase starts, and the
-  // request then passes two synchronizer stages, so the registers load at the third sample edge
-  // after that apb_clk edge.
-  localparam longint APB_PERIOD_PS = 20000;
-  localparam longint APB_SETUP_PS = 10000;
-  localparam int ACCESS_EDGES = 3;
-
-  // Both clocks have edges on the picosecond grid and drift by a few picoseconds every 100 ns, so an
-  // APB edge this close to a sample edge is never used for a write.
-  localparam longint RACE_PS = 300;
 
   // Resets and reader
   logic sample_rst_n = 1'b1;
@@ -30,40 +18,8 @@ module config_write_tb;
 
   `include "tb/radio_trigger_harness.svh"
 
-  // Reporting
-  int error_count = 0;
-  int log_file = 0;
-  int driven_file = 0;
-
-  task automatic note(input string message);
-    $display("[%0t] config_write: %s", $time, message);
-  endtask
-
-  task automatic fail(input string message);
-    error_count++;
-    $display("[%0t] config_write: BENCH FAIL %s", $time, message);
-  endtask
-
-  // Take $realtime at the caller, since inside a function it reads whole nanoseconds
-  function automatic longint picoseconds(input real nanoseconds);
-    return longint'(nanoseconds * 1000.0);
-  endfunction
-
-  // Clock edges
-  longint edge_count = 0;
-  longint rise_ps = 0;
-  longint period_ps = 0;
-  longint apb_fall_ps = 0;
-
-  always @(posedge sample_clk) begin
-    if (rise_ps != 0) period_ps = picoseconds($realtime) - rise_ps;
-    rise_ps = picoseconds($realtime);
-    edge_count <= edge_count + 1;
-  end
-
-  always @(negedge apb_clk) begin
-    apb_fall_ps = picoseconds($realtime);
-  end
+  localparam string BENCH = "config_write";
+  `include "tb/directed_bench.svh"
 
   // Run inputs
   string run_dir = "";
@@ -74,42 +30,18 @@ module config_write_tb;
   int pairs = 0;
   int writes = 0;
 
-  function automatic bit readable(input string path);
-    int handle;
-    handle = $fopen(path, "r");
-    if (handle == 0) return 0;
-    $fclose(handle);
-    return 1;
-  endfunction
-
-  // Stop at a bad input
-  // A Verilator run ends at $finish only once the process waits, so each caller returns after it.
-  task automatic stop(input string message);
-    fail(message);
-    $display("config_write: BENCH FAIL");
-    $finish;
-  endtask
-
   task automatic load_run(output bit loaded);
+    find_run(loaded);
+    if (!loaded) return;
     loaded = 0;
-    if (!$value$plusargs("run=%s", run_dir)) begin
-      stop("no +run=DIR given");
-      return;
-    end
 
     // Mark every word, since a short file leaves the rest as it was and Verilator has no X
     foreach (run_config[i]) run_config[i] = '1;
     foreach (schedule[i]) schedule[i] = '1;
-    foreach (files[i]) begin
-      if (!readable({run_dir, "/", files[i]})) begin
-        stop($sformatf("cannot open %s/%s", run_dir, files[i]));
-        return;
-      end
-    end
     $readmemh({run_dir, "/config.hex"}, run_config);
     if (run_config[12] == '1 || run_config[10] == 0 || run_config[10] > MAX_PAIRS - TAIL_PAIRS
         || run_config[11] == 0 || run_config[11] > MAX_WRITES) begin
-      stop("config.hex does not give the pair and write counts within the bench limits");
+      give_up("config.hex does not give the pair and write counts within the bench limits");
       return;
     end
     pairs = int'(run_config[10]);
@@ -118,14 +50,14 @@ module config_write_tb;
     $readmemh({run_dir, "/schedule.hex"}, schedule, 0, 4 * writes - 1);
     for (int i = 0; i < writes; i++) begin
       if (schedule[4 * i] >= MAX_PAIRS || schedule[4 * i + 1] >= MAX_PAIRS || schedule[4 * i + 2] > 32'hFFF) begin
-        stop($sformatf("schedule.hex has no entry for write %0d", i));
+        give_up($sformatf("schedule.hex has no entry for write %0d", i));
         return;
       end
     end
     log_file = $fopen({run_dir, "/bench.txt"}, "w");
     driven_file = $fopen({run_dir, "/driven.hex"}, "w");
     if (log_file == 0 || driven_file == 0) begin
-      stop($sformatf("cannot write into %s", run_dir));
+      give_up($sformatf("cannot write into %s", run_dir));
       return;
     end
     note($sformatf("%0d pairs and %0d writes from %s", pairs, writes, run_dir));
@@ -232,17 +164,10 @@ module config_write_tb;
     end
   end
 
-  // Readout state
-  int trigger_count = 0;
-  int events_read = 0;
-  int traced_read = 0;
-  int word_index = 0;
-  int event_words = 2;
-  logic [31:0] event_stamp;
-
   // Sample side: probes and monitors first, then the next pair
   always @(negedge sample_clk) begin
     logic [47:0] word;
+    bit ended;
 
     // Write strobe of the register file, before any gate's own enable
     // A strobe seen now loads the registers at the next edge, the pair the write arrives with.
@@ -273,25 +198,7 @@ module config_write_tb;
     end
 
     // Readout words, taken at the next edge since readout_ready stays high
-    if (readout_valid) begin
-      if (word_index == 0) begin
-        event_stamp = readout_data;
-        if (readout_last) fail("readout_last on header word 0");
-        word_index = 1;
-      end else begin
-        if (word_index == 1) begin
-          event_words = readout_data[12] ? TRACED_WORDS : 2;
-          $fdisplay(log_file, "EVENT %08h %08h", event_stamp, readout_data);
-          events_read++;
-          if (readout_data[12]) traced_read++;
-        end
-        if (word_index >= 2) $fdisplay(log_file, "TRACE %08h", readout_data);
-        if (readout_last != (word_index == event_words - 1)) begin
-          fail($sformatf("readout_last %0d on word %0d of %0d", readout_last, word_index, event_words));
-        end
-        word_index = (word_index == event_words - 1) ? 0 : word_index + 1;
-      end
-    end
+    take_readout_word(ended);
 
     // Next pair
     word = '0;
@@ -317,15 +224,13 @@ module config_write_tb;
   // Watchdog
   initial begin
     #5_000_000;
-    stop("watchdog expired");
+    give_up("watchdog expired");
   end
 
   // Run
   initial begin
     logic [31:0] lost;
     logic [31:0] status;
-    int quiet;
-    int waited;
     bit loaded;
     load_run(loaded);
     if (!loaded) begin
@@ -333,26 +238,8 @@ module config_write_tb;
       $finish;
     end
 
-    // Reset both domains
-    @(negedge apb_clk);
-    sample_rst_n = 1'b0;
-    apb_rst_n = 1'b0;
-    #200;
-    sample_rst_n = 1'b1;
-    apb_rst_n = 1'b1;
-    repeat (20) @(negedge sample_clk);
-
     // Configure, then start at the pair that gets time stamp 0
-    apb_write_register(REG_DELAY, run_config[0]);
-    apb_write_register(REG_MU, run_config[1]);
-    apb_write_register(REG_SETTLE, run_config[2]);
-    apb_write_register(REG_PFLOOR, run_config[3]);
-    apb_write_register(REG_MFLOOR, run_config[4]);
-    apb_write_register(REG_THRESH, run_config[5]);
-    apb_write_register(REG_WINDOW, run_config[6]);
-    apb_write_register(REG_DEADTIME, run_config[7]);
-    apb_write_register(REG_PRETRIG, run_config[8]);
-    apb_write_register(REG_CTRL, run_config[9] | CTRL_ENABLE | CTRL_SYNC_START);
+    reset_and_configure(run_config[9] | CTRL_ENABLE | CTRL_SYNC_START);
     repeat (4) @(negedge sample_clk);
     pps_in = 1'b1;
     m0 = edge_count + 3;
@@ -364,15 +251,7 @@ module config_write_tb;
 
     // Stream, then drain the readout
     wait (streamed);
-    quiet = 0;
-    waited = 0;
-    while (quiet < 32 && waited < DRAIN_LIMIT) begin
-      @(negedge sample_clk);
-      waited++;
-      if (events_read == trigger_count && word_index == 0 && !readout_valid) quiet++;
-      else quiet = 0;
-    end
-    if (quiet < 32) fail($sformatf("readout did not drain: %0d of %0d events read", events_read, trigger_count));
+    drain_readout(DRAIN_LIMIT);
     if (arrived != writes) fail($sformatf("%0d of %0d writes arrived", arrived, writes));
 
     // Lost triggers and status
