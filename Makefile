@@ -400,6 +400,16 @@ config-write-check:
 config-write-patches:
 	tests/cases/config_write/make_deadtime_late.py
 
+# Stopping the path
+# The testbench clears CTRL.ENABLE at planned edges around crossings, a post-trigger trace and a
+# full queue, and compares trig_out, every event, LOST, NOISE and the coefficients of lane A with the
+# model under the rules of Start and stop in the interface specification.
+.PHONY: stop-sim
+STOP := $(BUILD)/stop
+
+stop-sim:
+	scripts/stop_sim --out $(STOP)/rtl --jobs $(THREADS)
+
 # Continuous integration
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
