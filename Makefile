@@ -404,16 +404,21 @@ config-write-patches:
 # The testbench clears CTRL.ENABLE at planned edges around crossings, a post-trigger trace and a
 # full queue, and compares trig_out, every event, LOST, NOISE and the coefficients of lane A with the
 # model under the rules of Start and stop in the interface specification.
-.PHONY: stop-sim
+.PHONY: stop-sim stop-check
 STOP := $(BUILD)/stop
 
 stop-sim:
 	scripts/stop_sim --out $(STOP)/rtl --jobs $(THREADS)
 
+# The test must also fail on a copy of rtl/ with tests/cases/stop/before_mend.patch applied
+stop-check:
+	OUT=$(STOP) JOBS=$(THREADS) tests/cases/stop/run.sh
+
 # Continuous integration
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory config-write-check
+	$(MAKE) --no-print-directory stop-check
 	$(MAKE) --no-print-directory eco-cones-check
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan

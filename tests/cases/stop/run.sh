@@ -1,0 +1,61 @@
+#!/bin/bash
+# Stop test on rtl/ and on the RTL before the mend
+# before_mend.patch restores the stop of the RTL before commit a6d14ef ("Stop at the first pair
+# captured after ENABLE is cleared ..."). It was written with
+#   git diff a6d14ef a6d14ef^ -- rtl/ > tests/cases/stop/before_mend.patch
+
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+cases=tests/cases/stop
+out=${OUT:-build/radio_trigger/stop}
+jobs=${JOBS:-2}
+mkdir -p "$out"
+failed=0
+
+check() {
+  echo "stop-check: $1: $2"
+  [ "$2" = "as expected" ] || failed=1
+}
+
+# Show how a run ended
+summary() {
+  grep -E "MISMATCH" "$1" | sed 's/^/  /' | head -12
+  grep -E "^stop: cases: |^stop: [0-9]+ passed, [0-9]+ failed" "$1" | sed 's/^/  /'
+}
+
+# Pass on rtl/
+echo "stop-check: running the test on rtl/ ..."
+scripts/stop_sim --out "$out/rtl" --jobs "$jobs" > "$out/rtl.log" 2>&1
+status=$?
+summary "$out/rtl.log"
+if [ $status -eq 0 ] && grep -qE "^stop: [0-9]+ passed, 0 failed" "$out/rtl.log"; then
+  check "rtl/ passes" "as expected"
+else
+  check "rtl/ passes" "it does not (exit $status, see $out/rtl.log)"
+fi
+
+# Fail on the RTL before the mend
+copy="$out/before_mend"
+rm -rf "$copy/rtl"
+mkdir -p "$copy"
+cp -r rtl "$copy/"
+if ! patch -p1 -s -d "$copy" < "$cases/before_mend.patch"; then
+  check "before_mend fails" "the patch does not apply"
+else
+  echo "stop-check: running the test on rtl/ with $cases/before_mend.patch ..."
+  scripts/stop_sim --root "$copy" --out "$copy" --jobs "$jobs" > "$copy/test.log" 2>&1
+  status=$?
+  summary "$copy/test.log"
+
+  # A build or bench fault is no proof, only cases that ran and failed their comparison are
+  faults=$(grep -cE "^stop: [^ ]+: FAIL, (the stimulus|the simulation)" "$copy/test.log")
+  compared=$(grep -cE "^stop: [^ ]+: FAIL, the comparison failed" "$copy/test.log")
+  if [ $status -ne 0 ] && [ "$faults" -eq 0 ] && [ "$compared" -gt 0 ]; then
+    check "before_mend fails" "as expected"
+  else
+    check "before_mend fails" "it does not (exit $status, $compared failed comparisons, $faults faults, see $copy/test.log)"
+  fi
+fi
+
+[ $failed -eq 0 ] && echo "stop-check: PASS" || echo "stop-check: FAIL"
+exit $failed
