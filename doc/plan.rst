@@ -278,6 +278,42 @@ t - 5, since the coincidence stage read both directly (Pipeline). With the copie
 it reads 557 ``trig_out`` pulses against 557 in the model and passes, and each of the three
 copies fails.
 
+Stopping the path
+-----------------
+
+``make stop-sim`` clears CTRL.ENABLE while crossings arrive and compares what follows with the
+reference model under the rules of Start and stop in the interface specification. Every case starts
+at pair 241 from a 1PPS edge at edge 239, with both lanes quiet (noise of about 3 LSB), SETTLE 0
+and MFLOOR 6,000,000. There are 16 cases. The clear arrives at each edge from 319 to 327 around a
+coincident crossing at pair 321, and twice it also sets CTRL.ADAPT while lane A carries noise. One
+clear falls during a post-trigger trace. Three cases set ENABLE again at s + 5, s + 6 and s + 7,
+where s is the stop pair of the clear, after SETTLE, PRETRIG and MFLOOR were written. One case
+clears ENABLE while the queue is full and triggers are lost. The testbench chooses the 1PPS edge so
+that every write that needs an exact edge has an APB edge landing on it, and reads each arrival
+from the register file's write strobe. The check compares ``trig_out``, every event header and
+trace, LOST, NOISE_A, NOISE_B and the COEF registers of lane A, read 100 pairs after the stop and
+again once the readout has drained. A case whose reads would not change if the lanes took one pair
+more or less, or if adaptation started or ended one pair off, fails when its stimulus is written.
+The run takes about 20 s in Verilator after a build of about 45 s.
+
+The test does not cover a stop by an MBIST run, a start from a 1PPS edge after a stop, a change of
+DELAY or PFLOOR across a start, SETTLE above 0 at the first start, the coefficients of lane B, or
+the edge at which STATUS.RUNNING falls, which only the cases at s + 5 and s + 6 bound. With the
+queue full, the pairs that found room are taken from the events read, because the readout takes
+events out of the queue before it sends them (261 triggers became events before the first word was
+taken) and no figure for that is specified. Only the 256 events before the first loss and the LOST
+count of every later decision are checked there.
+
+``make stop-check`` runs the test on rtl/ and on a copy with tests/cases/stop/before_mend.patch,
+which restores the stop of the RTL before the mend, and passes only if rtl/ passes and the copy
+fails. It is part of ``make ci``. The copy fails all 16 cases. The trigger at pair 321 is dropped
+for clears at edges 321 to 326, six lost triggers go uncounted (LOST 34 against 40), NOISE differs
+in every case and the coefficients in the three cases that adapt. On rtl/ the case at s + 6 fails,
+so the check fails too. At a start from a write that arrives at s + 6, run_control keeps the
+PRETRIG of the run before (300 instead of 100), because its copy of PRETRIG follows the register
+only in a clock that neither runs nor starts, and RUNNING falls in the clock of that start. The
+trigger at pair 980 is then untraced. With the write at s + 7 it is traced.
+
 Floorplan
 ---------
 
