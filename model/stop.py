@@ -250,7 +250,7 @@ def synthesize(case, seed):
 # Expected behaviour under the stop rules
 
 class Banks:
-    """Trace banks as the Trace banks section gives them."""
+    """Trace banks under the rules of the interface specification, section Trace banks."""
 
     def __init__(self, pretrig):
         self.pretrig = pretrig
