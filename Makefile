@@ -433,6 +433,19 @@ lint-check:
 mend-patches:
 	scripts/before_mend_patch "Edge detectors of pps_in and test_mbist_en" tests/cases/reset_edge/before_mend.patch
 	scripts/before_mend_patch "APB bridge: the sample reset state" tests/cases/lint/before_mend.patch
+# Stopping the path
+# The testbench clears CTRL.ENABLE at planned edges around crossings, a post-trigger trace and a
+# full queue, and compares trig_out, every event, LOST, NOISE and the coefficients of lane A with the
+# model under the rules of Start and stop in the interface specification.
+.PHONY: stop-sim stop-check
+STOP := $(BUILD)/stop
+
+stop-sim:
+	scripts/stop_sim --out $(STOP)/rtl --jobs $(THREADS)
+
+# The test must also fail on a copy of rtl/ with tests/cases/stop/before_mend.patch applied
+stop-check:
+	OUT=$(STOP) JOBS=$(THREADS) tests/cases/stop/run.sh
 
 # Continuous integration
 ci:
@@ -441,6 +454,7 @@ ci:
 	$(MAKE) --no-print-directory reset-edge-check
 	$(MAKE) --no-print-directory lint
 	$(MAKE) --no-print-directory lint-check
+	$(MAKE) --no-print-directory stop-check
 	$(MAKE) --no-print-directory eco-cones-check
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan

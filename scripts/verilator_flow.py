@@ -77,10 +77,10 @@ class Flow:
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN",
                    "-Wno-TIMESCALEMOD", f"-I{REPO}", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0", "-j", str(jobs),
                    "--Mdir", folder, *bench, *rtl, *models]
-        harness = os.path.join(REPO, "tb", "radio_trigger_harness.svh")
-        self.exist(bench + [harness])
+        headers = [os.path.join(REPO, "tb", name) for name in ("radio_trigger_harness.svh", "directed_bench.svh")]
+        self.exist(bench + headers)
         digest = hashlib.sha256(" ".join(command).encode())
-        for path in rtl + models + bench + [harness]:
+        for path in rtl + models + bench + headers:
             with open(path, "rb") as file:
                 digest.update(file.read())
         stamp = os.path.join(folder, "inputs.sha256")
