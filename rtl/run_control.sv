@@ -58,12 +58,13 @@ module run_control (
   end
 
   // Hold delay and pre-trigger length while running
-  // The copies follow the registers while stopped, so the lanes see the start value in the clock before m0.
+  // The copies follow the registers while stopped and in the clock of a stop, so the lanes see the
+  // start value in the clock before m0, also when ENABLE arrives at the edge at which the path stops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay   <= 10'd16;
       pretrig <= 9'd256;
-    end else if (!running && !start) begin
+    end else if (!run) begin
       delay   <= cfg_delay;
       pretrig <= cfg_pretrig;
     end
