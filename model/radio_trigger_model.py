@@ -81,9 +81,12 @@ class Config:
 
 # Writes while the path runs
 
-# Fields that a write changes while the path runs. DELAY, SETTLE, PFLOOR, MFLOOR and PRETRIG act
-# only at a start.
+# Fields that a write changes while the path runs
 RUNNING_FIELDS = ("mu", "thresh", "window", "deadtime", "adapt", "trig_en")
+
+# Fields that the path copies at the start. A write to one of them while the path runs changes the
+# register only, and its value acts from the next start.
+START_FIELDS = ("delay", "settle", "pfloor", "mfloor", "pretrig")
 
 
 @dataclass(frozen=True)
@@ -95,19 +98,29 @@ class Write:
 
 
 class Settings:
-    """Step the stored configuration through a schedule of writes, one pair at a time."""
+    """Step the stored configuration through a schedule of writes, one pair at a time.
 
-    def __init__(self, config, schedule):
+    The run starts at pair 0, so the fields in held keep their values from config. A check that
+    asks what a write would have done if it acted at once passes fewer held fields."""
+
+    def __init__(self, config, schedule, held=START_FIELDS):
         for write in schedule or ():
-            if write.name not in RUNNING_FIELDS:
-                raise ValueError(f"{write.name} cannot change while the path runs")
-        self.current = config.stored()
+            if write.name not in RUNNING_FIELDS + START_FIELDS:
+                raise ValueError(f"{write.name} is not a register field")
+        self.start = config.stored()
+        self.registers = self.start
+        self.current = self.start
+        self.held = held
         self.writes = deque(sorted(schedule or (), key=lambda write: write.pair))
 
     def at(self, pair):
+        changed = False
         while self.writes and self.writes[0].pair <= pair:
             write = self.writes.popleft()
-            self.current = replace(self.current, **{write.name: write.value}).stored()
+            self.registers = replace(self.registers, **{write.name: write.value}).stored()
+            changed = True
+        if changed:
+            self.current = replace(self.registers, **{name: getattr(self.start, name) for name in self.held})
         return self.current
 
 
@@ -124,18 +137,17 @@ class Lane:
     gradient_peak: int = 0
 
 
-def run_lane(samples, config, corrupt=None, schedule=None):
+def run_lane(samples, config, corrupt=None, schedule=None, held=START_FIELDS):
     """Run one lane from the start pair. samples[n - n0] is x[n]."""
     config = config.stored()
-    settings = Settings(config, schedule)
+    settings = Settings(config, schedule, held)
     order = config.order
-    delay = config.delay
     count = len(samples) - len(samples) % 2
     lane = Lane()
 
     # Delayed stream with P leading zeros, so taps[n + P] is y[n]
-    taps = [0] * (order + delay) + list(samples[:max(count - delay, 0)])
-    taps += [0] * (count + order - len(taps))
+    # Each pair appends its own two samples, delayed by the D in force at that pair.
+    taps = [0] * order
 
     weights = [0] * order
     pending = deque([None, None, None])
@@ -149,6 +161,8 @@ def run_lane(samples, config, corrupt=None, schedule=None):
         x0 = samples[n]
         x1 = samples[n + 1]
         pair_config = settings.at(j)
+        for m in (n, n + 1):
+            taps.append(samples[m - pair_config.delay] if m >= pair_config.delay else 0)
         lane.power.append(power)
         lane.mean.append(mean)
         lane.weights.append(tuple(weights))
@@ -223,8 +237,8 @@ class Trigger:
         return self.pair | (self.odd << 20) | (self.peak << 32)
 
 
-def coincide(lane_a, lane_b, config, schedule=None):
-    settings = Settings(config, schedule)
+def coincide(lane_a, lane_b, config, schedule=None, held=START_FIELDS):
+    settings = Settings(config, schedule, held)
     last_a = -(1 << 30)
     last_b = -(1 << 30)
     quiet_until = -1
@@ -262,10 +276,10 @@ class Run:
     triggers: list
 
 
-def run(samples_a, samples_b, config, corrupt=None, schedule=None):
-    lane_a = run_lane(samples_a, config, corrupt, schedule)
-    lane_b = run_lane(samples_b, config, schedule=schedule)
-    triggers = coincide(lane_a, lane_b, config, schedule)
+def run(samples_a, samples_b, config, corrupt=None, schedule=None, held=START_FIELDS):
+    lane_a = run_lane(samples_a, config, corrupt, schedule, held)
+    lane_b = run_lane(samples_b, config, schedule=schedule, held=held)
+    triggers = coincide(lane_a, lane_b, config, schedule, held)
     return Run(config.stored(), list(samples_a), list(samples_b), lane_a, lane_b, triggers)
 
 
@@ -306,6 +320,77 @@ def event_words(result, trigger, traced, bank, pps, lost):
     if traced:
         words += trace_words(result, trigger.pair)
     return words
+
+
+# Trace banks
+
+@dataclass(frozen=True)
+class Capture:
+    """What the trace banks do with one trigger: no trace, or the bank and the first pair of its trace."""
+    traced: bool
+    bank: int = 0
+    first: int = None
+
+
+@dataclass
+class Banks:
+    captures: list
+    starts: list
+
+
+def trace_banks(result, taken=None, schedule=None, held=START_FIELDS):
+    """Apply the rules of the trace banks to every trigger of a run in which no trigger is lost.
+
+    Return the capture of each trigger and the (pair, bank) at which each recording starts. taken
+    maps the pair of each traced event to the edge L at which its last word is taken, the one
+    figure that the readout leaves open. Without it an event's first word comes 13 clocks after its
+    push and after the last pair of its trace, the latest that the readout allows, or one clock
+    after the previous event's last word, with readout_ready held high."""
+    settings = Settings(result.config, schedule, held)
+    fired = {trigger.pair for trigger in result.triggers}
+    pairs = len(result.samples_a) // 2
+    state = ["free", "free"]
+    releases = []
+    started = None
+    post_last = None
+    readout = 0
+    captures = []
+    starts = []
+    for j in range(pairs):
+        pretrig = settings.at(j).pretrig
+
+        # Free the banks whose last word was taken
+        for release in [release for release in releases if release[0] <= j]:
+            state[release[1]] = "free"
+            releases.remove(release)
+
+        # Start recording in bank 0 if it is free, else in bank 1
+        if "recording" not in state and "free" in state:
+            state[state.index("free")] = "recording"
+            started = j
+            starts.append((j, state.index("recording")))
+        recording = state.index("recording") if "recording" in state else None
+
+        # Take the trigger if the recording bank holds PRETRIG pairs before it
+        if j in fired:
+            if recording is not None and post_last is None and j - started >= pretrig:
+                captures.append(Capture(True, recording, j - pretrig))
+                post_last = j - pretrig + TRACE_PAIRS - 1
+                sent = max(j + 6 + 13, readout + 1, post_last + 13) + 4 * TRACE_PAIRS + 1
+                if taken is not None:
+                    sent = taken.get(j)
+                if sent is not None:
+                    releases.append((sent - 5, recording))
+                    readout = sent
+            else:
+                captures.append(Capture(False))
+                readout = max(j + 6 + 13, readout + 1) + 1
+
+        # Freeze after the last pair of the trace
+        if post_last == j:
+            state[recording] = "frozen"
+            post_last = None
+    return Banks(captures, starts)
 
 
 # Self-test stimulus
