@@ -647,8 +647,8 @@ def read_bench(folder):
     path = os.path.join(folder, "bench.txt")
     if not os.path.exists(path):
         raise SystemExit(f"config-write: FAIL: {path} does not exist, the simulation did not run")
-    log = {"writes": [], "triggers": [], "events": [], "traces": [], "lost": None, "done": False, "m0": None,
-           "errors": 0}
+    log = {"writes": [], "triggers": [], "events": [], "traces": [], "taken": [], "lost": None, "done": False,
+           "m0": None, "errors": 0}
     with open(path) as file:
         for number, line in enumerate(file, 1):
             words = line.split()
@@ -668,6 +668,8 @@ def read_bench(folder):
                     log["traces"].append([])
                 elif words[0] == "TRACE":
                     log["traces"][-1].append(int(words[1], 16))
+                elif words[0] == "LAST":
+                    log["taken"].append(int(words[1]))
                 elif words[0] == "LOST":
                     log["lost"] = int(words[1], 16)
                 elif words[0] == "ERRORS":
@@ -719,8 +721,17 @@ def command_check(arguments):
     print(f"config-write: model of {len(log['driven'])} pairs, writes acting from pair t+{LATENCY} after their "
           f"arrival t" + "".join(f", {field} from t{LATENCY + offset:+d}" for field, offset in latency.items()),
           flush=True)
-    result = model.run(samples_a, samples_b, config, schedule=schedule_of(writes, arrivals, latency=latency))
+    schedule = schedule_of(writes, arrivals, latency=latency)
+    result = model.run(samples_a, samples_b, config, schedule=schedule)
     traces = {stamp >> 1: words for (stamp, info), words in zip(log["events"], log["traces"]) if (info >> 12) & 1}
+
+    # Trace banks freed at the edges that took the last words
+    if len(log["taken"]) != len(log["events"]):
+        failed(f"{len(log['taken'])} last words taken for {len(log['events'])} events read")
+    taken = {stamp >> 1: pair for (stamp, info), pair in zip(log["events"], log["taken"]) if (info >> 12) & 1}
+    captures = model.trace_banks(result, taken, schedule).captures
+    headers = {trigger.pair: model.header_words(trigger, capture.traced, capture.bank, True, False)
+               for trigger, capture in zip(result.triggers, captures)}
     rows, crossings = analyse(writes, arrivals, result, config, latency, sorted(traces))
     if [trigger.pair for trigger in crossings.triggers(schedule_of(writes, arrivals, latency=latency))] != \
             [trigger.pair for trigger in result.triggers]:
@@ -785,14 +796,17 @@ def command_check(arguments):
     by_pair = {trigger.pair: trigger for trigger in result.triggers}
     wrong = 0
     for stamp, info in events:
-        trigger = by_pair.get(stamp >> 1)
-        if trigger is None:
+        wanted = headers.get(stamp >> 1)
+        if wanted is None:
             continue
-        if trigger.stamp() != stamp or trigger.peak != info & 0xFFF or (info >> 14) & 0x3FFFF != 1:
+        if wanted != [stamp, info]:
             if wrong < 5:
                 failed(f"event at pair {stamp >> 1}: stamp {stamp:#010x} header {info:#010x}, expected stamp "
-                       f"{trigger.stamp():#010x}, PEAK {trigger.peak}, PPS set and LOST clear")
+                       f"{wanted[0]:#010x} header {wanted[1]:#010x} (PEAK {wanted[1] & 0xFFF}, TRACED "
+                       f"{(wanted[1] >> 12) & 1}, BANK {(wanted[1] >> 13) & 1}, PPS set and LOST clear)")
             wrong += 1
+    if wrong > 5:
+        failed(f"{wrong} event headers differ from the model in all")
     if log["lost"] != 0:
         failed(f"LOST reads {log['lost']}, so the queue dropped triggers")
 
@@ -814,7 +828,8 @@ def command_check(arguments):
     if len(phases) < 3:
         failed(f"the writes met only {len(phases)} phases of the sample clock")
     print(f"config-write: {len(writes)} writes, {len(observed)} trig_out pulses against {len(expected)} in the model, "
-          f"{len(events)} events read ({len(traces)} traced and compared), APB edges at {len(phases)} phases of the "
+          f"{len(events)} events read ({len(traces)} traced and compared, headers against the trace banks), "
+          f"APB edges at {len(phases)} phases of the "
           f"sample clock, "
           f"checked in {time.time() - started:.1f} s", flush=True)
     print(f"config-write: {'FAIL' if failures else 'PASS'}", flush=True)

@@ -289,6 +289,9 @@ module config_write_tb;
         if (readout_last != (word_index == event_words - 1)) begin
           fail($sformatf("readout_last %0d on word %0d of %0d", readout_last, word_index, event_words));
         end
+
+        // Log the edge that takes the last word, which frees a traced event's bank
+        if (word_index == event_words - 1) $fdisplay(log_file, "LAST %0d", edge_count + 1 - m0);
         word_index = (word_index == event_words - 1) ? 0 : word_index + 1;
       end
     end
