@@ -380,7 +380,8 @@ model:
 # Register writes while the path runs
 # The testbench writes THRESH, WINDOW, DEADTIME, CTRL and MU while crossings arrive, and every
 # trigger, event header and traced word is compared with the model, in which each write acts from
-# the pair after the one it arrives with.
+# the pair after the one it arrives with. DELAY and PRETRIG are written too, and the model keeps
+# their values from the start.
 # CONFIG_WRITE_ARGS go to the test, for example --acts-from window=-4 to expect WINDOW from pair
 # t-4 after its arrival t.
 .PHONY: config-write-sim config-write-check config-write-patches

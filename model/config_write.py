@@ -21,8 +21,11 @@ REGISTERS = {
     "THRESH": (0x01C, ("thresh",)),
     "WINDOW": (0x020, ("window",)),
     "DEADTIME": (0x024, ("deadtime",)),
+    "DELAY": (0x008, ("delay",)),
+    "PRETRIG": (0x028, ("pretrig",)),
 }
 FIELDS = ("mu", "thresh", "window", "deadtime", "adapt", "trig_en")
+HELD = ("DELAY", "PRETRIG")
 
 NOISE_RMS = 150
 SETTLE = 64
@@ -43,6 +46,12 @@ BACKGROUND = 0.25
 LATENCY = 1
 SPAN = 60
 SEARCH = range(-10, 7)
+HELD_FIRST = 50
+HELD_SPACING = 150
+HELD_MARGIN = 90
+PROBE_GAP = 40
+SHOWN = 0.5
+SEND_PAIRS = 13 + 2 + 4 * 512
 
 
 def base_config():
@@ -63,6 +72,10 @@ class Entry:
         if self.name == "CTRL":
             return {"adapt": bool(self.value & 0x4), "trig_en": bool(self.value & 0x8)}
         return {REGISTERS[self.name][1][0]: self.value}
+
+    @property
+    def held(self):
+        return self.name in HELD
 
     def field(self):
         """The field whose timing the probe shows."""
@@ -89,7 +102,8 @@ def read_writes(path):
             except ValueError:
                 raise SystemExit(f"config-write: FAIL: {where}: '{words[1]}' is not a number")
             sides = [word for word in words[2:] if word != "follow"]
-            adapting = bool(writes and writes[-1].adapting or words[0] == "CTRL" and value & 0x4)
+            adapting = words[0] not in HELD and bool(writes and writes[-1].adapting
+                                                     or words[0] == "CTRL" and value & 0x4)
             entry = Entry(words[0], value, "follow" in words[2:], sides[0] if sides else None, adapting)
 
             # Keep the path running
@@ -105,6 +119,15 @@ def read_writes(path):
                              or entry.name == "CTRL" and not value & 0x8):
                 raise SystemExit(f"config-write: FAIL: {where}: after ADAPT is set only MU and CTRL writes with "
                                  f"TRIG_EN set may follow, each in its own place")
+
+            # Keep DELAY and PRETRIG to the end, after adaptation
+            # A DELAY write can only show in the residuals once the coefficients are away from 0.
+            if entry.held and (entry.follow or not any(write.adapting for write in writes)):
+                raise SystemExit(f"config-write: FAIL: {where}: DELAY and PRETRIG writes follow the adaptation "
+                                 f"stretch, each in its own place")
+            if writes and writes[-1].held and not entry.held:
+                raise SystemExit(f"config-write: FAIL: {where}: only DELAY and PRETRIG writes may follow a DELAY "
+                                 f"or PRETRIG write")
             if entry.side and entry.name != "DEADTIME" or len(sides) > 1:
                 raise SystemExit(f"config-write: FAIL: {where}: before or after is given once, for DEADTIME only")
             if entry.follow and not writes:
@@ -263,8 +286,10 @@ def noise(generator, count, rms):
 
 
 # Set each amplitude from the lane's mean at its pair
-def synthesize(plan, config, generator):
-    background = [noise(generator, plan.count, NOISE_RMS) for _ in (0, 1)]
+# Each lane draws its noise from its own generator, so that a longer run keeps the samples of a
+# shorter one.
+def synthesize(plan, config, generator, seed):
+    background = [noise(random.Random(f"{seed} {lane}"), plan.count, NOISE_RMS) for lane in (0, 1)]
     lanes = [Envelope(config.mfloor), Envelope(config.mfloor)]
     samples = [[], []]
     for j in range(plan.count // 2):
@@ -302,6 +327,32 @@ def groups_of(writes):
 
 
 def generate(writes, seed, latency=None):
+    """Lay the run, then lay it again with the second trace where the trace banks have a bank
+    recording for it.
+
+    The readout can still hold the other bank's trace when the adaptation event's bank freezes,
+    so the bank for the second trace starts recording only when the readout frees it. Each lane
+    keeps its samples when the run grows, so the pairs before the second trace stay the same."""
+    recording = None
+    for _ in range(3):
+        config, arrivals, samples, planned = lay_run(writes, seed, latency, recording)
+        if len(planned) < 2:
+            break
+        pretrig = config.stored().pretrig
+        frozen = planned[0] - pretrig + model.TRACE_PAIRS
+        laid = planned[1] - pretrig - HELD_MARGIN
+        schedule = schedule_of(writes, arrivals, latency=latency)
+        result = model.run(samples[0], samples[1], config, schedule=schedule)
+        started = [pair for pair, _ in model.trace_banks(result, schedule=schedule).starts if pair >= frozen]
+        if not started or started[0] > laid:
+            raise ValueError(f"no bank starts recording for the second trace between pairs {frozen} and {laid}")
+        if started[0] == laid:
+            break
+        recording = started[0]
+    return config, arrivals, samples, planned
+
+
+def lay_run(writes, seed, latency, recording):
     config = base_config()
     generator = random.Random(seed)
     arrivals = []
@@ -317,20 +368,40 @@ def generate(writes, seed, latency=None):
     # Place the adaptation writes inside the trace of one event
     # The quiet stretch before it lets the readout send every earlier trace, so that a bank is free
     # and has recorded PRETRIG pairs when the event's trigger comes.
+    stored = config.stored()
     adapting = [index for index, entry in enumerate(writes) if entry.adapting]
     traced = None
     if adapting:
-        stored = config.stored()
         if len(adapting) == len(writes):
             raise ValueError("the list has no write before adaptation is set")
         traced = arrivals[adapting[0] - 1] + QUIET
         first = traced - ADAPT_SPACING * (len(adapting) - 1) // 2
         for k, index in enumerate(adapting):
             arrivals[index] = first + ADAPT_SPACING * k
-        if first < traced - stored.pretrig + 8 or arrivals[-1] > traced + model.TRACE_PAIRS - stored.pretrig - 8:
+        last = arrivals[adapting[-1]]
+        if first < traced - stored.pretrig + 8 or last > traced + model.TRACE_PAIRS - stored.pretrig - 8:
             raise ValueError(f"{len(adapting)} adaptation writes {ADAPT_SPACING} pairs apart do not fit into "
                              f"the trace of pair {traced}")
-    pairs = max(arrivals[-1], traced or 0) + TAIL_PAIRS
+
+    # Place the DELAY and PRETRIG writes inside the trace of a second event
+    # The event comes HELD_MARGIN pairs after its bank holds PRETRIG pairs. The first guess for
+    # the start of that bank leaves the readout time to send two more traces. A write that shortens
+    # PRETRIG also gets a probe trigger halfway between both lengths, which the bank takes only if
+    # the new length acts.
+    held = [index for index, entry in enumerate(writes) if entry.held]
+    held_event = None
+    probes = []
+    if held:
+        recording = recording or traced - stored.pretrig + model.TRACE_PAIRS + 2 * SEND_PAIRS
+        for k, index in enumerate(held):
+            arrivals[index] = recording + HELD_FIRST + HELD_SPACING * k
+        held_event = recording + stored.pretrig + HELD_MARGIN
+        for index in held:
+            shorter = replace(stored, **writes[index].fields()).stored().pretrig
+            probe = recording + (stored.pretrig + shorter) // 2
+            if writes[index].name == "PRETRIG" and shorter < stored.pretrig and probe >= arrivals[index] + PROBE_GAP:
+                probes.append(probe)
+    pairs = max(arrivals[-1], traced or 0, (held_event or 0) - stored.pretrig + model.TRACE_PAIRS) + TAIL_PAIRS
     plan = Plan(pairs)
 
     # Find where each group of probes ends
@@ -343,13 +414,23 @@ def generate(writes, seed, latency=None):
     lay_probes(plan, writes, arrivals, config, latency)
 
     # Keep the noise up while the predictor adapts, and trigger once in the middle
+    strongest = max(state.thresh for _, _, states in layout for state in states)
     if traced is not None:
         for lane in (0, 1):
             plan.burst(lane, 2 * (traced - 300), 2 * 600, ADAPT_NOISE, "noise")
-        coincidence_run(plan, traced, traced + 3, max(state.thresh for _, _, states in layout for state in states))
+        coincidence_run(plan, traced, traced + 3, strongest)
 
-    samples = synthesize(plan, config, generator)
-    return config, arrivals, samples, traced
+    # Keep the noise up over the second trace, so that the coefficients left by adaptation show
+    if held_event is not None:
+        for lane in (0, 1):
+            plan.burst(lane, 2 * (held_event - stored.pretrig), 2 * model.TRACE_PAIRS, ADAPT_NOISE, "noise")
+        for probe in probes:
+            coincidence_run(plan, probe, probe + 3, strongest)
+        coincidence_run(plan, held_event, held_event + 3, strongest)
+
+    samples = synthesize(plan, config, generator, seed)
+    planned = [pair for pair in (traced, held_event) if pair is not None]
+    return config, arrivals, samples, planned
 
 
 # Lay a probe around each planned arrival
@@ -357,7 +438,7 @@ def lay_probes(plan, writes, arrivals, config, latency):
     current = config.stored()
     layout = []
     for group in groups_of(writes):
-        if writes[group[0]].adapting:
+        if writes[group[0]].adapting or writes[group[0]].held:
             current = replace(current, **writes[group[0]].fields()).stored()
             continue
         states = [current]
@@ -482,9 +563,11 @@ def around(triggers, t):
 
 
 # Triggers around each write, and whether a write one pair early or late would show
-def analyse(writes, arrivals, result, config, latency=None, traced=()):
+def analyse(writes, arrivals, result, config, latency=None, traced=(), taken=None):
     crossings = Crossings(result, config)
     expected = result.triggers
+    schedule = schedule_of(writes, arrivals, latency=latency)
+    captures = model.trace_banks(result, taken, schedule).captures
     rows = []
     current = config.stored()
     for index, (entry, t) in enumerate(zip(writes, arrivals)):
@@ -509,8 +592,12 @@ def analyse(writes, arrivals, result, config, latency=None, traced=()):
             "early": None, "late": None,
         }
 
+        # Judge DELAY and PRETRIG by what they would change if they acted at once
+        if entry.held:
+            row.update(held_row(writes, arrivals, index, result, config, traced, schedule, captures, taken))
+
         # Judge an adaptation write by the trace that covers it, as it moves no trigger
-        if entry.adapting:
+        elif entry.adapting:
             row["event"] = covering(traced, t, config)
             if changed and row["event"] is not None:
                 base = outcome(result, t, row["event"])
@@ -524,6 +611,56 @@ def analyse(writes, arrivals, result, config, latency=None, traced=()):
         rows.append(row)
         current = after
     return rows, crossings
+
+
+# DELAY and PRETRIG
+
+def held_row(writes, arrivals, index, result, config, traced, schedule, captures, taken):
+    """Compare the run with one in which the write's field follows its register from t + 1 on.
+
+    A DELAY write is judged by the whitened words of the trace that covers the pairs up to the next
+    DELAY write, a PRETRIG write by the first event whose trace bank or window would change."""
+    entry = writes[index]
+    t = arrivals[index]
+    field = entry.field()
+    start = config.stored()
+    held = tuple(name for name in model.START_FIELDS if name != field)
+    new = getattr(replace(start, **entry.fields()).stored(), field)
+    row = {"held": True, "old": getattr(start, field), "new": new, "changed": new != getattr(start, field),
+           "need": (), "event": None, "differ": 0, "words": 0, "shows": None}
+    if not row["changed"]:
+        return row
+    if field == "delay":
+        event = covering(traced, t, config)
+        if event is None:
+            return row
+        acting = model.run(result.samples_a, result.samples_b, config, schedule=schedule, held=held)
+        first = event - start.pretrig
+        later = [arrivals[k] for k in range(index + 1, len(writes)) if writes[k].field() == field]
+        last = min([first + model.TRACE_PAIRS - 1] + later)
+        ours = trace_of(result, event)
+        theirs = trace_of(acting, event)
+        pairs = range(t + LATENCY, last + 1)
+        words = [stream * model.TRACE_PAIRS + q - first for stream in (1, 3) for q in pairs]
+        row.update(event=event, words=len(words), span=(pairs.start, pairs.stop - 1),
+                   differ=sum(ours[word] != theirs[word] for word in words))
+    else:
+        acting = model.trace_banks(result, taken, schedule, held)
+        for trigger, ours, theirs in zip(result.triggers, captures, acting.captures):
+            if ours != theirs:
+                started = [pair for pair, bank in acting.starts if pair <= trigger.pair and bank == theirs.bank]
+                if trigger.pair > t and theirs.traced and started:
+                    row["recorded"] = trigger.pair - started[-1]
+                if trigger.pair > t:
+                    row["shows"] = (trigger.pair, ours, theirs)
+                break
+    return row
+
+
+def capture_text(capture):
+    if not capture.traced:
+        return "no trace"
+    return f"bank {capture.bank} from pair {capture.first}"
 
 
 # Traced events and adaptation
@@ -604,21 +741,29 @@ def command_generate(arguments):
         source = os.path.relpath(source, ROOT)
     print(f"config-write: {len(writes)} writes from {source}, seed {arguments.seed}", flush=True)
     try:
-        config, arrivals, samples, traced = generate(writes, arguments.seed, latency)
+        config, arrivals, samples, planned = generate(writes, arguments.seed, latency)
     except ValueError as error:
         print(f"config-write: FAIL: {error}", flush=True)
         return 1
-    result = model.run(samples[0], samples[1], config, schedule=schedule_of(writes, arrivals, latency=latency))
+    schedule = schedule_of(writes, arrivals, latency=latency)
+    result = model.run(samples[0], samples[1], config, schedule=schedule)
 
-    # Take the first trigger of the burst as the traced event, as the bank is then held
-    if traced is not None:
-        traced = next((trigger.pair for trigger in result.triggers if abs(trigger.pair - traced) <= 4), traced)
-    rows, _ = analyse(writes, arrivals, result, config, latency, [traced] if traced is not None else ())
+    # Find the traced events, each sent as late as the readout allows
+    captures = model.trace_banks(result, schedule=schedule).captures
+    traced = [trigger.pair for trigger, capture in zip(result.triggers, captures) if capture.traced]
+    found = [next((pair for pair in traced if abs(pair - event) <= 4), None) for event in planned]
+    rows, _ = analyse(writes, arrivals, result, config, latency, traced)
     write_run(arguments.out, config, writes, arrivals, samples)
-    print(f"config-write: {len(samples[0]) // 2} pairs, {len(result.triggers)} triggers at the planned arrivals"
-          + (f", adaptation inside the trace of pair {traced}" if traced is not None else "")
+    names = ("adaptation", "DELAY and PRETRIG")
+    print(f"config-write: {len(samples[0]) // 2} pairs, {len(result.triggers)} triggers at the planned arrivals, "
+          f"{len(traced)} traced" + "".join(f", {name} inside the trace of pair {pair}"
+                                            for name, pair in zip(names, found) if pair is not None)
           + f", written to {arguments.out} in {time.time() - started:.1f} s", flush=True)
     weak = 0
+    for name, event, pair in zip(names, planned, found):
+        if pair is None:
+            print(f"config-write: FAIL: the event planned at pair {event} for {name} gets no trace", flush=True)
+            weak += 1
     for row in rows:
         problem = weakness(row)
         if problem:
@@ -630,6 +775,17 @@ def command_generate(arguments):
 
 # What keeps a probe from showing the timing of its write
 def weakness(row):
+    if row.get("held"):
+        if not row["changed"]:
+            return None
+        if row["field"] == "delay" and row["event"] is None:
+            return "no traced event covers the pairs after the write"
+        if row["field"] == "delay" and row["differ"] < SHOWN * row["words"]:
+            return (f"only {row['differ']} of {row['words']} whitened words in the trace of pair {row['event']} "
+                    f"would change if it acted")
+        if row["field"] == "pretrig" and row["shows"] is None:
+            return "no event after the write would change its trace if it acted"
+        return None
     if row["adapting"] and row["changed"] and row["event"] is None:
         return "no traced event covers the write"
     if not row["adapting"] and (row["before"] == 0 or row["after"] == 0):
@@ -732,7 +888,8 @@ def command_check(arguments):
     captures = model.trace_banks(result, taken, schedule).captures
     headers = {trigger.pair: model.header_words(trigger, capture.traced, capture.bank, True, False)
                for trigger, capture in zip(result.triggers, captures)}
-    rows, crossings = analyse(writes, arrivals, result, config, latency, sorted(traces))
+    read = {stamp >> 1: [stamp, info] for stamp, info in log["events"]}
+    rows, crossings = analyse(writes, arrivals, result, config, latency, sorted(traces), taken)
     if [trigger.pair for trigger in crossings.triggers(schedule_of(writes, arrivals, latency=latency))] != \
             [trigger.pair for trigger in result.triggers]:
         failed("the recomputed crossings disagree with the model run")
@@ -749,17 +906,32 @@ def command_check(arguments):
         match = near_expected == near_observed
         if row["event"] is not None:
             match = match and traces[row["event"]] == trace_of(result, row["event"])
+        if row.get("shows"):
+            shown = row["shows"][0]
+            match = match and read.get(shown) == headers[shown] and traces.get(shown) == \
+                (trace_of(result, shown) if row["shows"][1].traced else None)
         change = f"{row['old']:#04x} -> {row['new']:#04x}" if row["field"] == "thresh" else \
             f"{row['old']} -> {row['new']}"
         print(f"write {row['index']:2d}  {row['name']:<8} {row['value']:#07x}  arrived at pair {t} "
               f"(planned {entry['planned']}, predicted {entry['predicted']}), APB edge {entry['phase'] / 1000:.3f} ns "
               f"after a sample edge", flush=True)
         notes = [f"{row['field']} {change}", f"{row['before']} triggers up to t, {row['after']} after"]
+        if row.get("held"):
+            notes = [f"{row['field']} {row['old']} held, register {row['new']}", notes[1]]
         if row["follow"]:
             notes.insert(0, f"{t - rows[row['index'] - 1]['arrival']} pairs after write {row['index'] - 1}")
         if row["event"] is not None:
             notes.append(f"in the trace of pair {row['event']}")
-        if row["changed"]:
+        if row.get("held") and row["changed"]:
+            if row["event"] is not None:
+                notes.append(f"{row['differ']} of {row['words']} whitened words of pairs {row['span'][0]} to "
+                             f"{row['span'][1]} would change if it acted")
+            if row["shows"]:
+                notes.append(f"if it acted, the event at pair {row['shows'][0]} would have "
+                             f"{capture_text(row['shows'][2])} instead of {capture_text(row['shows'][1])}")
+            if "recorded" in row:
+                notes.append(f"{row['recorded']} pairs after its bank started recording")
+        elif row["changed"]:
             shown = [side for side, key in (("one pair early", "early"), ("one pair late", "late")) if row[key]]
             notes.append("timing shows " + (" and ".join(shown) if shown else "neither way"))
             if row["event"] is not None and match:
@@ -771,7 +943,9 @@ def command_check(arguments):
                 matches = acts_from(crossings, writes, arrivals, row["index"], observed, latency)
             notes.append(f"DUT acts from {offsets_text(matches)}, expected t{row['offset']:+d}")
         print("          " + ", ".join(notes) + ("  ok" if match else "  MISMATCH"), flush=True)
-        if not match and near_expected == near_observed:
+        if not match and near_expected == near_observed and row.get("shows"):
+            failed(f"write {row['index']}: the event at pair {row['shows'][0]} differs from the model")
+        elif not match and near_expected == near_observed:
             failed(f"write {row['index']}: the trace of pair {row['event']} differs from the model")
         elif not match:
             extra = sorted(set(near_observed) - set(near_expected))
@@ -842,7 +1016,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     making = commands.add_parser("generate", help="write the stimulus and the write schedule")
     making.add_argument("--out", required=True)
-    making.add_argument("--seed", type=int, default=1)
+    making.add_argument("--seed", type=int, default=2)
     making.add_argument("--acts-from", action="append", metavar="FIELD=OFFSET",
                         help="place the probes for FIELD acting from pair t+OFFSET after its arrival t")
     checking = commands.add_parser("check", help="compare a testbench run with the model")
