@@ -391,15 +391,16 @@ CONFIG_WRITE_ARGS ?=
 config-write-sim:
 	scripts/config_write_sim --out $(CONFIG_WRITE)/rtl --jobs $(THREADS) $(CONFIG_WRITE_ARGS)
 
-# Gate enables and the dead time one clock late
+# Gate enables and the dead time one clock late, and copies that follow DELAY and PRETRIG
 # Each patch in tests/cases/config_write/ is applied to a copy of rtl/ in the build folder, and
 # the test must fail on every copy and pass on rtl/ itself.
 config-write-check:
 	OUT=$(CONFIG_WRITE) JOBS=$(THREADS) ARGS="$(CONFIG_WRITE_ARGS)" tests/cases/config_write/run.sh
 
-# Write the dead time mutant again from rtl/coincidence.sv
+# Write the generated mutants again from rtl/coincidence.sv and rtl/run_control.sv
 config-write-patches:
 	tests/cases/config_write/make_deadtime_late.py
+	tests/cases/config_write/make_copies_follow.py
 
 # Continuous integration
 ci:
