@@ -642,7 +642,7 @@ def held_row(writes, arrivals, index, result, config, traced, schedule, captures
         theirs = trace_of(acting, event)
         pairs = range(t + LATENCY, last + 1)
         words = [stream * model.TRACE_PAIRS + q - first for stream in (1, 3) for q in pairs]
-        row.update(event=event, words=len(words), span=(pairs.start, pairs.stop - 1),
+        row.update(event=event, words=len(words), span=(pairs.start, pairs.stop - 1), compared=words,
                    differ=sum(ours[word] != theirs[word] for word in words))
     else:
         acting = model.trace_banks(result, taken, schedule, held)
@@ -904,7 +904,12 @@ def command_check(arguments):
         near_expected = [pair for pair in expected if abs(pair - t) <= SPAN]
         near_observed = [pair for pair in observed if abs(pair - t) <= SPAN]
         match = near_expected == near_observed
-        if row["event"] is not None:
+        if row.get("compared"):
+            read_words = traces[row["event"]]
+            wanted = trace_of(result, row["event"])
+            match = match and len(read_words) == len(wanted) and \
+                all(read_words[word] == wanted[word] for word in row["compared"])
+        elif row["event"] is not None:
             match = match and traces[row["event"]] == trace_of(result, row["event"])
         if row.get("shows"):
             shown = row["shows"][0]
@@ -945,6 +950,9 @@ def command_check(arguments):
         print("          " + ", ".join(notes) + ("  ok" if match else "  MISMATCH"), flush=True)
         if not match and near_expected == near_observed and row.get("shows"):
             failed(f"write {row['index']}: the event at pair {row['shows'][0]} differs from the model")
+        elif not match and near_expected == near_observed and row.get("compared"):
+            failed(f"write {row['index']}: the whitened words of pairs {row['span'][0]} to {row['span'][1]} in the "
+                   f"trace of pair {row['event']} differ from the model")
         elif not match and near_expected == near_observed:
             failed(f"write {row['index']}: the trace of pair {row['event']} differs from the model")
         elif not match:
