@@ -257,26 +257,50 @@ Register writes while the path runs
 -----------------------------------
 
 The locked testbench sets each register before a run starts. ``make config-write-sim`` writes
-THRESH, WINDOW, DEADTIME, MU, CTRL.ADAPT and CTRL.TRIG_EN while crossings arrive on both
-lanes, with the 43 writes listed in tests/cases/config_write/writes.txt: windows of 0, 1, 32 and
-above 32, thresholds from 3.0 to 8.0 both ways, dead times to and from 0, the trigger enable off
-and on, adaptation on with two step sizes, and pairs of writes that arrive as close together as
-the APB bridge allows (16 to 20 pairs). Each write is timed on an APB edge so that it arrives at
-a planned pair t, read from the register file's write strobe, and both lanes carry bursts that
-make the pairs beside t + 1 fire or miss by the new value alone. The model applies each write
-from pair t + 1 and must give every ``trig_out`` pulse, every event header and every word of the
+THRESH, WINDOW, DEADTIME, MU, CTRL.ADAPT, CTRL.TRIG_EN, DELAY and PRETRIG while crossings arrive
+on both lanes, with the 46 writes listed in tests/cases/config_write/writes.txt: windows of 0, 1,
+32 and above 32, thresholds from 3.0 to 8.0 both ways, dead times to and from 0, the trigger
+enable off and on, adaptation on with two step sizes, PRETRIG 40, DELAY 200 and DELAY 5, and
+pairs of writes that arrive as close together as the APB bridge allows (16 to 20 pairs). Each
+write is timed on an APB edge so that it arrives at a planned pair t, read from the register
+file's write strobe, and both lanes carry bursts that make the pairs beside t + 1 fire or miss by
+the new value alone. The model applies each write of a field that acts while the path runs from
+pair t + 1 and must give every ``trig_out`` pulse, every event header and every word of the
 traced events. A write whose triggers would not change if it acted one pair earlier or later, or
-that has no trigger before and after it, fails the test. It runs in Verilator in about 80 s.
+that has no trigger before and after it, fails the test. Both header words of every event are
+compared, TRACED and BANK included. The model takes them from the trace bank rules (interface
+specification, Trace banks), with each bank freed at the edge at which the testbench saw the
+last word of its event taken. The test takes about 130 s in Verilator, of which about 80 s build
+the simulation and 10 s simulate 14,700 pairs, and about 50 s once the simulation is built.
+
+DELAY and PRETRIG are copied at the start (interface specification, Start and stop), so writes
+to them while the path runs must change nothing, and the run has no second start. The model
+keeps both at their start values, 16 and 256. The three writes are placed 150 pairs apart inside
+the trace of an event that follows the adaptation stretch, since only the coefficients that
+adaptation leaves make the residuals depend on the delay. The readout is then still sending
+earlier traces, so the other bank starts recording only about 1,050 pairs after the adaptation
+event's bank freezes. The generator lays the run twice and places the event where the trace bank
+rules start that recording. A probe
+trigger about 140 pairs after the start of the recording has no trace under PRETRIG 256 and
+would take the bank under PRETRIG 40. The test fails if a DELAY write, acting at once, would
+change fewer than half the whitened words of the trace up to the next DELAY write, or if no
+event after the PRETRIG write would change its bank or trace window. DELAY 5 is written as well
+as DELAY 200 because the delay line sets its read address at the start. Copies that followed
+DELAY would therefore change only delays below 8 or of the other parity.
 
 ``make config-write-check`` runs the test on rtl/ and on copies of it in which the window mask's
-enable, the threshold copies' enable or the dead time comes one clock late
-(tests/cases/config_write/), and passes only if rtl/ passes and every copy fails. It is part of
+enable, the threshold copies' enable or the dead time comes one clock late, or in which the
+copies of DELAY and PRETRIG follow their registers while the path runs
+(tests/cases/config_write/). It passes only if rtl/ passes and every copy fails. It is part of
 ``make ci``.
 
 On the RTL of release 1.2 the test failed: WINDOW acted from pair t - 4 and DEADTIME from
 t - 5, since the coincidence stage read both directly (Pipeline). With the copies of release 2.0
-it reads 557 ``trig_out`` pulses against 557 in the model and passes, and each of the three
-copies fails.
+it reads 559 ``trig_out`` pulses against 559 in the model, compares 8 traced events and passes,
+and each of the four copies fails. On the copy whose DELAY and PRETRIG copies follow their
+registers, the probe event at pair 14004 gets a trace in bank 1 from pair 13964 and the second
+event at pair 14205 gets none. A copy in which only the delay copy follows fails on the whitened
+words after DELAY 5, and its trace is unchanged after DELAY 200.
 
 Floorplan
 ---------

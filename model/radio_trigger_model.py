@@ -344,8 +344,8 @@ def trace_banks(result, taken=None, schedule=None, held=START_FIELDS):
     Return the capture of each trigger and the (pair, bank) at which each recording starts. taken
     maps the pair of each traced event to the edge L at which its last word is taken, the one
     figure that the readout leaves open. Without it an event's first word comes 13 clocks after its
-    push and after the last pair of its trace, the latest that the readout allows, or one clock
-    after the previous event's last word, with readout_ready held high."""
+    push or the last pair of its trace, or one clock after the previous event's last word. That
+    estimate leaves out pops that wait for pushes, so it serves only to plan a run."""
     settings = Settings(result.config, schedule, held)
     fired = {trigger.pair for trigger in result.triggers}
     pairs = len(result.samples_a) // 2

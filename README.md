@@ -357,8 +357,8 @@ whose reference hash in tests/fixtures comes from release 1.2's views).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks, the register write test and its mutants, the cone finder's checks, the flow through placement, the floorplan check and the early sign-off |
-| `make config-write-sim` | writes THRESH, WINDOW, DEADTIME, MU and CTRL while crossings arrive and compares every trigger, event header and traced event with the model |
-| `make config-write-check` | runs that test on rtl/ and on copies with the window mask's, the threshold copies' or the dead time's enable one clock late; passes only if rtl/ passes and every copy fails |
+| `make config-write-sim` | writes THRESH, WINDOW, DEADTIME, MU, CTRL, DELAY and PRETRIG while crossings arrive and compares every trigger, event header and traced event with the model, which keeps DELAY and PRETRIG at their start values |
+| `make config-write-check` | runs that test on rtl/ and on copies with the window mask's, the threshold copies' or the dead time's enable one clock late, or with the DELAY and PRETRIG copies following their registers while the path runs; passes only if rtl/ passes and every copy fails |
 | `make gate-slack` | setup and hold of every clock gate's enable in each mode at both corners, on a stage's extraction (`GATE_STAGE=`, default 6_final) |
 | `make current-density-share` | a small layout on which the current-density check reads a Via1 stack 33 points higher once the solver splits its cuts unevenly, while the stack's current falls |
 | `make model` | writes the test cases in tests/cases from the reference model |
