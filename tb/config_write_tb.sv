@@ -200,6 +200,9 @@ module config_write_tb;
     // Readout words, taken at the next edge since readout_ready stays high
     take_readout_word(ended);
 
+    // Log the edge that takes the last word, which frees a traced event's bank
+    if (ended) $fdisplay(log_file, "LAST %0d", edge_count + 1 - m0);
+
     // Next pair
     word = '0;
     if (streaming && edge_count + 1 >= m0) begin

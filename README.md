@@ -359,8 +359,8 @@ whose reference hash in tests/fixtures comes from release 1.2's views).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks, the register write test and its mutants, the edge detector test and the stop test on rtl/ and before their mends, the lint and its cases, the cone finder's checks, the flow through placement, the floorplan check and the early sign-off |
-| `make config-write-sim` | writes THRESH, WINDOW, DEADTIME, MU and CTRL while crossings arrive and compares every trigger, event header and traced event with the model |
-| `make config-write-check` | runs that test on rtl/ and on copies with the window mask's, the threshold copies' or the dead time's enable one clock late; passes only if rtl/ passes and every copy fails |
+| `make config-write-sim` | writes THRESH, WINDOW, DEADTIME, MU, CTRL, DELAY and PRETRIG while crossings arrive and compares every trigger, event header and traced event with the model, which keeps DELAY and PRETRIG at their start values |
+| `make config-write-check` | runs that test on rtl/ and on copies with the window mask's, the threshold copies' or the dead time's enable one clock late, or with the DELAY and PRETRIG copies following their registers while the path runs; passes only if rtl/ passes and every copy fails |
 | `make reset-edge-sim` | raises `pps_in` and `test_mbist_en` around sample resets of the minimum length and checks from the events' time stamps and PPS flags, STATUS and the MBIST outputs which rising edges count |
 | `make reset-edge-check` | runs that test on rtl/ and on a copy with the edge detectors before their mend; passes only if rtl/ passes and the copy fails |
 | `make lint` | Verilator's `-Wall` lint of the RTL with the kit's SRAM models; fails on a SYNCASYNCNET report or a pragma for it in rtl/, and counts the other warnings by kind |
