@@ -1,8 +1,7 @@
 #!/bin/bash
 # Stop test on rtl/ and on the RTL before the mend
 # before_mend.patch restores the stop of the RTL before commit a6d14ef ("Stop at the first pair
-# captured after ENABLE is cleared ..."). It was written with
-#   git diff a6d14ef a6d14ef^ -- rtl/ > tests/cases/stop/before_mend.patch
+# captured after ENABLE is cleared ..."). scripts/stop_before_mend_patch writes it (make mend-patches).
 
 set -uo pipefail
 cd "$(dirname "$0")/../../.."

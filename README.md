@@ -365,7 +365,7 @@ whose reference hash in tests/fixtures comes from release 1.2's views).
 | `make reset-edge-check` | runs that test on rtl/ and on a copy with the edge detectors before their mend; passes only if rtl/ passes and the copy fails |
 | `make lint` | Verilator's `-Wall` lint of the RTL with the kit's SRAM models; fails on a SYNCASYNCNET report or a pragma for it in rtl/, and counts the other warnings by kind |
 | `make lint-check` | runs the lint on rtl/ and on copies with the APB bridge before its mend, with and without its waiver, with a waiver added, with a syntax error and with a tool that prints nothing |
-| `make mend-patches` | writes the before-mend patches of both checks again from the mends' commits |
+| `make mend-patches` | writes the before-mend patches of the edge detector, lint and stop checks again from the mends' commits |
 | `make stop-sim` | clears CTRL.ENABLE at planned edges around crossings, a post-trigger trace and a full queue, and compares `trig_out`, every event, LOST, NOISE and the coefficients of lane A with the model under the stop rules |
 | `make stop-check` | runs that test on rtl/ and on a copy with the stop of the RTL before the mend (tests/cases/stop/before_mend.patch); passes only if rtl/ passes and the copy fails |
 | `make gate-slack` | setup and hold of every clock gate's enable in each mode at both corners, on a stage's extraction (`GATE_STAGE=`, default 6_final) |
