@@ -1000,3 +1000,63 @@ t9). The rows below are the faults found, with what was done about each.
        pulses, and each of the three copies fails. ``make gate-slack`` on trial t9's final
        layout: every one of the 25 gates in every mode at both corners, worst setup 2.014 ns and
        worst hold 0.335 ns (runs/power-trials.rst)
+
+Release 2.0 RTL review
+----------------------
+
+Three RTL faults broke the interface specification with legal input. Each is mended in the RTL
+of release 2.0 and has a directed test beside the locked testbench that fails on the RTL before
+the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A write that clears CTRL.ENABLE stopped the path at the pair at stage 5 in the first
+       clock that saw it, five pairs before the write, so the triggers of the pairs in between
+       were dropped without an event or a LOST count. The lanes ran on until that decision, so
+       M and the coefficients took up to seven pairs past the stop pair after a trace, with the
+       settings of the write. ENABLE set again within those pairs left the path running without
+       a start.
+     - serious
+     - Run control carries each pair's ENABLE to stage 5, and only a pair captured after the
+       write can be the stop pair. The stop drops the pairs behind the pair after the stop pair
+       from the lanes, so M and the coefficients take the stop pair and the one after it.
+       ENABLE set again before the decision cancels the stop. The DELAY and PRETRIG copies also
+       load in the stop's clock, which the stop test found when ENABLE arrived at the edge at
+       which the path stops. Start and stop states the rules
+     - ``make stop-check`` in ``make ci``: 16 cases on rtl/ pass, every case fails on the RTL
+       before the mend. The DELAY and PRETRIG writes of ``make config-write-check`` and its
+       mutant cover the copies while the path runs
+   * - K2
+     - The edge detectors of ``pps_in`` and ``test_mbist_en`` reset their synchronizer and
+       previous value to 0, so a pin high at the release of ``sample_rst_n`` read as a rising
+       edge two clocks later. After a reset during a 1PPS pulse, PPS_SEEN rose, C was zeroed and
+       every event carried the PPS flag, and ``test_mbist_en`` held high requested another run.
+     - serious
+     - Each detector ignores its first compare after reset, so an edge counts only when the pin
+       was low at a running edge. Resets states the rule and that a pin high at the first
+       running edge gives no edge until it has been low
+     - ``make reset-edge-check`` in ``make ci``: 9 cases pass on rtl/, and the 5 cases with
+       the pin high at the release fail on the RTL before the mend
+   * - K3
+     - The APB bridge read its asynchronously asserted copy of the sample reset as data in the
+       next-state logic of its responses and cleared its acknowledge synchronizer with it. A
+       sample reset near an ``apb_clk`` edge could end a transfer with mixed read data, report a
+       write done that the sample domain never kept, or give two ``apb_ready`` pulses. The lint
+       warning for it was waived.
+     - serious
+     - A sample-domain register set at the first running edge passes a ``sync_2ff`` into the
+       APB domain, and every response decision reads it. The acknowledge synchronizer has no
+       asynchronous clear. Both synchronizers have no reset, so after an APB reset alone the
+       first transfer still sees the sample side. The sign-off configuration lists the flag as
+       a synchroniser crossing
+     - ``make lint`` and ``make lint-check`` in ``make ci``: no SYNCASYNCNET on rtl/, one on the
+       bridge before the mend with its waiver removed. The locked testbench's resets and apb
+       runs pass with their sample-reset cases. Zero-delay simulation cannot show the race
