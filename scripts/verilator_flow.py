@@ -90,27 +90,43 @@ class Flow:
             return binary
         if os.path.exists(folder):
             shutil.rmtree(folder)
-        self.run(command, os.path.join(out, "verilator.log"), "building the simulation")
+        log = os.path.join(out, "verilator.log")
+        self.run(command, log, "building the simulation")
+        if not os.path.isfile(binary):
+            self.fail(f"verilator left no {binary}, see {log}")
         with open(stamp, "w") as file:
             file.write(digest.hexdigest())
         return binary
 
-    def simulate(self, binary, plusargs, log):
-        """Run the bench, printing its lines as they come, and stop unless it ends cleanly."""
+    def simulate(self, binary, plusargs, log, shown=None, fatal=True):
+        """Run the bench, printing its lines as they come, and stop unless it ends cleanly.
+
+        With shown, only the lines it accepts are printed, indented. With fatal False, a fault is
+        returned as a message instead, and None when the bench ended cleanly.
+        """
         self.say("simulating ...")
         start = time.time()
+        problem = None
         with open(log, "w") as file:
             try:
                 process = subprocess.Popen(["timeout", str(self.timeout), binary, *plusargs],
                                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
             except OSError as error:
-                self.fail(f"the simulation could not start: {error}")
-            for line in process.stdout:
-                print(line, end="", flush=True)
-                file.write(line)
-            process.wait()
-        if process.returncode == 124:
-            self.fail(f"the simulation did not finish within {self.timeout} s, see {log}")
-        if process.returncode != 0:
-            self.fail(f"the simulation stopped with code {process.returncode}, see {log}")
-        self.say(f"simulation done in {time.time() - start:.0f} s")
+                problem = f"the simulation could not start: {error}"
+            else:
+                for line in process.stdout:
+                    if shown is None:
+                        print(line, end="", flush=True)
+                    elif shown(line):
+                        print(f"  {line}", end="", flush=True)
+                    file.write(line)
+                process.wait()
+                if process.returncode == 124:
+                    problem = f"the simulation did not finish within {self.timeout} s, see {log}"
+                elif process.returncode != 0:
+                    problem = f"the simulation stopped with code {process.returncode}, see {log}"
+        if problem is None:
+            self.say(f"simulation done in {time.time() - start:.0f} s")
+        elif fatal:
+            self.fail(problem)
+        return problem
