@@ -1,19 +1,13 @@
 #!/bin/bash
 # Register write test on the mutants
 
-set -uo pipefail
 cd "$(dirname "$0")/../../.."
+source tests/check_common.sh config-write-check || exit 1
 cases=tests/cases/config_write
 out=${OUT:-build/radio_trigger/config_write}
 jobs=${JOBS:-2}
 read -r -a args <<< "${ARGS:-}"
 mkdir -p "$out"
-failed=0
-
-check() {
-  echo "config-write-check: $1: $2"
-  [ "$2" = "as expected" ] || failed=1
-}
 
 # Show how a run ended
 summary() {
@@ -56,5 +50,4 @@ for patch in $patches; do
   fi
 done
 
-[ $failed -eq 0 ] && echo "config-write-check: PASS" || echo "config-write-check: FAIL"
-exit $failed
+finish

@@ -1,12 +1,11 @@
 #!/bin/bash
 # Lint on rtl/ and on the cases
 
-set -uo pipefail
 cd "$(dirname "$0")/../../.."
+source tests/check_common.sh lint-check || exit 1
 cases=tests/cases/lint
 out=${OUT:-build/radio_trigger/lint}
 mkdir -p "$out"
-failed=0
 
 # Lint a copy of rtl/ with patches, or rtl/ itself without, and match the closing line
 # Arguments: the case's name, its patches, extra lint options and the closing line expected.
@@ -19,8 +18,7 @@ lint_case() {
     root="$folder/copy"
     for patch in $patches; do files+=("$cases/$patch.patch"); done
     if ! scripts/patched_copy "$root" "${files[@]}"; then
-      echo "lint-check: $name: the patches do not apply"
-      failed=1
+      check "$name" "the patches do not apply"
       return
     fi
   fi
@@ -29,10 +27,9 @@ lint_case() {
   scripts/lint --root "$root" --out "$folder" "${extra[@]}" > "$folder/lint.log" 2>&1
   grep -E "^lint: (waiver|FAIL|PASS)|^%Warning-SYNCASYNCNET|^%Error" "$folder/lint.log" | head -8 | sed 's/^/  /'
   if tail -1 "$folder/lint.log" | grep -qE "^${expected}$"; then
-    echo "lint-check: $name: as expected"
+    check "$name" "as expected"
   else
-    echo "lint-check: $name: it does not end with \"$expected\", see $folder/lint.log"
-    failed=1
+    check "$name" "it does not end with \"$expected\", see $folder/lint.log"
   fi
 }
 
@@ -44,5 +41,4 @@ lint_case waiver "waiver" "" "lint: FAIL: 2 waivers of SYNCASYNCNET in rtl/"
 lint_case syntax_error "syntax_error" "" "lint: FAIL: verilator stopped with code [0-9]+, [0-9]+ errors?"
 lint_case silent_tool "" "--verilator true" "lint: FAIL: nothing in the output could be read"
 
-[ $failed -eq 0 ] && echo "lint-check: PASS" || echo "lint-check: FAIL"
-exit $failed
+finish

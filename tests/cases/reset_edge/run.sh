@@ -1,18 +1,12 @@
 #!/bin/bash
 # Edge detector test on rtl/ and before the mend
 
-set -uo pipefail
 cd "$(dirname "$0")/../../.."
+source tests/check_common.sh reset-edge-check || exit 1
 cases=tests/cases/reset_edge
 out=${OUT:-build/radio_trigger/reset_edge}
 jobs=${JOBS:-2}
 mkdir -p "$out"
-failed=0
-
-check() {
-  echo "reset-edge-check: $1: $2"
-  [ "$2" = "as expected" ] || failed=1
-}
 
 # Show each case of a run and the first faults
 summary() {
@@ -50,5 +44,4 @@ else
   fi
 fi
 
-[ $failed -eq 0 ] && echo "reset-edge-check: PASS" || echo "reset-edge-check: FAIL"
-exit $failed
+finish

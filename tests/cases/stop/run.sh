@@ -3,18 +3,12 @@
 # before_mend.patch restores the stop of the RTL before commit a6d14ef ("Stop at the first pair
 # captured after ENABLE is cleared ..."). scripts/stop_before_mend_patch writes it (make mend-patches).
 
-set -uo pipefail
 cd "$(dirname "$0")/../../.."
+source tests/check_common.sh stop-check || exit 1
 cases=tests/cases/stop
 out=${OUT:-build/radio_trigger/stop}
 jobs=${JOBS:-2}
 mkdir -p "$out"
-failed=0
-
-check() {
-  echo "stop-check: $1: $2"
-  [ "$2" = "as expected" ] || failed=1
-}
 
 # Show how a run ended
 summary() {
@@ -56,5 +50,4 @@ else
   fi
 fi
 
-[ $failed -eq 0 ] && echo "stop-check: PASS" || echo "stop-check: FAIL"
-exit $failed
+finish
