@@ -29,10 +29,7 @@ fi
 
 # Fail on the RTL before the mend
 copy="$out/before_mend"
-rm -rf "$copy/rtl"
-mkdir -p "$copy"
-cp -r rtl "$copy/"
-if ! patch -p1 -s -d "$copy" < "$cases/before_mend.patch"; then
+if ! scripts/patched_copy "$copy" "$cases/before_mend.patch"; then
   check "before_mend fails" "the patch does not apply"
 else
   echo "stop-check: running the test on rtl/ with $cases/before_mend.patch ..."
