@@ -3,18 +3,12 @@
 # before_mend.patch restores the stop of the RTL before commit a6d14ef ("Stop at the first pair
 # captured after ENABLE is cleared ..."). scripts/stop_before_mend_patch writes it (make mend-patches).
 
-set -uo pipefail
 cd "$(dirname "$0")/../../.."
+source tests/check_common.sh stop-check || exit 1
 cases=tests/cases/stop
 out=${OUT:-build/radio_trigger/stop}
 jobs=${JOBS:-2}
 mkdir -p "$out"
-failed=0
-
-check() {
-  echo "stop-check: $1: $2"
-  [ "$2" = "as expected" ] || failed=1
-}
 
 # Show how a run ended
 summary() {
@@ -35,10 +29,7 @@ fi
 
 # Fail on the RTL before the mend
 copy="$out/before_mend"
-rm -rf "$copy/rtl"
-mkdir -p "$copy"
-cp -r rtl "$copy/"
-if ! patch -p1 -s -d "$copy" < "$cases/before_mend.patch"; then
+if ! scripts/patched_copy "$copy" "$cases/before_mend.patch"; then
   check "before_mend fails" "the patch does not apply"
 else
   echo "stop-check: running the test on rtl/ with $cases/before_mend.patch ..."
@@ -56,5 +47,4 @@ else
   fi
 fi
 
-[ $failed -eq 0 ] && echo "stop-check: PASS" || echo "stop-check: FAIL"
-exit $failed
+finish
