@@ -565,7 +565,11 @@ every buffer whose load on placement estimates is above 200 fF at the slow corne
 half of its loads to a copy at their centre, in two passes. A copy of a buffer fed by a clock
 gate stands two strap pitches east of the original instead, and so does the second copy, two
 more pitches east. The root's copies stand in a row east of the root, two strap pitches apart.
-A gate's top buffer is never split. The macro branch's driver moves to the centre of its lane
+The balance after the split hangs nodes back on the root, and in one run the root drove 461 fF
+on global routes against its bound of 400 fF while each of its three copies drove one node. Tree
+nodes therefore move from the most loaded of the root's buffers to the least loaded, the node
+nearest to that buffer first, as long as each move lowers the larger of the two loads. A gate's
+top buffer is never split. The macro branch's driver moves to the centre of its lane
 buffers once they are placed.
 
 The trunk is designed rather than split. The port's buffer stands one Metal4 pitch inside the

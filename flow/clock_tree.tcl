@@ -741,6 +741,50 @@ $middle_buffer setLocation [expr {round($middle_x)}] [expr {round($middle_y)}]
 puts [format "clock_tree: trunk's middle buffer at (%.1f, %.1f) um, %.0f fF, the port's buffer %.0f fF" \
   [expr {$middle_x / $dbu}] [expr {$middle_y / $dbu}] [expr {$middle_load * 1e15}] [expr {$port_load * 1e15}]]
 
+# Share the root's loads with its copies
+# The balance hangs nodes back on the root, which then drove 461 fF on global routes in one run,
+# against its bound of 400 fF, while each of its three copies drove one node. A tree node moves
+# from the most loaded of the root's buffers to the least loaded, the node nearest to that buffer
+# first, as long as the move lowers the larger of the two loads.
+set root_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^sample_clk_root.*_buffer$} [$inst getName]]} {
+    lappend root_buffers $inst
+  }
+}
+set shared 0
+while {[llength $root_buffers] > 1 && $shared < 8} {
+  set sorted [lsort -real -index 1 [lmap inst $root_buffers {list $inst [driver_load $inst]}]]
+  lassign [lindex $sorted 0] light light_load
+  lassign [lindex $sorted end] heavy heavy_load
+  lassign [$light getLocation] light_x light_y
+  set nearest {}
+  foreach load [clock_loads [[$heavy findITerm X] getNet]] {
+    lassign $load x y iterm
+    if {![string match sample_clk_tree_level* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set distance [expr {abs($x - $light_x) + abs($y - $light_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $iterm]
+    }
+  }
+  if {$nearest eq ""} {
+    break
+  }
+  set iterm [lindex $nearest 1]
+  $iterm disconnect
+  $iterm connect [[$light findITerm X] getNet]
+  if {max([driver_load $heavy], [driver_load $light]) >= $heavy_load} {
+    $iterm disconnect
+    $iterm connect [[$heavy findITerm X] getNet]
+    break
+  }
+  incr shared
+}
+puts [format "clock_tree: %d nodes moved among the root's %d buffers, loads %s fF" $shared [llength $root_buffers] \
+  [join [lmap inst $root_buffers {format %.0f [expr {[driver_load $inst] * 1e15}]}] " "]]
+
 # Report the leaf fill
 set fill {}
 foreach inst [$block getInsts] {
