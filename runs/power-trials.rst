@@ -288,6 +288,10 @@ t9     grt     -0.215       +0.031      0          0.409         1.929        0 
 t9     route   -0.063       +0.044                 0.496         1.982
 t9     final   +0.040       +0.057                 0.494         1.982
 t10    grt     -0.235       +0.031      0          0.372         1.890        0               78.81
+w4     cts     -0.134       +0.049
+w4     grt     +0.006       +0.037      0          0.593         1.936        1 (461 fF)
+t11    cts     +0.040       +0.050
+t11    grt     +0.002       +0.030      0          0.397         1.901        0
 =====  ======  ===========  ==========  =========  ============  ===========  ==============  ========
 
 Setup and hold are the flow's own figures at each stage, and "final" is the ECO's last
@@ -295,3 +299,37 @@ extraction. Trial rt3 ran the last routing stage (5e19b46) on t9's clock tree st
 electrical pin on global routes at -0.215 ns, and its first extraction read -0.020 ns with 5
 electrical pins (three trace macro ``A_DIN`` pins at 0.60 to 0.62 ns on coupled nets, two fanout
 pins from diodes added after detailed routing).
+
+Mended RTL, t11
+---------------
+
+The RTL of release 2.0 then took three mends (design review, rows K1 to K3), and the whole runs
+of it were started from fresh clones. In the first, at ee5fa83, the clock tree stage's
+``repair_timing`` strung 70 buf_1 rebuffer cells in series on a lane B power-estimate path, about
+5 ns in all. The stage ended at -1.496 ns and the first repair round on global routes at
+-1.614 ns, and the run was stopped there. ``remove_rebuffer_chains`` (flow/eco_procs.tcl) now
+takes out every chain of three or more rebuffer cells after each setup repair, and the net is
+repaired again without buffering. On a copy of that stage's database the removal read -0.377 ns,
+and repair without buffering -0.262 ns. The second run was stopped after its clock tree stage
+(53 chained cells removed, -0.258 ns), when the stop test found that the DELAY and PRETRIG copies
+missed a start at the edge at which the path stops.
+
+The third run, w4 at 4b88788, reached -0.134 ns after the clock tree stage and +0.006 ns on global
+routes, but the balance after the split had hung five loads back on the root, which drove 461 fF
+against its bound of 400 fF while each of its three copies drove one node. The run went on to
+sign-off for its figures. Trial t11 took w4's placement through the clock tree stage with the
+root's loads shared among its four buffers (9aa7380), and to global routes on 4 threads.
+
+::
+
+   clock_tree: 5 nodes moved among the root's 4 buffers, loads 276 245 233 236 fF
+   sample_clk   registers    4459    1.672    1.901    2.069    0.397    0.159
+   sample_clk drivers above their load bound: 0 of 1054; largest loads: sample_clk_macro_buffer
+   362 fF (bound 400), u_mbist_u_engine_gate_u_cell_clock_top_buffer 360 fF (bound 400),
+   sample_clk_tree_level6_2_split_buffer 333 fF (bound 400), sample_clk_trunk_middle_buffer
+   288 fF (bound 300), sample_clk_root_split_1_buffer 255 fF (bound 400)
+
+The stage inserted 430 hold buffers (w4: 457). On global routes the skew read 0.397 ns and the
+mean insertion 1.901 ns, inside the plan's bars of 0.71 and 1.928 ns, with no driver above its
+bound. t11 was stopped after its global routes, and the release candidate's whole run started
+from 9aa7380.
