@@ -310,7 +310,8 @@ written it, `signoff/radio_trigger_NAME_frozen.toml` among its includes.
 Release 1.2's `signoff/radio_trigger_eco1.toml` at 266032f is an example.
 Every target takes the folder as `ECO=eco/NAME` and works in
 build/radio_trigger_NAME; without `ECO` each of them stops with a message, and
-none runs at this commit, which has no ECO folder. `make eco-cones-check`,
+none runs at this commit on a folder of its own. eco/eco1/ keeps ECO 1 as it ran at
+266032f, and its patches are already in rtl/, so they do not apply here. `make eco-cones-check`,
 part of `make ci`, shows the cone finder's decisions on small netlists of its
 own in tests/cases/eco_cones/, which never read eco/eco1/.
 
@@ -336,8 +337,11 @@ on the clean rebuild's worst setup path (runs/clean-rebuild.rst) and the
 closure run's first global route (runs/closure.rst). After release 1.1 the RTL
 changed only by ECO: in release 1.2 rtl/ stayed release 1.1's, and ECO 1's
 change to it was the patch eco/eco1/rtl.patch, taken into the routed layout as
-described above. Release 2.0 lays the block out again with ECO 1 in rtl/, and
-a change after its layout is frozen is a late change (Late changes above).
+described above. Release 2.0 lays the block out again with ECO 1 in rtl/ and
+three mends that directed tests showed were needed (the stop, the pin edge
+detectors after a sample reset and the bridge's view of the sample reset,
+design review rows K1 to K3), and a change after its layout is frozen is a
+late change (Late changes above).
 
 ## Using the repository
 
