@@ -240,21 +240,19 @@ For software, reads of 0x034 and 0x038 now return the two noise levels without
 Release 2.0
 -----------
 
-Release 2.0 lays the block out again with ECO 1 in the RTL and draws less power, and it is not
-made yet (README). The release-2.0 run's views keep release 1.2's abstract: ``make lef-check``
-compares the LEF with release 1.2's and passed, so the outline, pins, pin order and supply taps
-are the same. Its Liberty views, netlists, SPEF and GDS come from a layout that missed setup at
-the slow corner, and they are not a release. Once release 2.0 is made, the changes for chip
-integration are these.
+Release 2.0 lays the block out again with ECO 1 in the RTL and draws less power. It is commit
+9aa7380, signed off by the release-2.0b run (README). Its views keep release 1.2's abstract:
+``make lef-check`` compares the LEF with release 1.2's and passed, so the outline, pins, pin order
+and supply taps are the same. The changes for chip integration are these.
 
-- The block draws about 10 mW less on the workload (77.74 mW on trial t9).
+- The block draws about 10 mW less on the workload (77.91 mW in the release-2.0b run).
 - WINDOW and DEADTIME act from the pair after the write arrives, as the interface
   specification says. Up to release 1.2 a new WINDOW already decided the coincidence of the
   4 pairs before that pair, and a new DEADTIME the dead time of triggers in the 5 pairs
   before it. Software that writes either register while the path runs sees the change
   those few pairs later. MU, THRESH, CTRL.ADAPT and CTRL.TRIG_EN keep their timing.
-- The clock tree's mean register arrival moves (1.982 ns at the slow corner on trial t9,
-  1.738 ns in release 1.2), and with it the SDC's budgets and its reference register.
+- The clock tree's mean register arrival moves (1.977 ns at the slow corner in the release-2.0b
+  run, 1.738 ns in release 1.2), and with it the SDC's budgets and its reference register.
 - The grid's Metal4 straps stand at 18.9 um instead of 25.2 um inside the block. The abstract
   does not change, since the LEF marks every routing layer as occupied over the block.
 - Clearing CTRL.ENABLE stops the path at the first pair after the write, as Start and stop
@@ -288,9 +286,8 @@ MBIST results on the final netlist          the macros' Verilog simulation model
 Open items
 ----------
 
-Sign-off passed on the release-1.1b run (runs/release-1.1b.rst) and the block meets its own
-targets there: register skew 0.558 ns against 0.8 ns at the slow corner, and at 1.25 times the
-workload's power every layer within 70% of the DC limit, the busiest Via1 stack at 67.8%. No
-item is open. The Via1 stacks at the foot of the north channel and beside the middle macro row
-keep the least margin, and the plan's power grid section gives the grid change that would
-lower them.
+Sign-off passed on the release-2.0b run (runs/release-2.0b.rst), and the block meets its own
+targets there: register skew 0.363 ns against 0.8 ns and mean insertion 1.977 ns against 2.0 ns
+at the slow corner, and at 1.25 times the workload's power every layer within 70% of the DC
+limit. No item is open. The busiest Via1 stack, on VSS at (1396.02, 449.82) um, stands at 69.2%
+and keeps the least margin.

@@ -73,3 +73,9 @@ trial-t9,route,-0.063,,0.044,,0,
 trial-t9,eco-1,0.003,,0.056,,,
 trial-t9,eco-2,-0.004,,0.057,,,
 trial-t9,eco-3,0.040,,0.057,,0,
+release-2.0b,place,0.058,,-0.509,,,1576671
+release-2.0b,cts,0.040,0.000,0.050,,,1601840
+release-2.0b,grt,0.002,0.000,0.030,0,,
+release-2.0b,route,-0.170,,0.014,,0,1607047
+release-2.0b,eco-1,0.166,,0.023,,0,1608060
+release-2.0b,signoff,0.395,,0.055,,,

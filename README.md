@@ -8,107 +8,97 @@ and whitened traces of each event are read out with a 1PPS time stamp over a
 32-bit valid/ready port. The block is flat, in IHP SG13G2, with 11 SRAM macros,
 APB3 registers and memory BIST.
 
-![layout](runs/layout.png)
+![layout](runs/release-2.0b.png)
 
 ## Targets and results
+
+Release 2.0 is commit 9aa7380, signed off by the release-2.0b run
+(runs/release-2.0b.rst): one `make signoff THREADS=8 SIGNOFF_ARGS=--release
+RECORD_CHECKS=bench,size,placement,routing,power,slack,constrained,exceptions,goals`
+in a fresh clone of that commit, with `build/` linked to an empty folder,
+without a stop. The record run wrote the run's figures to runs/signoff.csv,
+and the release run then ended in **SIGNOFF PASS** with 29 checks passed, the
+record check (17 of 17) among them. All nine of the project's own checks
+passed on the final layout. The run's records (runs/signoff.csv, the run
+record and its picture) were committed after the run's commit; RTL, benches,
+constraints, scripts and the sign-off configuration are those of 9aa7380.
+
+Release 2.0 is release 1.2 with ECO 1 in the RTL, laid out again. It draws
+**77.91 mW** on the workload against the lock's goal of at most 80 mW
+(release 1.2: 87.89 mW), with the clock tree's buffers sized to their loads
+and eighteen new clock gates (doc/plan.rst, Power). The misses of the first
+release-2.0 run (runs/release-2.0.rst) were fixed at their causes (design
+review, rows J1 to J7), and three RTL mends make the stop, the pin edges after
+a sample reset and the APB bridge's view of the sample reset follow the
+interface specification (rows K1 to K3). doc/integration.rst lists what
+changed for chip integration.
+
+| Figure | Release 1.2 (eco1 run) | Release 2.0 (release-2.0b run) |
+|---|---|---|
+| Workload power, typical | 87.89 mW | 77.91 mW |
+| Lanes A and B | 18.06 and 17.68 mW | 16.66 and 16.98 mW |
+| Macros | 28.29 mW | 28.29 mW |
+| Clock trees (consumer) | 15.62 mW | 8.83 mW |
+| Readout and control | 8.24 mW | 7.15 mW |
+| Clock buffers and their wires | 938 cells, 15.58 mW | 1,045 cells, 8.76 mW |
+| Flops' clock pins | 18.85 mW | 15.93 mW (4,532 flops) |
+| Clock gates | 7, 0.04 mW | 25, 0.07 mW |
+| Hold delay cells | 640, 0.43 mW | 433, 0.37 mW |
+| Setup, slow corner | +0.138 ns | +0.395 ns |
+| Hold, fast corner | +0.051 ns | +0.055 ns |
+| Register skew, slow, extracted | 0.580 ns | 0.363 ns |
+| Mean register insertion, slow | 1.738 ns | 1.977 ns |
+| Largest clock load over its bound, global routes | none | none |
+| Static IR drop, worst, at 1.25 times | 0.32% (VDD), 0.30% (VSS) | 0.27% (VDD), 0.25% (VSS) |
+| Current density at worst, 1.25 times | Via1 67.9% | Via1 69.2% (VSS) |
+
+The power rows come from sign-off's power run (`make power-table` divides it),
+and the tree's figures from `make clock-report`. The drop at 1.25 times is
+sign-off's drop at the workload's power (2.59 mV on VDD, 2.39 mV on VSS)
+scaled by 1.25, an estimate. The LEF equals release 1.2's (`make lef-check`),
+and the scan chains hold 1,133 flops each.
+
+| Target | Required | Measured on release 2.0's layout | Run, commit |
+|---|---|---|---|
+| Sample clock, slow corner with OCV | 120 MHz (8.333 ns) | +0.395 ns, met in func, mbist and shift at every corner (slack 60 of 60) | release-2.0b, 9aa7380 |
+| Hold, fast corner | met | +0.055 ns, met in every mode and corner | release-2.0b, 9aa7380 |
+| Clock uncertainty | 250 ps setup, 50 ps hold | in every SDC | release-2.0b, 9aa7380 |
+| Port budgets | ADC 3.3, trigger 4.2, readout 3.7, APB 9 ns | met (clocks 24 of 24) | release-2.0b, 9aa7380 |
+| Clock tree | insertion 2.0 ns, skew 0.8 ns (slow), pin slew 150 ps (typical) | 1.977 ns, 0.363 ns, slew 172 ps slow and 70 ps fast (the typical corner was not reported) | release-2.0b, 9aa7380, clock-report |
+| Clock loads | the plan's bounds on global routes | no driver above its bound (trunk's middle buffer 288 fF of 300) | release-2.0b, 9aa7380, clock-bounds |
+| Workload power | at most 80.0 mW (the lock's goal) | 77.91 mW (goals 6 of 6) | release-2.0b, 9aa7380 |
+| Trigger latency | within 10 clocks | 8 clocks, checked on every trigger | bench, 9aa7380 |
+| Coefficient update in use | within 6 clocks | 4 clocks | bench, 9aa7380 |
+| Sustained readout | at most 2,060 clocks per traced event | 2,050 | bench, workload, 9aa7380 |
+| NOISE_A, NOISE_B | the envelope means, read as the interface specification gives | each read while running equals the model's mean at one of the sample edges that its access spans; reset value, start, hold after a stop and through MBIST, the first cycle after each reset, ignored writes and slverr on unlisted addresses checked | bench, 9aa7380 |
+| Register writes, stop, pin edges after reset, bridge lint | as the interface specification gives | `make config-write-check`, `make stop-check`, `make reset-edge-check` and `make lint-check` pass on rtl/ and fail on their mutants or the RTL before each mend | make ci, 9aa7380 |
+| Scan | 4 chains within 10% | 4 chains of 1,133 flops, shift simulated on the final netlist | release-2.0b, 9aa7380, scan-sim |
+| Outline | die 2,030.40 x 1,364.58 um | the same die, ports, pins and pin order (the LEF equals release 1.2's) | release-2.0b, 9aa7380, lef-check |
+| Signal layers | Metal1 to Metal5, TopMetal1 | no signal wire on TopMetal2 | release-2.0b, 9aa7380 |
+| Static IR drop | 2% at 1.25 times the peak workload | 0.27% (VDD), 0.25% (VSS), scaled from the workload's power | release-2.0b, 9aa7380 |
+| Current density | under 70% of the DC limit at 1.25 times | Via1 45.0% (VDD) and 69.2% (VSS), Via4 36.2%, Via2 and Via3 28.2%, TopVia1 21.1%, every metal at or below 14.9% | release-2.0b, 9aa7380, current-density |
+| Routing, LVS | no open, no marker, LVS clean | routing 6 of 6, LVS clean (12 of 12) | release-2.0b, 9aa7380 |
+| DRC | clean | clean (3 of 3; the deck's density rules were not run, and the kit's extra rules were left out for a design of over 10,000 cells) | release-2.0b, 9aa7380 |
+| Hand-off views | GDS, LEF, Liberty at two corners, netlists, SPEF, SDC by mode | all written; both tools load them (view-check) | release-2.0b, 9aa7380 |
+| Electrical | Liberty slew, capacitance, fanout 8 | met in every mode (28 of 28) | release-2.0b, 9aa7380 |
+| Antenna | ratio at most 200 | met | release-2.0b, 9aa7380 |
+| MBIST on the final netlist | every macro passes | all 11 pass in 5,217 clocks; a stuck bit in one macro's model fails that macro alone | release-2.0b, 9aa7380, mbist-sim |
+| Cells | about 31,000 (62,000 ceiling) | 39,337 after synthesis at ORDER 3 | release-2.0b, 9aa7380 |
+
+The Via1 stack at (1396.02, 449.82) um keeps 0.8 points of margin under the
+70% bar, where the design review's row J5 aimed at 65%. Its load was not
+traced.
 
 Release 1.2 is commit 266032f, release 1.1 with ECO 1, which makes each lane's
 envelope mean readable as NOISE_A and NOISE_B (ECO 1 below). Its figures come
 from the eco1 run (runs/eco1.rst): one `make -j2 signoff THREADS=8` in a fresh
-clone of that commit, with `build/` linked to an empty folder, which rebuilt
-release 1.1 from the frozen RTL and scripts and then ECO 1 on it, without a
-stop. Release 1.1's sign-off, a release run, ended in **SIGNOFF PASS** with 29
-checks passed, its record check held to release 1.1's figures (17 of 17).
-ECO 1's figures were recorded in a run of their own (`--record --only`), and
-ECO 1's release run then ended in **SIGNOFF PASS** with 30 checks passed, the
-frozen check and the record check (17 of 17) among them. All seven of the
-project's own checks passed on both final layouts. The run's records (ECO 1's
-rows of runs/signoff.csv, the run record and its picture) were committed after
-the run's commit; RTL, patches, benches, constraints, scripts and the sign-off
-configurations are those of 266032f.
-
-Release 1.2 stays the current release until release 2.0 is signed off. The
-repository now works towards release 2.0, which lays the block out again with
-ECO 1 in the RTL (ECO 1 below); release 2.0's lock adds a goal of at most
-80.0 mW on the workload's power, which release 1.2's 87.89 mW does not meet.
-
-Release 2.0 is not made yet. Its first whole run, the release-2.0 run
-(runs/release-2.0.rst), was one `make signoff` in a fresh clone of f84aa86
-with `build/` linked to an empty folder. The workload's power came to
-**77.69 mW**, within the goal, with the clock tree's buffers sized to their
-loads and eighteen new clock gates (doc/plan.rst, Power). The run missed four
-targets: setup at the slow corner by 0.146 ns, the tree's register skew
-(1.095 ns) and mean insertion (2.019 ns), one port buffer's load bound (408 fF
-against 300 fF) and current density at one Via1 stack (82.9% against 70%).
-Sign-off ended in SIGNOFF FAIL with 28 checks passed and slack failed.
-
-The second round fixed each miss at its cause (design review, rows J1 to J7):
-the routing stage now repairs antennas before timing and repairs slew and
-timing in rounds, the ECO times its changed nets on placement estimates, the
-clock trunk has a designed middle buffer, the MBIST subtree and level 2 are
-sized for the insertion's margin, and the grid's Metal4 straps stand at
-18.9 um. A new test (`make config-write-sim`) found that WINDOW and DEADTIME
-acted 5 and 6 pairs before the pair after their write in every release so
-far, against the interface specification, and the coincidence unit now carries
-both through copies. Trial t9, a fresh clone of c764856 taken through every
-stage and `make signoff` (runs/power-trials.rst), met every one of the four:
-setup +0.225 ns in sign-off, skew 0.494 ns and mean insertion 1.982 ns
-extracted, no clock driver above its bound and Via1 39.4% at worst, at
-77.74 mW. Its sign-off passed 27 checks, DRC and LVS among them, and failed
-only on the stale pending row and the record of the earlier run, and every
-own check passed. The commits after it change the routing stage's repair rounds and
-size level 2 of the tree to 0.12 ns, each judged on global routes (trials rt3
-and t10). signoff/pending is empty, and release 2.0 waits for one whole run of
-the current commit.
-
-| Figure | Release 1.2 (eco1 run) | Release-2.0 run | Trial t9 |
-|---|---|---|---|
-| Workload power, typical | 87.89 mW | 77.69 mW | 77.74 mW |
-| Lanes A and B | 18.06 and 17.68 mW | 16.39 and 17.04 mW | 16.88 and 17.00 mW |
-| Macros | 28.29 mW | 28.29 mW | 28.29 mW |
-| Clock trees (consumer) | 15.62 mW | 8.70 mW | 8.64 mW |
-| Readout and control | 8.24 mW | 7.28 mW | 6.94 mW |
-| Clock buffers and their wires | 938 cells, 15.58 mW | 995 cells, 8.63 mW | 1,006 cells, 8.57 mW |
-| Flops' clock pins | 18.85 mW | 15.87 mW | 15.89 mW (4,526 flops) |
-| Clock gates | 7, 0.04 mW | 25, 0.07 mW | 25 |
-| Hold delay cells | 640, 0.43 mW | 925, 0.65 mW | 379, 0.27 mW |
-| Setup, slow corner | +0.138 ns | -0.146 ns | +0.225 ns |
-| Hold, fast corner | +0.051 ns | +0.032 ns | +0.080 ns |
-| Register skew, slow, extracted | 0.580 ns | 1.095 ns | 0.494 ns |
-| Mean register insertion, slow | 1.738 ns | 2.019 ns | 1.982 ns |
-| Largest clock load over its bound, global routes | none | 408 fF (bound 300) | none |
-| Static IR drop, worst | 0.32% (VDD), 0.30% (VSS) at 1.25 times | 2.64 mV (VDD), 2.53 mV (VSS) | 2.65 mV (VDD), 2.37 mV (VSS) |
-| Current density at worst, 1.25 times | Via1 67.9% | Via1 82.9% (VSS), beside the macro branch's clock driver | Via1 39.4% (VSS) |
-
-The power rows come from sign-off's power run (`make power-table` divides it),
-and the tree's figures from `make clock-report`. Trial t9 is not the release
-candidate: its figures show what the whole run is expected to give. The LEF equals release 1.2's
-(`make lef-check`), and the scan chains hold 1,099, 1,099, 1,099 and 1,098 flops.
-
-| Target | Required | Measured on ECO 1's layout | Run, commit |
-|---|---|---|---|
-| Sample clock, slow corner with OCV | 120 MHz (8.333 ns) | +0.138 ns, met in func, mbist and shift at every corner (slack 60 of 60) | eco1, 266032f |
-| Hold, fast corner | met | +0.051 ns, met in every mode and corner | eco1, 266032f |
-| Clock uncertainty | 250 ps setup, 50 ps hold | in every SDC | eco1, 266032f |
-| Port budgets | ADC 3.3, trigger 4.2, readout 3.7, APB 9 ns | met (clocks 24 of 24) | eco1, 266032f |
-| Clock tree | insertion 2.0 ns, skew 0.8 ns (slow), pin slew 150 ps (typical) | 1.738 ns, 0.580 ns, slew 78 ps slow, within 150 ps at typical | eco1, 266032f, clock-report |
-| Trigger latency | within 10 clocks | 8 clocks, checked on every trigger | bench on the patched RTL, 266032f |
-| Coefficient update in use | within 6 clocks | 4 clocks | bench on the patched RTL, 266032f |
-| Sustained readout | at most 2,060 clocks per traced event | 2,050 | bench, workload, 266032f |
-| NOISE_A, NOISE_B | the envelope means, read as the interface specification gives | each read while running equals the model's mean at one of the sample edges that its access spans; reset value, start, hold after a stop and through MBIST, the first cycle after each reset, ignored writes and slverr on unlisted addresses checked | bench on the patched RTL, 266032f |
-| Scan | 4 chains within 10% | 4 chains of 1,073 flops, shift simulated on ECO 1's final netlist | eco1, 266032f, scan-sim |
-| Outline | die 2,030.40 x 1,364.58 um (frozen) | 2,030.40 x 1,364.58 um, the same ports, pins and pin order (frozen 7 of 7) | eco1, 266032f |
-| Signal layers | Metal1 to Metal5, TopMetal1 | no signal wire on TopMetal2 | eco1, 266032f |
-| Static IR drop | 2% at 1.25 times the peak workload | 0.32% (VDD), 0.30% (VSS) at 1.25 x 87.89 mW | eco1, 266032f |
-| Current density | under 70% of the DC limit at 1.25 times | Via1 67.9%, Via2 37.7%, Via3 37.6%, Via4 33.4%, TopVia1 24.4%, every metal at or below 21.0% | eco1, 266032f, current-density |
-| Routing, LVS | no open, no marker, LVS clean | routing 6 of 6, LVS clean (12 of 12) | eco1, 266032f |
-| DRC | clean | clean (3 of 3; the deck's density rules were not run, and the kit's extra rules were left out for a design of over 10,000 cells) | eco1, 266032f |
-| Hand-off views | GDS, LEF, Liberty at two corners, netlists, SPEF, SDC by mode | all written; the LEF equals release 1.1's; both tools load them (view-check) | eco1, 266032f |
-| Electrical | Liberty slew, capacitance, fanout 8 | met in every mode (28 of 28) | eco1, 266032f |
-| Antenna | ratio at most 200 | met | eco1, 266032f |
-| MBIST on the final netlist | every macro passes | all 11 pass in 5,217 clocks; a stuck bit in one macro's model fails that macro alone | eco1, 266032f, mbist-sim |
-| Cells | about 31,000 (62,000 ceiling) | 39,080 after synthesis of the patched RTL at ORDER 3 | eco1, 266032f |
-| ECO 1's size | the plan's estimate: at most 650 cells added, 400 removed, 2,500 nets rerouted | 493 added, 328 removed, 1,906 nets rerouted (goals 8 of 8) | eco1, 266032f |
+clone of that commit, which rebuilt release 1.1 from the frozen RTL and
+scripts and then ECO 1 on it, and ended in **SIGNOFF PASS** in both release
+runs. The first whole run of release 2.0 (runs/release-2.0.rst, f84aa86) met
+the power goal and missed setup, the tree's skew and insertion, a load bound
+and current density. Trial t9 (runs/power-trials.rst) showed the second
+round's fixes, and the whole runs of the mended RTL before the release-2.0b
+run are recorded there too.
 
 Release 1.1 is commit 2b94268, signed off by the release-1.1b run
 (runs/release-1.1b.rst) with `signoff run --release` ending in SIGNOFF PASS;
