@@ -52,7 +52,8 @@ stage ended at setup +0.040 ns and hold +0.050 ns. Global routing had no overflo
 
 Detailed routing ended with no marker. The first extraction read setup 0.172 ns worse than the
 global routes, within the 0.2 ns bar of row J1, with four electrical pins: one trace macro
-``A_DIN`` pin at its 0.60 ns slew limit and three nets of 12 to 14 loads from antenna diodes.
+``A_DIN`` pin at its 0.60 ns slew limit and three nets above the fanout limit of 8 (12 to 14
+loads, among them antenna diodes that detailed routing added), which the ECO split.
 Its worst path ran from ``u_timestamp.pps_sync`` through the start to a lane B predictor history
 register. The ECO converged in one round, whose own figure was +0.069 ns and whose extraction
 read +0.166 ns, so its estimate of the changed nets held (row J2):
