@@ -13,6 +13,7 @@ module mbist (
   input  logic         readout_idle,
   output logic         readout_hold,
   output logic         busy,
+  output logic         start_hold,
   output logic         active,
   output logic         flush,
   output logic         bist_hold,
@@ -122,7 +123,10 @@ module mbist (
   assign request = mbist_start | (enable_sync & ~enable_previous & ~enable_startup[2]);
 
   // Gate the controller when idle
+  // The same signal holds off a start of the path from the clock in which a request is taken until
+  // busy falls, since busy rises only two edges after the request.
   assign gate_enable = request | (phase != PHASE_IDLE) | busy;
+  assign start_hold  = gate_enable;
 
   clock_gate u_engine_gate (
     .clk        (clk),

@@ -135,6 +135,7 @@ module radio_trigger #(
   logic                 readout_idle;
   logic                 readout_hold;
   logic                 mbist_busy;
+  logic                 mbist_start_hold;
   logic                 mbist_active;
   logic                 flush;
   logic                 bist_hold;
@@ -246,27 +247,27 @@ module radio_trigger #(
   assign pair_valid = pair_valid_a & pair_valid_b;
 
   run_control u_run_control (
-    .clk            (sample_clk),
-    .rst_n          (sample_reset_n),
-    .cfg_enable     (cfg_enable),
-    .cfg_sync_start (cfg_sync_start),
-    .cfg_settle     (cfg_settle),
-    .cfg_delay      (cfg_delay),
-    .cfg_pretrig    (cfg_pretrig),
-    .pps_start      (pps_start),
-    .mbist_busy     (mbist_busy),
-    .mbist_active   (mbist_active),
-    .post_recording (post_recording),
-    .run            (run),
-    .start          (start),
-    .settled        (settled),
-    .delay          (delay),
-    .pretrig        (pretrig),
-    .pair_valid     (pair_valid),
-    .stage_valid    (stage_valid),
-    .stop           (stop),
-    .running        (running),
-    .running_settled(running_settled)
+    .clk              (sample_clk),
+    .rst_n            (sample_reset_n),
+    .cfg_enable       (cfg_enable),
+    .cfg_sync_start   (cfg_sync_start),
+    .cfg_settle       (cfg_settle),
+    .cfg_delay        (cfg_delay),
+    .cfg_pretrig      (cfg_pretrig),
+    .pps_start        (pps_start),
+    .mbist_start_hold (mbist_start_hold),
+    .mbist_active     (mbist_active),
+    .post_recording   (post_recording),
+    .run              (run),
+    .start            (start),
+    .settled          (settled),
+    .delay            (delay),
+    .pretrig          (pretrig),
+    .pair_valid       (pair_valid),
+    .stage_valid      (stage_valid),
+    .stop             (stop),
+    .running          (running),
+    .running_settled  (running_settled)
   );
 
   // Time stamp
@@ -464,6 +465,7 @@ module radio_trigger #(
     .readout_idle     (readout_idle),
     .readout_hold     (readout_hold),
     .busy             (mbist_busy),
+    .start_hold       (mbist_start_hold),
     .active           (mbist_active),
     .flush            (flush),
     .bist_hold        (bist_hold),

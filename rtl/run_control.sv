@@ -13,7 +13,7 @@ module run_control (
 
   // Events that start and stop the path
   input  logic        pps_start,
-  input  logic        mbist_busy,
+  input  logic        mbist_start_hold,
   input  logic        mbist_active,
   input  logic        post_recording,
 
@@ -42,7 +42,7 @@ module run_control (
 
   // Start at the next pair
   assign settle_zero = (cfg_settle == 16'h0);
-  assign start       = ~running & cfg_enable & ~mbist_busy & (~cfg_sync_start | pps_start);
+  assign start       = ~running & cfg_enable & ~mbist_start_hold & (~cfg_sync_start | pps_start);
   assign run         = (running & ~stop) | start;
   assign settled     = start ? settle_zero : (settle_left == 16'h0);
 
