@@ -276,26 +276,34 @@ MBIST
 An MBIST run is requested by writing CTRL.MBIST_START or by a rising edge on
 ``test_mbist_en``. A request is taken at the edge at which the write of
 MBIST_START arrives, or one edge after the first edge at which
-``test_mbist_en`` is high. A request by either means while a run is pending or
-active is ignored.
+``test_mbist_en`` is high. The run is pending from that edge until it begins.
+A request by either means while a run is pending or active is ignored.
 
 The request waits until the readout is between events, that is, no word of an
 event has been offered yet or the ``readout_last`` word has been taken and the
-output register is empty. While it waits, the readout starts no new event. The
-run begins 5 clocks after the request, or at the next edge once the readout is
-between events if that is later. The run then holds the whole sample path and
-stops it at once, so the pairs in flight get no trigger decision.
-``trig_out`` stays low, nothing is pushed, every functional memory enable is
-low from one clock before the BIST enable of a macro rises until one clock
-after it falls, and queued events and frozen traces are discarded.
+output register is empty. An event can still start up to two edges after the
+request is taken. After that the readout starts no new event while the request
+waits. The run begins 5 clocks after the request, or at the next edge once the
+readout is between events if that is later.
+
+The run stops the path at pair b - 4, where b is the edge at which it begins,
+as a stop at that pair does (Start and stop). The pairs before it get their
+trigger decision, so ``trig_out`` can pulse until edge b + 4, and their events
+are discarded with the rest. Pairs b - 4 and b - 3 still update M and the
+coefficients. From edge b + 2 nothing is pushed, and from edge b + 5
+``trig_out`` stays low. Every functional memory enable is low from one clock
+before the BIST enable of a macro rises until one clock after it falls, and
+queued events and frozen traces are discarded.
 
 The run applies March C- to all 11 macros, and ``test_mbist_done`` rises
 5,210 clocks after the run begins. At the end of the run STATUS.MBIST_DONE
 rises as well, ``test_mbist_fail`` and STATUS.MBIST_FAIL show whether any
 macro failed, and the MBIST register shows which. Both done flags and both
-fail flags fall, and the MBIST register clears, when the next run is
-requested. After the run the path starts again under the rule of Start and
-stop, with the lanes from their start state.
+fail flags fall, and the MBIST register clears, one edge after the request is
+taken. After the run the path starts again under the rule of Start and stop,
+with the lanes from their start state. With ENABLE set, the first pair m0
+after the run is pair T + 2, where T is the edge at which ``test_mbist_done``
+rises.
 
 Resets
 ------

@@ -381,14 +381,10 @@ taken) and no figure for that is specified. Only the 256 events before the first
 count of every later decision are checked there.
 
 ``make stop-check`` runs the test on rtl/ and on a copy with tests/cases/stop/before_mend.patch,
-which restores the stop of the RTL before the mend, and passes only if rtl/ passes and the copy
-fails. It is part of ``make ci``. The copy fails all 16 cases. The trigger at pair 321 is dropped
-for clears at edges 321 to 326, six lost triggers go uncounted (LOST 34 against 40), NOISE differs
-in every case and the coefficients in the three cases that adapt. On rtl/ the case at s + 6 fails,
-so the check fails too. At a start from a write that arrives at s + 6, run_control keeps the
-PRETRIG of the run before (300 instead of 100), because its copy of PRETRIG follows the register
-only in a clock that neither runs nor starts, and RUNNING falls in the clock of that start. The
-trigger at pair 980 is then untraced. With the write at s + 7 it is traced.
+which reverts the stop's mend on the current RTL, and passes only if rtl/ passes and the copy
+fails. It is part of ``make ci``. All 16 cases pass on rtl/, and the copy fails all 16. The trigger
+at pair 321 is dropped for clears at edges 321 to 326, six lost triggers go uncounted (LOST 34
+against 40), NOISE differs in every case and the coefficients in the three cases that adapt.
 
 Floorplan
 ---------
