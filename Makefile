@@ -433,9 +433,11 @@ lint-check:
 # Write the before-mend patches again from the mends' commits
 .PHONY: mend-patches
 mend-patches:
-	scripts/before_mend_patch "Edge detectors of pps_in and test_mbist_en" tests/cases/reset_edge/before_mend.patch
-	scripts/before_mend_patch "APB bridge: the sample reset state" tests/cases/lint/before_mend.patch
-	scripts/stop_before_mend_patch tests/cases/stop/before_mend.patch
+	scripts/before_mend_patch tests/cases/reset_edge/before_mend.patch "Edge detectors of pps_in and test_mbist_en"
+	scripts/before_mend_patch tests/cases/lint/before_mend.patch "APB bridge: the sample reset state" \
+	  "APB bridge: synchronizers built"
+	scripts/before_mend_patch tests/cases/stop/before_mend.patch "Stop at the first pair captured after ENABLE" \
+	  "DELAY and PRETRIG copies also load" "A start of the path waits"
 # Stopping the path
 # The testbench clears CTRL.ENABLE at planned edges around crossings, a post-trigger trace and a
 # full queue, and compares trig_out, every event, LOST, NOISE and the coefficients of lane A with the

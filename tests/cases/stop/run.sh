@@ -1,7 +1,7 @@
 #!/bin/bash
 # Stop test on rtl/ and on the RTL before the mend
-# before_mend.patch restores the stop of the RTL before commit a6d14ef ("Stop at the first pair
-# captured after ENABLE is cleared ..."). scripts/stop_before_mend_patch writes it (make mend-patches).
+# before_mend.patch reverts the stop's mend (a6d14ef and 145cc9d) on the current RTL. It also reverts
+# the start hold of 8d80a2f, which changed the lines next to the stop's. make mend-patches writes it.
 
 cd "$(dirname "$0")/../../.."
 source tests/check_common.sh stop-check || exit 1
