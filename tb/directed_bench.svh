@@ -50,6 +50,16 @@
     apb_fall_ps = picoseconds($realtime);
   end
 
+  // Find the sample edge at which a transfer started at start_ps loads the registers
+  // Call it at a falling sample edge, so that rise_ps and edge_count belong to the same edge. phase
+  // is the time from the last sample edge to the bridge's apb_clk edge.
+  function automatic longint arrival_edge(input longint start_ps, output longint phase);
+    longint since;
+    since = start_ps + APB_SETUP_PS - rise_ps;
+    phase = since % period_ps;
+    return edge_count + since / period_ps + ACCESS_EDGES;
+  endfunction
+
   // Stop at a bad input
   // A Verilator run ends at $finish only once the process waits, so each caller returns after it.
   task automatic give_up(input string message);

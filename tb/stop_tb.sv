@@ -92,14 +92,6 @@ module stop_tb;
   longint write_arrival [MAX_ENTRIES];
   longint write_phase [MAX_ENTRIES];
 
-  // Sample edge at which a transfer started at start_ps loads the registers
-  function automatic longint arrival_edge(input longint start_ps, output longint phase);
-    longint since;
-    since = start_ps + APB_SETUP_PS - rise_ps;
-    phase = since % period_ps;
-    return edge_count + since / period_ps + ACCESS_EDGES;
-  endfunction
-
   // Plan every write for a start pair m0 that is delay edges later
   // An exact write needs an APB edge that lands on its edge, any other write takes the first that
   // lands on or after it.
