@@ -436,6 +436,8 @@ mend-patches:
 	scripts/before_mend_patch "Edge detectors of pps_in and test_mbist_en" tests/cases/reset_edge/before_mend.patch
 	scripts/before_mend_patch "APB bridge: the sample reset state" tests/cases/lint/before_mend.patch
 	scripts/stop_before_mend_patch tests/cases/stop/before_mend.patch
+	scripts/before_mend_patch "A start of the path waits" tests/cases/mbist_start/before_mend.patch
+
 # Stopping the path
 # The testbench clears CTRL.ENABLE at planned edges around crossings, a post-trigger trace and a
 # full queue, and compares trig_out, every event, LOST, NOISE and the coefficients of lane A with the
@@ -450,6 +452,20 @@ stop-sim:
 stop-check:
 	OUT=$(STOP) JOBS=$(THREADS) tests/cases/stop/run.sh
 
+# MBIST request and the next start
+# The testbench requests MBIST by CTRL.MBIST_START and by test_mbist_en around a write that sets
+# ENABLE or a 1PPS edge, and checks that the path stays stopped through the run with NOISE and the
+# coefficients held, and starts again at pair T + 2 after test_mbist_done rises at edge T.
+.PHONY: mbist-start-sim mbist-start-check
+MBIST_START := $(BUILD)/mbist_start
+
+mbist-start-sim:
+	scripts/mbist_start_sim --out $(MBIST_START)/rtl --jobs $(THREADS)
+
+# The test must also fail on a copy of rtl/ with tests/cases/mbist_start/before_mend.patch applied
+mbist-start-check:
+	OUT=$(MBIST_START) JOBS=$(THREADS) tests/cases/mbist_start/run.sh
+
 # Continuous integration
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
@@ -458,6 +474,7 @@ ci:
 	$(MAKE) --no-print-directory lint
 	$(MAKE) --no-print-directory lint-check
 	$(MAKE) --no-print-directory stop-check
+	$(MAKE) --no-print-directory mbist-start-check
 	$(MAKE) --no-print-directory eco-cones-check
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan

@@ -352,16 +352,18 @@ whose reference hash in tests/fixtures comes from release 1.2's views).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks, the register write test and its mutants, the edge detector test and the stop test on rtl/ and before their mends, the lint and its cases, the cone finder's checks, the flow through placement, the floorplan check and the early sign-off |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks, the register write test and its mutants, the edge detector test, the stop test and the MBIST start test on rtl/ and before their mends, the lint and its cases, the cone finder's checks, the flow through placement, the floorplan check and the early sign-off |
 | `make config-write-sim` | writes THRESH, WINDOW, DEADTIME, MU, CTRL, DELAY and PRETRIG while crossings arrive and compares every trigger, event header and traced event with the model, which keeps DELAY and PRETRIG at their start values |
 | `make config-write-check` | runs that test on rtl/ and on copies with the window mask's, the threshold copies' or the dead time's enable one clock late, or with the DELAY and PRETRIG copies following their registers while the path runs; passes only if rtl/ passes and every copy fails |
 | `make reset-edge-sim` | raises `pps_in` and `test_mbist_en` around sample resets of the minimum length and checks from the events' time stamps and PPS flags, STATUS and the MBIST outputs which rising edges count |
 | `make reset-edge-check` | runs that test on rtl/ and on a copy with the edge detectors before their mend; passes only if rtl/ passes and the copy fails |
 | `make lint` | Verilator's `-Wall` lint of the RTL with the kit's SRAM models; fails on a SYNCASYNCNET report or a pragma for it in rtl/, and counts the other warnings by kind |
 | `make lint-check` | runs the lint on rtl/ and on copies with the APB bridge before its mend, with and without its waiver, with a waiver added, with a syntax error and with a tool that prints nothing |
-| `make mend-patches` | writes the before-mend patches of the edge detector, lint and stop checks again from the mends' commits |
+| `make mend-patches` | writes the before-mend patches of the edge detector, lint, stop and MBIST start checks again from the mends' commits |
 | `make stop-sim` | clears CTRL.ENABLE at planned edges around crossings, a post-trigger trace and a full queue, and compares `trig_out`, every event, LOST, NOISE and the coefficients of lane A with the model under the stop rules |
 | `make stop-check` | runs that test on rtl/ and on a copy with the stop of the RTL before the mend (tests/cases/stop/before_mend.patch); passes only if rtl/ passes and the copy fails |
+| `make mbist-start-sim` | requests MBIST by CTRL.MBIST_START and by `test_mbist_en` next to a start, and checks that the path stays stopped with NOISE and the coefficients held through the run and starts again at pair T + 2 |
+| `make mbist-start-check` | runs that test on rtl/ and on a copy with the RTL before the mend of the start (tests/cases/mbist_start/before_mend.patch); passes only if rtl/ passes and every MBIST case fails on the copy |
 | `make gate-slack` | setup and hold of every clock gate's enable in each mode at both corners, on a stage's extraction (`GATE_STAGE=`, default 6_final) |
 | `make current-density-share` | a small layout on which the current-density check reads a Via1 stack 33 points higher once the solver splits its cuts unevenly, while the stack's current falls |
 | `make model` | writes the test cases in tests/cases from the reference model |
