@@ -227,16 +227,18 @@ module mbist_start_tb;
 
   // Reads and writes through the run, then the restart
   // THRESH and TRIG_EN act only once the path runs, so the late writes leave the run unchanged.
-  task automatic through_run(input longint request, input logic [31:0] ctrl, input bit sync);
+  task automatic through_run(input longint request, input logic [31:0] ctrl, input bit sync, input bit late);
     longint arrival;
     read_state("run");
     wait_edge(request + MIDDLE_READS);
     read_state("run");
-    wait_edge(request + LATE_WRITES);
-    planned_write(REG_THRESH, LOW_THRESH, arrival);
-    settle_bridge();
-    planned_write(REG_CTRL, ctrl | CTRL_TRIG_EN, arrival);
-    settle_bridge();
+    if (late) begin
+      wait_edge(request + LATE_WRITES);
+      planned_write(REG_THRESH, LOW_THRESH, arrival);
+      settle_bridge();
+      planned_write(REG_CTRL, ctrl | CTRL_TRIG_EN, arrival);
+      settle_bridge();
+    end
     wait_edge(request + LATE_READS);
     read_state("run");
 
@@ -252,25 +254,22 @@ module mbist_start_tb;
     restart(done_edge);
   endtask
 
-  // Wait for the first trigger after an edge, then read its event and STATUS
+  // Wait for the first trigger after an edge and its event, then read STATUS
   task automatic restart(input longint after);
     trigger_pair = 0;
     while (trigger_pair == 0 && edge_count < after + TRIGGER_LIMIT) @(negedge sample_clk);
-    if (trigger_pair == 0) begin
-      note($sformatf("no trigger within %0d clocks of edge %0d", TRIGGER_LIMIT, after));
-      return;
-    end
+    if (trigger_pair == 0) note($sformatf("no trigger within %0d clocks of edge %0d", TRIGGER_LIMIT, after));
     wait_clocks(EVENT_WAIT);
     read_logged("started", REG_STATUS);
     read_logged("started", REG_NOISE_A);
   endtask
 
   // One CTRL write with ENABLE, ADAPT and MBIST_START
-  task automatic mbist_start_write();
+  task automatic mbist_start_write(input bit late);
     longint arrival;
     planned_write(REG_CTRL, CTRL_ENABLE | CTRL_ADAPT | CTRL_MBIST_START, arrival);
     settle_bridge();
-    through_run(arrival, CTRL_ENABLE | CTRL_ADAPT, 0);
+    through_run(arrival, CTRL_ENABLE | CTRL_ADAPT, 0, late);
   endtask
 
   // A write of ENABLE arriving offset edges after a test_mbist_en request is taken
@@ -281,7 +280,7 @@ module mbist_start_tb;
     planned_write(REG_CTRL, CTRL_ENABLE | CTRL_ADAPT, arrival);
     raise_mbist(arrival - offset - 1);
     settle_bridge();
-    through_run(arrival - offset, CTRL_ENABLE | CTRL_ADAPT, 0);
+    through_run(arrival - offset, CTRL_ENABLE | CTRL_ADAPT, 0, 1);
   endtask
 
   // A 1PPS edge at the request edge plus offset, with SYNC_START set and the path waiting
@@ -296,7 +295,7 @@ module mbist_start_tb;
     raise_mbist(request - 1);
     raise_pps(request + offset);
     wait_edge(request + 4);
-    through_run(request, CTRL_ENABLE | CTRL_SYNC_START | CTRL_ADAPT, 1);
+    through_run(request, CTRL_ENABLE | CTRL_SYNC_START | CTRL_ADAPT, 1, 1);
   endtask
 
   // A start without MBIST, which shows that the first trigger marks m0
@@ -351,7 +350,8 @@ module mbist_start_tb;
     start_and_stop();
 
     case (case_name)
-      "mbist_start_write": mbist_start_write();
+      "mbist_start_write": mbist_start_write(1);
+      "mbist_start_quiet": mbist_start_write(0);
       "enable_at_request": enable_near_request(0);
       "enable_after_request": enable_near_request(1);
       "pps_before_request": pps_near_request(-1);

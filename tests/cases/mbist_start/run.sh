@@ -8,7 +8,8 @@
 # - STATUS is read over APB no closer than about 25 clocks after the request, so RUNNING in the
 #   pending clocks is seen only through the bench's probe of the register file's status input.
 # - m0 after the run comes from that probe and from the first trigger, which needs THRESH and
-#   TRIG_EN written late in the run, so the restart is checked with those two writes in place.
+#   TRIG_EN written late in the run. Only mbist_start_quiet runs without them, and there the probe
+#   alone gives m0.
 # - Only one stimulus, one readout state (no event in flight at the request) and ORDER 3 are run,
 #   and test_mbist_fail is never high.
 # - A write or 1PPS edge one edge before the request is taken, or two or more edges after it, is
@@ -22,7 +23,7 @@ jobs=${JOBS:-2}
 mkdir -p "$out"
 
 # The cases that the RTL before the mend must fail by a comparison
-held_off="mbist_start_write enable_at_request enable_after_request pps_before_request pps_at_request"
+held_off="mbist_start_write mbist_start_quiet enable_at_request enable_after_request pps_before_request pps_at_request"
 
 # Show each case's mismatches and verdict
 # NOISE_B and the coefficients after COEF_A1 repeat what NOISE_A and COEF_A1 show, so they are left out.
