@@ -1060,3 +1060,16 @@ the mend.
      - ``make lint`` and ``make lint-check`` in ``make ci``: no SYNCASYNCNET on rtl/, one on the
        bridge before the mend with its waiver removed. The locked testbench's resets and apb
        runs pass with their sample-reset cases. Zero-delay simulation cannot show the race
+   * - K4
+     - Run control started the path on ``~mbist_busy``, which rises two edges after an MBIST
+       request is taken. A CTRL write of ENABLE with MBIST_START, a write of ENABLE at the edge
+       at which a ``test_mbist_en`` request is taken or at the next edge, or a 1PPS start in
+       those clocks started the path for a few clocks before the run stopped it, so the lanes
+       loaded MFLOOR and zero coefficients during the run.
+     - serious
+     - The MBIST controller's clock gate enable (a request, a phase other than idle, or busy)
+       also holds off the start, so a run is pending from the edge at which its request is
+       taken. The first pair after a run stays pair T + 2 from the rise of
+       ``test_mbist_done``, which MBIST now states
+     - ``make mbist-start-check`` in ``make ci``: 7 cases pass on rtl/, and the 6 MBIST cases
+       fail their comparisons on the RTL before the mend

@@ -386,6 +386,36 @@ fails. It is part of ``make ci``. All 16 cases pass on rtl/, and the copy fails 
 at pair 321 is dropped for clears at edges 321 to 326, six lost triggers go uncounted (LOST 34
 against 40), NOISE differs in every case and the coefficients in the three cases that adapt.
 
+MBIST request and start
+-----------------------
+
+``make mbist-start-sim`` checks that no start falls between an MBIST request and the end of its
+run. Every case drives noise of 30 LSB rms and one carrier on each lane (900 at 0.31 rad a sample
+on lane A, 700 at 0.77 on lane B), with SETTLE 20, MU 3 and MFLOOR 20,000,000. It starts the path
+with CTRL = 0x5, stops it about 500 pairs later with CTRL = 0x4, and reads NOISE_A, NOISE_B and the
+six COEF registers after the stop. The request then comes in one of six ways: one write of CTRL =
+0x105, once with a write late in the run and once without, a write of ENABLE that arrives at the
+edge at which a ``test_mbist_en`` request is taken or one edge later, and with SYNC_START set a
+1PPS edge one edge before that edge or at it. STATUS.RUNNING must stay 0 from the request to the
+end of the run, and every register read during the run must equal its read after the stop. After
+``test_mbist_done`` rises at edge T the path must start at pair T + 2, or two pairs after the next
+1PPS edge with SYNC_START set. A seventh case starts the path without MBIST and shows that both
+ways of finding m0 agree with Start and stop. m0 is found from a probe of the register file's
+RUNNING input at every edge and from the first trigger, which THRESH = 1 and TRIG_EN, written late
+in the run, put on pair m0 + 20. The run takes about 80 s in Verilator after a build of about 60 s.
+
+The test reads STATUS over APB no sooner than about 25 clocks after the request, so RUNNING in the
+pending clocks is seen only through the probe, which uses RTL names. It runs one stimulus at
+ORDER 3, has no event in the readout at the request and never sees ``test_mbist_fail`` high, and
+does not place a write or 1PPS edge one edge before the request edge or two or more edges after it.
+
+``make mbist-start-check`` runs the test on rtl/ and on a copy with
+tests/cases/mbist_start/before_mend.patch, which reverts the start hold, and passes only if rtl/
+passes and each of the six MBIST cases fails its comparison on the copy. It is part of ``make
+ci``. On the copy the path runs from the edge after the write for seven edges, NOISE_A reads
+19,943,396 during the run where the stop left 12,585,075, and the coefficients read 0. The start
+after the run is pair T + 2 on the copy as well.
+
 Floorplan
 ---------
 
