@@ -543,6 +543,14 @@ tm2-spacing:
 	@test -n "$(PYTHON_EXE)" || { echo "tm2-spacing: FAIL: PYTHON_EXE is not set"; exit 1; }
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL_GDS) $(DESIGN)
 
+# Picture of the final layout for a run record
+# PICTURE names the file, runs/NAME.png for a run called NAME.
+.PHONY: picture
+picture:
+	@test -n "$(PICTURE)" || { echo "picture: FAIL: give PICTURE=runs/NAME.png"; exit 1; }
+	@test -n "$(PYTHON_EXE)" || { echo "picture: FAIL: PYTHON_EXE is not set"; exit 1; }
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_GDS) $(PICTURE)
+
 # Memory BIST on the final netlist
 # The clean run must pass all 11 macros, and the run with one read data bit stuck in the simulation
 # model of one macro must fail that macro alone.
