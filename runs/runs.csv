@@ -79,3 +79,10 @@ release-2.0b,grt,0.002,0.000,0.030,0,,
 release-2.0b,route,-0.170,,0.014,,0,1607047
 release-2.0b,eco-1,0.166,,0.023,,0,1608060
 release-2.0b,signoff,0.395,,0.055,,,
+release-2.1,place,-0.144,-0.163,-0.445,,,1578870
+release-2.1,cts,0.024,0.000,0.050,,,1603192
+release-2.1,grt,-0.205,-0.286,0.041,0,,
+release-2.1,route,0.002,,0.044,,0,1608379
+release-2.1,eco-1,-0.662,,0.042,,0,
+release-2.1,eco-2,0.004,,0.043,,0,1609266
+release-2.1,signoff,0.100,,0.064,,,
