@@ -110,12 +110,12 @@ budget is therefore later by the block's insertion delay.
 ==============  ==================  ==================
 Clock           Mean arrival, slow  Mean arrival, fast
 ==============  ==================  ==================
-``sample_clk``  1.611 ns            0.713 ns
-``apb_clk``     0.498 ns            0.208 ns
+``sample_clk``  1.856 ns            0.829 ns
+``apb_clk``     0.642 ns            0.253 ns
 ==============  ==================  ==================
 
-These and the ranges below come from the Liberty views of the release-1.1b run
-(runs/release-1.1b.rst), printed by ``make view-check``.
+These and the ranges below come from the Liberty views of the release-2.1 run
+(runs/release-2.1.rst), printed by ``make view-check``.
 
 The Liberty views carry the port timing from the clock pins. Each
 clock-to-output arc includes the block's clock tree, and each setup and hold
@@ -128,8 +128,8 @@ each Liberty library gives the mean arrival of both clocks at its corner.
 ==============  =====================  =====================
 Clock           Insertion range, slow  Insertion range, fast
 ==============  =====================  =====================
-``sample_clk``  0.855 to 2.004 ns      0.393 to 0.883 ns
-``apb_clk``     0.474 to 0.529 ns      0.197 to 0.221 ns
+``sample_clk``  0.961 to 2.050 ns      0.421 to 0.915 ns
+``apb_clk``     0.543 to 0.690 ns      0.214 to 0.272 ns
 ==============  =====================  =====================
 
 Time the chip with propagated clocks. With ideal clocks OpenSTA takes the
@@ -268,6 +268,23 @@ and supply taps are the same. The changes for chip integration are these.
   APB cycles after the sample domain leaves reset may complete with ``apb_slverr``, and a
   transfer whose access was made before a sample reset completes as usual.
 
+Release 2.1
+-----------
+
+Release 2.1 mends the start of the path next to an MBIST request and lays the block out again. It
+is commit 8d80a2f, signed off by the release-2.1 run (README). ``make lef-check`` passed, so the
+outline, pins, pin order and supply taps are release 1.2's. The changes for chip integration are
+these.
+
+- The path does not start between an MBIST request and the end of its run. Up to release 2.0 a
+  CTRL write that set ENABLE and MBIST_START together, a write of ENABLE that arrived at the edge
+  at which a ``test_mbist_en`` request was taken or at the next edge, or a 1PPS start in those
+  clocks started the path for a few clocks before the run stopped it. NOISE_A, NOISE_B and the
+  coefficients then read MFLOOR after three pairs and 0 during the run, where they now keep the
+  values that the stop left, and STATUS.RUNNING stays 0.
+- The mean register arrival in the Liberty views moves to 1.856 ns at the slow corner and
+  0.829 ns at the fast corner, and the SDC's budgets move with it.
+
 SRAM models
 -----------
 
@@ -286,8 +303,8 @@ MBIST results on the final netlist          the macros' Verilog simulation model
 Open items
 ----------
 
-Sign-off passed on the release-2.0b run (runs/release-2.0b.rst), and the block meets its own
-targets there: register skew 0.363 ns against 0.8 ns and mean insertion 1.977 ns against 2.0 ns
+Sign-off passed on the release-2.1 run (runs/release-2.1.rst), and the block meets its own
+targets there: register skew 0.353 ns against 0.8 ns and mean insertion 1.971 ns against 2.0 ns
 at the slow corner, and at 1.25 times the workload's power every layer within 70% of the DC
-limit. No item is open. The busiest Via1 stack, on VSS at (1396.02, 449.82) um, stands at 69.2%
-and keeps the least margin.
+limit, the busiest Via1 stack at 50.9%. No item is open. Setup keeps the least margin, 0.100 ns
+on the register read path into the APB bridge.

@@ -77,7 +77,8 @@ Sign-off
 
 The record run (``--record --only`` the checks listed) wrote 15 figures to runs/signoff.csv,
 among them ``power_mw=78.0025``, ``setup_slack_ns=0.099637`` and ``hold_slack_ns=0.0639``. The
-release run then printed:
+worst setup path ran from ``access_addr[1]`` to ``u_apb_bridge.rdata_hold[8]``, in every mode.
+The release run then printed:
 
 .. code-block:: text
 
@@ -104,8 +105,8 @@ Own checks
 ----------
 
 Every own check passed: scan shift through four chains of 1,133 flops on the final netlist, MBIST
-on the final netlist (all 11 macros, and the stuck-bit run failing that macro alone), xcheck, the
-clock report at both corners, the load bounds on global routes, current density, TopMetal2
+on the final netlist (all 11 macros in 5,217 clocks, and the stuck-bit run failing that macro
+alone), xcheck, the clock report at both corners, the load bounds on global routes, current density, TopMetal2
 spacing, the views in both tools, and the LEF, which equals release 1.2's.
 
 ::
@@ -194,5 +195,6 @@ Not checked
 
 The deck's density rules and the kit's extra rules were not run. The typical corner's clock slew
 was not reported. The power rows rest on the typical corner and the macros' Liberty models. Setup
-keeps 0.100 ns, a quarter of release 2.0's margin, and the ECO's first round showed how the start
-path's weak repair buffers can take it away.
+keeps 0.100 ns, a quarter of release 2.0's margin, on a path from ``access_addr[1]`` to
+``u_apb_bridge.rdata_hold[8]``, and the ECO's first round showed how the start path's small
+repair buffers can take the margin away.

@@ -8,86 +8,95 @@ and whitened traces of each event are read out with a 1PPS time stamp over a
 32-bit valid/ready port. The block is flat, in IHP SG13G2, with 11 SRAM macros,
 APB3 registers and memory BIST.
 
-![layout](runs/release-2.0b.png)
+![layout](runs/release-2.1.png)
 
 ## Targets and results
 
-Release 2.0 is commit 9aa7380, signed off by the release-2.0b run
-(runs/release-2.0b.rst): one `make signoff THREADS=8 SIGNOFF_ARGS=--release
+Release 2.1 is commit 8d80a2f, signed off by the release-2.1 run
+(runs/release-2.1.rst): one `make signoff THREADS=8 SIGNOFF_ARGS=--release
 RECORD_CHECKS=bench,size,placement,routing,power,slack,constrained,exceptions,goals`
 in a fresh clone of that commit, with `build/` linked to an empty folder,
 without a stop. The record run wrote the run's figures to runs/signoff.csv,
 and the release run then ended in **SIGNOFF PASS** with 29 checks passed, the
 record check (17 of 17) among them. All nine of the project's own checks
-passed on the final layout. The run's records (runs/signoff.csv, the run
-record and its picture) were committed after the run's commit; RTL, benches,
-constraints, scripts and the sign-off configuration are those of 9aa7380.
+passed on the final layout. The commits after 8d80a2f add the MBIST start
+test, the before-mend patches' generator, the picture script, the documents
+and the run's records. rtl/, the locked testbench, constraints, flow scripts,
+design.json and the sign-off configuration are those of 8d80a2f.
 
-Release 2.0 is release 1.2 with ECO 1 in the RTL, laid out again. It draws
-**77.91 mW** on the workload against the lock's goal of at most 80 mW
-(release 1.2: 87.89 mW), with the clock tree's buffers sized to their loads
-and eighteen new clock gates (doc/plan.rst, Power). The misses of the first
-release-2.0 run (runs/release-2.0.rst) were fixed at their causes (design
-review, rows J1 to J7), and three RTL mends make the stop, the pin edges after
-a sample reset and the APB bridge's view of the sample reset follow the
-interface specification (rows K1 to K3). doc/integration.rst lists what
-changed for chip integration.
+Release 2.1 is release 2.0 with one RTL mend, laid out again. A start of the
+path now waits from the clock in which an MBIST request is taken, so a write
+of ENABLE together with MBIST_START, or one that meets a `test_mbist_en`
+request, no longer starts the path for a few clocks during the run (design
+review, row K4). doc/integration.rst lists what changed for chip integration.
 
-| Figure | Release 1.2 (eco1 run) | Release 2.0 (release-2.0b run) |
+| Figure | Release 2.0 (release-2.0b run) | Release 2.1 (release-2.1 run) |
 |---|---|---|
-| Workload power, typical | 87.89 mW | 77.91 mW |
-| Lanes A and B | 18.06 and 17.68 mW | 16.66 and 16.98 mW |
-| Macros | 28.29 mW | 28.29 mW |
-| Clock trees (consumer) | 15.62 mW | 8.83 mW |
-| Readout and control | 8.24 mW | 7.15 mW |
-| Clock buffers and their wires | 938 cells, 15.58 mW | 1,045 cells, 8.76 mW |
-| Flops' clock pins | 18.85 mW | 15.93 mW (4,532 flops) |
-| Clock gates | 7, 0.04 mW | 25, 0.07 mW |
-| Hold delay cells | 640, 0.43 mW | 433, 0.37 mW |
-| Setup, slow corner | +0.138 ns | +0.395 ns |
-| Hold, fast corner | +0.051 ns | +0.055 ns |
-| Register skew, slow, extracted | 0.580 ns | 0.363 ns |
-| Mean register insertion, slow | 1.738 ns | 1.977 ns |
+| Workload power, typical | 77.91 mW | 78.00 mW |
+| Lanes A and B | 16.66 and 16.98 mW | 16.96 and 16.94 mW |
+| Macros | 28.29 mW | 28.30 mW |
+| Clock trees (consumer) | 8.83 mW | 8.83 mW |
+| Readout and control | 7.15 mW | 6.98 mW |
+| Clock buffers and their wires | 1,045 cells, 8.76 mW | 993 cells, 8.76 mW |
+| Flops' clock pins | 15.93 mW (4,532 flops) | 15.92 mW (4,532 flops) |
+| Clock gates | 25, 0.07 mW | 25, 0.07 mW |
+| Hold delay cells | 433, 0.37 mW | 369, 0.25 mW |
+| Setup, slow corner | +0.395 ns | +0.100 ns |
+| Hold, fast corner | +0.055 ns | +0.064 ns |
+| Register skew, slow, extracted | 0.363 ns | 0.353 ns |
+| Mean register insertion, slow | 1.977 ns | 1.971 ns |
 | Largest clock load over its bound, global routes | none | none |
-| Static IR drop, worst, at 1.25 times | 0.32% (VDD), 0.30% (VSS) | 0.27% (VDD), 0.25% (VSS) |
-| Current density at worst, 1.25 times | Via1 67.9% | Via1 69.2% (VSS) |
+| Static IR drop, worst, at 1.25 times | 0.27% (VDD), 0.25% (VSS) | 0.27% (VDD), 0.25% (VSS) |
+| Current density at worst, 1.25 times | Via1 69.2% (VSS) | Via1 50.9% (VSS) |
 
 The power rows come from sign-off's power run (`make power-table` divides it),
 and the tree's figures from `make clock-report`. The drop at 1.25 times is
-sign-off's drop at the workload's power (2.59 mV on VDD, 2.39 mV on VSS)
+sign-off's drop at the workload's power (2.56 mV on VDD, 2.37 mV on VSS)
 scaled by 1.25, an estimate. The LEF equals release 1.2's (`make lef-check`),
 and the scan chains hold 1,133 flops each.
 
-| Target | Required | Measured on release 2.0's layout | Run, commit |
+| Target | Required | Measured on release 2.1's layout | Run, commit |
 |---|---|---|---|
-| Sample clock, slow corner with OCV | 120 MHz (8.333 ns) | +0.395 ns, met in func, mbist and shift at every corner (slack 60 of 60) | release-2.0b, 9aa7380 |
-| Hold, fast corner | met | +0.055 ns, met in every mode and corner | release-2.0b, 9aa7380 |
-| Clock uncertainty | 250 ps setup, 50 ps hold | in every SDC | release-2.0b, 9aa7380 |
-| Port budgets | ADC 3.3, trigger 4.2, readout 3.7, APB 9 ns | met (clocks 24 of 24) | release-2.0b, 9aa7380 |
-| Clock tree | insertion 2.0 ns, skew 0.8 ns (slow), pin slew 150 ps (typical) | 1.977 ns, 0.363 ns, slew 172 ps slow and 70 ps fast (the typical corner was not reported) | release-2.0b, 9aa7380, clock-report |
-| Clock loads | the plan's bounds on global routes | no driver above its bound (trunk's middle buffer 288 fF of 300) | release-2.0b, 9aa7380, clock-bounds |
-| Workload power | at most 80.0 mW (the lock's goal) | 77.91 mW (goals 6 of 6) | release-2.0b, 9aa7380 |
-| Trigger latency | within 10 clocks | 8 clocks, checked on every trigger | bench, 9aa7380 |
-| Coefficient update in use | within 6 clocks | 4 clocks | bench, 9aa7380 |
-| Sustained readout | at most 2,060 clocks per traced event | 2,050 | bench, workload, 9aa7380 |
-| NOISE_A, NOISE_B | the envelope means, read as the interface specification gives | each read while running equals the model's mean at one of the sample edges that its access spans; reset value, start, hold after a stop and through MBIST, the first cycle after each reset, ignored writes and slverr on unlisted addresses checked | bench, 9aa7380 |
-| Register writes, stop, pin edges after reset, bridge lint | as the interface specification gives | `make config-write-check`, `make stop-check`, `make reset-edge-check` and `make lint-check` pass on rtl/ and fail on their mutants or the RTL before each mend | make ci, 9aa7380 |
-| Scan | 4 chains within 10% | 4 chains of 1,133 flops, shift simulated on the final netlist | release-2.0b, 9aa7380, scan-sim |
-| Outline | die 2,030.40 x 1,364.58 um | the same die, ports, pins and pin order (the LEF equals release 1.2's) | release-2.0b, 9aa7380, lef-check |
-| Signal layers | Metal1 to Metal5, TopMetal1 | no signal wire on TopMetal2 | release-2.0b, 9aa7380 |
-| Static IR drop | 2% at 1.25 times the peak workload | 0.27% (VDD), 0.25% (VSS), scaled from the workload's power | release-2.0b, 9aa7380 |
-| Current density | under 70% of the DC limit at 1.25 times | Via1 45.0% (VDD) and 69.2% (VSS), Via4 36.2%, Via2 and Via3 28.2%, TopVia1 21.1%, every metal at or below 14.9% | release-2.0b, 9aa7380, current-density |
-| Routing, LVS | no open, no marker, LVS clean | routing 6 of 6, LVS clean (12 of 12) | release-2.0b, 9aa7380 |
-| DRC | clean | clean (3 of 3; the deck's density rules were not run, and the kit's extra rules were left out for a design of over 10,000 cells) | release-2.0b, 9aa7380 |
-| Hand-off views | GDS, LEF, Liberty at two corners, netlists, SPEF, SDC by mode | all written; both tools load them (view-check) | release-2.0b, 9aa7380 |
-| Electrical | Liberty slew, capacitance, fanout 8 | met in every mode (28 of 28) | release-2.0b, 9aa7380 |
-| Antenna | ratio at most 200 | met | release-2.0b, 9aa7380 |
-| MBIST on the final netlist | every macro passes | all 11 pass in 5,217 clocks; a stuck bit in one macro's model fails that macro alone | release-2.0b, 9aa7380, mbist-sim |
-| Cells | about 31,000 (62,000 ceiling) | 39,337 after synthesis at ORDER 3 | release-2.0b, 9aa7380 |
+| Sample clock, slow corner with OCV | 120 MHz (8.333 ns) | +0.100 ns, met in func, mbist and shift at every corner (slack 60 of 60) | release-2.1, 8d80a2f |
+| Hold, fast corner | met | +0.064 ns, met in every mode and corner | release-2.1, 8d80a2f |
+| Clock uncertainty | 250 ps setup, 50 ps hold | in every SDC | release-2.1, 8d80a2f |
+| Port budgets | ADC 3.3, trigger 4.2, readout 3.7, APB 9 ns | met (clocks 24 of 24) | release-2.1, 8d80a2f |
+| Clock tree | insertion 2.0 ns, skew 0.8 ns (slow), pin slew 150 ps (typical) | 1.971 ns, 0.353 ns, slew 168 ps slow and 69 ps fast (the typical corner was not reported) | release-2.1, 8d80a2f, clock-report |
+| Clock loads | the plan's bounds on global routes | no driver above its bound (trunk's middle buffer 271 fF of 300) | release-2.1, 8d80a2f, clock-bounds |
+| Workload power | at most 80.0 mW (the lock's goal) | 78.00 mW (goals 6 of 6) | release-2.1, 8d80a2f |
+| Trigger latency | within 10 clocks | 8 clocks, checked on every trigger | bench, 8d80a2f |
+| Coefficient update in use | within 6 clocks | 4 clocks | bench, 8d80a2f |
+| Sustained readout | at most 2,060 clocks per traced event | 2,050 | bench, workload, 8d80a2f |
+| NOISE_A, NOISE_B | the envelope means, read as the interface specification gives | each read while running equals the model's mean at one of the sample edges that its access spans; reset value, start, hold after a stop and through MBIST, the first cycle after each reset, ignored writes and slverr on unlisted addresses checked | bench, 8d80a2f |
+| Register writes, stop, MBIST start, pin edges after reset, bridge lint | as the interface specification gives | `make config-write-check`, `make stop-check`, `make mbist-start-check`, `make reset-edge-check` and `make lint-check` pass on rtl/ and fail on their mutants or the RTL before each mend | make ci, 8d80a2f's RTL |
+| Scan | 4 chains within 10% | 4 chains of 1,133 flops, shift simulated on the final netlist | release-2.1, 8d80a2f, scan-sim |
+| Outline | die 2,030.40 x 1,364.58 um | the same die, ports, pins and pin order (the LEF equals release 1.2's) | release-2.1, 8d80a2f, lef-check |
+| Signal layers | Metal1 to Metal5, TopMetal1 | no signal wire on TopMetal2 | release-2.1, 8d80a2f |
+| Static IR drop | 2% at 1.25 times the peak workload | 0.27% (VDD), 0.25% (VSS), scaled from the workload's power | release-2.1, 8d80a2f |
+| Current density | under 70% of the DC limit at 1.25 times | Via1 42.8% (VDD) and 50.9% (VSS), Via4 35.8%, Via2 and Via3 22.5%, TopVia1 21.1%, Metal1 18.5%, every other metal at or below 11.6% | release-2.1, 8d80a2f, current-density |
+| Routing, LVS | no open, no marker, LVS clean | routing 6 of 6, LVS clean (12 of 12) | release-2.1, 8d80a2f |
+| DRC | clean | clean (3 of 3; the deck's density rules were not run, and the kit's extra rules were left out for a design of over 10,000 cells) | release-2.1, 8d80a2f |
+| Hand-off views | GDS, LEF, Liberty at two corners, netlists, SPEF, SDC by mode | all written; both tools load them (view-check) | release-2.1, 8d80a2f |
+| Electrical | Liberty slew, capacitance, fanout 8 | met in every mode (28 of 28) | release-2.1, 8d80a2f |
+| Antenna | ratio at most 200 | met | release-2.1, 8d80a2f |
+| MBIST on the final netlist | every macro passes | all 11 pass in 5,217 clocks; a stuck bit in one macro's model fails that macro alone | release-2.1, 8d80a2f, mbist-sim |
+| Cells | about 31,000 (62,000 ceiling) | 39,322 after synthesis at ORDER 3 | release-2.1, 8d80a2f |
 
-The Via1 stack at (1396.02, 449.82) um keeps 0.8 points of margin under the
-70% bar, where the design review's row J5 aimed at 65%. Its load was not
-traced.
+Setup keeps 0.100 ns, a quarter of release 2.0's margin. Sign-off's worst
+path runs from the register file's access address to the APB bridge's read
+data hold (`access_addr[1]` to `u_apb_bridge.rdata_hold[8]`). In the ECO's
+first round the start path's fanout tree of small repair buffers read
+-0.662 ns before the second round closed it (runs/release-2.1.rst, ECO).
+
+Release 2.0 is commit 9aa7380, signed off by the release-2.0b run
+(runs/release-2.0b.rst) with SIGNOFF PASS in a fresh clone. It was release
+1.2 with ECO 1 in the RTL, laid out again, and brought the workload's power
+from release 1.2's 87.89 mW to 77.91 mW, with the clock tree's buffers sized
+to their loads and eighteen new clock gates (doc/plan.rst, Power). The misses
+of the first release-2.0 run (runs/release-2.0.rst) were fixed at their causes
+(design review, rows J1 to J7), and three RTL mends made the stop, the pin
+edges after a sample reset and the APB bridge's view of the sample reset
+follow the interface specification (rows K1 to K3).
 
 Release 1.2 is commit 266032f, release 1.1 with ECO 1, which makes each lane's
 envelope mean readable as NOISE_A and NOISE_B (ECO 1 below). Its figures come
@@ -330,8 +339,10 @@ change to it was the patch eco/eco1/rtl.patch, taken into the routed layout as
 described above. Release 2.0 lays the block out again with ECO 1 in rtl/ and
 three mends that directed tests showed were needed (the stop, the pin edge
 detectors after a sample reset and the bridge's view of the sample reset,
-design review rows K1 to K3), and a change after its layout is frozen is a
-late change (Late changes above).
+design review rows K1 to K3). Release 2.1 lays it out again with one more
+mend, the start hold of row K4, which the MBIST start test showed was needed,
+and a change after its layout is frozen is a late change (Late changes
+above).
 
 ## Using the repository
 
@@ -364,6 +375,7 @@ whose reference hash in tests/fixtures comes from release 1.2's views).
 | `make stop-check` | runs that test on rtl/ and on a copy with the stop of the RTL before the mend (tests/cases/stop/before_mend.patch); passes only if rtl/ passes and the copy fails |
 | `make mbist-start-sim` | requests MBIST by CTRL.MBIST_START and by `test_mbist_en` next to a start, and checks that the path stays stopped with NOISE and the coefficients held through the run and starts again at pair T + 2 |
 | `make mbist-start-check` | runs that test on rtl/ and on a copy with the RTL before the mend of the start (tests/cases/mbist_start/before_mend.patch); passes only if rtl/ passes and every MBIST case fails on the copy |
+| `make picture PICTURE=runs/NAME.png` | draws the final GDS at 900 x 620 with the kit's layer colours, the picture of a run record |
 | `make gate-slack` | setup and hold of every clock gate's enable in each mode at both corners, on a stage's extraction (`GATE_STAGE=`, default 6_final) |
 | `make current-density-share` | a small layout on which the current-density check reads a Via1 stack 33 points higher once the solver splits its cuts unevenly, while the stack's current falls |
 | `make model` | writes the test cases in tests/cases from the reference model |
