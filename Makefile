@@ -478,6 +478,7 @@ ci:
 	$(MAKE) --no-print-directory stop-check
 	$(MAKE) --no-print-directory mbist-start-check
 	$(MAKE) --no-print-directory eco-cones-check
+	$(MAKE) --no-print-directory antenna-strict-check
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
@@ -542,6 +543,19 @@ tm2-spacing:
 	@test -f $(FINAL_GDS) || { echo "tm2-spacing: FAIL: $(FINAL_GDS) does not exist"; exit 1; }
 	@test -n "$(PYTHON_EXE)" || { echo "tm2-spacing: FAIL: PYTHON_EXE is not set"; exit 1; }
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL_GDS) $(DESIGN)
+
+# Strict antenna check of the final GDS
+# The kit's antenna deck, changed at run time so that a diode counts only from the metal that
+# joins it, on the whole layout with the metal and gates inside the SRAM macros; ratios up to
+# 10% over the limit stand and are listed (scripts/antenna_strict.sh). It takes over half an hour.
+.PHONY: antenna-strict antenna-strict-check
+antenna-strict:
+	PYTHON_EXE=$${PYTHON_EXE:-python3} scripts/antenna_strict.sh $(FINAL_GDS) $(DESIGN) $(CHECKS)/antenna_strict $(THREADS)
+
+# Cases of the strict antenna check: two layouts that must fail, two that must pass and a
+# missing one
+antenna-strict-check:
+	OUT=$(CHECKS)/antenna_strict_cases tests/cases/antenna_strict/run.sh
 
 # Picture of the final layout for a run record
 # PICTURE names the file, runs/NAME.png for a run called NAME.
@@ -650,7 +664,7 @@ lef-check:
 	else echo "lef-check: FAIL, the LEF's SHA-256 is $$actual, release 1.2's $$expected"; exit 1; fi
 
 # Every own check, each run even when one before it fails
-OWN_CHECKS := scan-sim mbist-sim xcheck clock-report clock-bounds current-density tm2-spacing view-check lef-check
+OWN_CHECKS := scan-sim mbist-sim xcheck clock-report clock-bounds current-density tm2-spacing antenna-strict view-check lef-check
 
 own-checks:
 	@failed=""; \

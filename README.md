@@ -357,13 +357,27 @@ netlist with a stuck-bit run (`make mbist-sim`), the four-state reset
 simulation (`make xcheck`), the clock tree against its targets (`make
 clock-report`), each clock driver against its load bound on global routes
 (`make clock-bounds`), current density (`make current-density`), TopMetal2
-spacing (`make tm2-spacing`), the hand-off views in OpenROAD and OpenSTA
-(`make view-check`) and the LEF against release 1.2's (`make lef-check`,
-whose reference hash in tests/fixtures comes from release 1.2's views).
+spacing (`make tm2-spacing`), antenna ratios on the GDS with the macros'
+metal and gates (`make antenna-strict`), the hand-off views in OpenROAD and
+OpenSTA (`make view-check`) and the LEF against release 1.2's (`make
+lef-check`, whose reference hash in tests/fixtures comes from release 1.2's
+views).
+
+Sign-off's antenna check runs `check_antennas`, which reads the SRAM macros'
+abstracts: they give each input pin's gate area but none of the macro's own
+wire, and no gate for the nets that a macro's outputs drive. It therefore
+cannot judge the nets at the macros as the GDS has them, and signoff/pending
+lists the item with a reason that starts with 'tool:'. `make antenna-strict`
+stands in: it runs the kit's KLayout antenna deck on the final GDS, changed at
+run time so that a diode counts only from the metal that joins it, lists gates
+up to 10% over the limit as standing and fails on any gate further over. It
+takes over half an hour. `make antenna-strict-check` in `make ci` shows it
+failing two small layouts and passing two (doc/plan.rst, Antennas at the
+macros).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks, the register write test and its mutants, the edge detector test, the stop test and the MBIST start test on rtl/ and before their mends, the lint and its cases, the cone finder's checks, the flow through placement, the floorplan check and the early sign-off |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks, the register write test and its mutants, the edge detector test, the stop test and the MBIST start test on rtl/ and before their mends, the lint and its cases, the cone finder's checks, the strict antenna check's cases, the flow through placement, the floorplan check and the early sign-off |
 | `make config-write-sim` | writes THRESH, WINDOW, DEADTIME, MU, CTRL, DELAY and PRETRIG while crossings arrive and compares every trigger, event header and traced event with the model, which keeps DELAY and PRETRIG at their start values |
 | `make config-write-check` | runs that test on rtl/ and on copies with the window mask's, the threshold copies' or the dead time's enable one clock late, or with the DELAY and PRETRIG copies following their registers while the path runs; passes only if rtl/ passes and every copy fails |
 | `make reset-edge-sim` | raises `pps_in` and `test_mbist_en` around sample resets of the minimum length and checks from the events' time stamps and PPS flags, STATUS and the MBIST outputs which rising edges count |
@@ -377,6 +391,8 @@ whose reference hash in tests/fixtures comes from release 1.2's views).
 | `make mbist-start-check` | runs that test on rtl/ and on a copy with the RTL before the mend of the start (tests/cases/mbist_start/before_mend.patch); passes only if rtl/ passes and every MBIST case fails on the copy |
 | `make picture PICTURE=runs/NAME.png` | draws the final GDS at 900 x 620 with the kit's layer colours, the picture of a run record |
 | `make gate-slack` | setup and hold of every clock gate's enable in each mode at both corners, on a stage's extraction (`GATE_STAGE=`, default 6_final) |
+| `make antenna-strict` | the kit's antenna deck on the final GDS with a diode counted only from the metal that joins it; gates up to 10% over the limit stand and are listed, further over fails |
+| `make antenna-strict-check` | the strict antenna check on four small layouts and a missing one: a gate at 230 times its area of Metal1 without a diode, and with a diode that only Metal2 joins, must fail; 210 times must pass as standing, and 230 times with a diode on Metal1 must pass |
 | `make current-density-share` | a small layout on which the current-density check reads a Via1 stack 33 points higher once the solver splits its cuts unevenly, while the stack's current falls |
 | `make model` | writes the test cases in tests/cases from the reference model |
 | `make place` | synthesis, floorplan, power grid and placement into build/radio_trigger |
