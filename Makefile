@@ -95,14 +95,14 @@ finish: gds views
 
 # Clock tree
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_tree.tcl flow/eco_procs.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RC_SETTINGS) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(FLOW_SDC) $(MACRO_HALO))
+	$(call stamp,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_tree.tcl flow/eco_procs.tcl flow/macro_diodes.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RC_SETTINGS) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(FLOW_SDC) $(MACRO_HALO))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	$(call run_stage,4_cts,$(OPENROAD) flow/cts.tcl)
 
 # Routing
 $(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb flow/route.tcl flow/eco_procs.tcl flow/macro_loads.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FLOW_SDC))
+	$(call stamp,$(BUILD)/4_cts.odb flow/route.tcl flow/eco_procs.tcl flow/macro_diodes.tcl flow/macro_loads.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FLOW_SDC))
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(call run_stage,5_route,$(OPENROAD) flow/route.tcl)
@@ -112,7 +112,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 
 # Timing ECO on extracted parasitics
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_procs.tcl flow/macro_loads.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(DONT_USE) $(ECO_ESTIMATES))
+	$(call stamp,$(BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_procs.tcl flow/macro_diodes.tcl flow/macro_loads.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(DONT_USE) $(ECO_ESTIMATES))
 
 $(BUILD)/6_final.odb: $(STAMPS)/eco
 	$(call run_stage,5_extract,STAGE=5_route $(OPENROAD) flow/extract.tcl)
@@ -125,7 +125,7 @@ $(BUILD)/6_final.odb: $(STAMPS)/eco
 # on it, since the router reports neither open nets nor minimum-area shapes. A failed result is
 # kept aside.
 $(STAMPS)/fix: $(STAMPS)/eco FORCE
-	$(call stamp,$(STAMPS)/eco flow/eco_fix.tcl flow/eco_procs.tcl flow/parasitics.tcl $(SDC),$(ECO_ESTIMATES))
+	$(call stamp,$(STAMPS)/eco flow/eco_fix.tcl flow/eco_procs.tcl flow/macro_diodes.tcl flow/parasitics.tcl $(SDC),$(ECO_ESTIMATES))
 
 $(BUILD)/6_fix.done: $(STAMPS)/fix $(BUILD)/6_final.odb
 	$(call fix_stage,$(BUILD),$(DESIGN))
@@ -240,7 +240,7 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 # The edit starts from the release's final database and its extracted parasitics, which the views
 # stage writes after the final fix, copied beside it as 6_base.
 $(ECO_STAMPS)/edit: $(ECO_BUILD)/1_synth.v $(BUILD)/6_fix.done $(VIEWS)/$(DESIGN).lef FORCE
-	$(call stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef scripts/eco_cones.py $(ECO_DIR)/design.json $(ECO_DIR)/registers.txt flow/eco_edit.tcl flow/eco_procs.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(ECO_NAME) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(DONT_USE))
+	$(call stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef scripts/eco_cones.py $(ECO_DIR)/design.json $(ECO_DIR)/registers.txt flow/eco_edit.tcl flow/eco_procs.tcl flow/macro_diodes.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(ECO_NAME) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(DONT_USE))
 
 $(ECO_BUILD)/5_route.odb: $(ECO_STAMPS)/edit
 	$(call eco_config_check)
@@ -252,14 +252,14 @@ eco-edit: $(ECO_BUILD)/5_route.odb
 
 # Repair timing on the edit
 $(ECO_STAMPS)/eco: $(ECO_BUILD)/5_route.odb FORCE
-	$(call stamp,$(ECO_BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_procs.tcl flow/macro_loads.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(DONT_USE) $(ECO_ESTIMATES))
+	$(call stamp,$(ECO_BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_procs.tcl flow/macro_diodes.tcl flow/macro_loads.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(DONT_USE) $(ECO_ESTIMATES))
 
 $(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/eco
 	$(call run_stage,5_extract,BUILD=$(ECO_BUILD) STAGE=5_route $(OPENROAD) flow/extract.tcl,$(ECO_BUILD))
 	$(call run_stage,6_eco,BUILD=$(ECO_BUILD) $(OPENROAD) flow/eco.tcl,$(ECO_BUILD))
 
 $(ECO_STAMPS)/fix: $(ECO_STAMPS)/eco FORCE
-	$(call stamp,$(ECO_STAMPS)/eco flow/eco_fix.tcl flow/eco_procs.tcl flow/parasitics.tcl $(SDC),$(ECO_ESTIMATES))
+	$(call stamp,$(ECO_STAMPS)/eco flow/eco_fix.tcl flow/eco_procs.tcl flow/macro_diodes.tcl flow/parasitics.tcl $(SDC),$(ECO_ESTIMATES))
 
 $(ECO_BUILD)/6_fix.done: $(ECO_STAMPS)/fix $(ECO_BUILD)/6_final.odb
 	$(call eco_config_check)

@@ -555,6 +555,37 @@ every macro's ``A_BIST_MEN``: the longest read 0.413 pF estimated and 0.473 pF e
 On trials t7 and t9, whose routing stages left -0.103 and -0.063 ns, round 1 read +0.020 and
 +0.003 ns extracted against its own +0.056 and +0.007 ns (runs/power-trials.rst).
 
+Antennas at the macros
+----------------------
+
+The kit's antenna rule allows 200 um2 of metal, summed over the layers up to each one, per um2
+of gate area, without a diode; a diode protects a gate only from the metal levels at which metal
+joins it to the gate. The SRAM macros' abstracts give each input pin's gate area but none of the
+macro's own wire, which adds to the wire outside, and no gate inside the macro for the nets
+that its outputs drive. On each of the three macros' GDS alone the strict check below finds no
+gate over the limit, so the excess comes from the wire outside joined to the wire inside. ``check_antennas``, which the flow's repairs and the
+sign-off's antenna check use, therefore judges these nets from the wire outside the macro alone.
+
+The routing stage gives every macro input a diode of its own and every gate that a macro
+output drives a diode beside it (flow/macro_diodes.tcl). A macro pin's diode stands just outside
+the halo, straight out from the pin, and counts for the pin within 50 um; a driven gate's
+diode counts within 50 um of its input pin. The diodes go in before global routing, after the
+nets above the fanout limit are split, and are legalized with the rest. Each repair round of the
+routing stage and each ECO round then gives a diode to every such pin that its changes left
+without one, and a diode that serves a pin is made FIRM, so that later legalization cannot push
+it away where the rows beside a macro fill up. The ECO adds none on clock nets, whose wires stay
+as the tree stage left them. The routing stage and the ECO write every pin with its diode and
+distance to reports/5_1_grt_macro_diodes.txt and reports/6_final_macro_diodes.txt.
+
+A diode is a load of 1 against the kit's fanout limit of 8, so the net splitting weighs a macro
+input at 2, for the pin and its diode, and moves a diode with its pin, which keeps both on one
+net and the net within the limit once the diode is in.
+
+``make antenna-strict`` measures the result on the GDS, with the metal and gates inside the
+macros: the kit's KLayout antenna deck, changed at run time so that a diode or a driver counts
+only from the metal that joins it and every gate is held to the limit without a diode. Gates up
+to 10% over the limit are listed as standing, and a gate further over fails the check.
+
 Clock tree
 ----------
 

@@ -45,7 +45,7 @@ while {1} {
 
   # Place and route the changes
   # A round that changed no net would only repeat itself, so the rounds end there.
-  place_changed $record
+  place_changed $record 6_eco_$round
   if {![route_changed $record 6_eco]} {
     puts "eco: round $round changed nothing"
     break
@@ -66,9 +66,12 @@ if {[dict get $left setup] < 0 || [dict get $left hold] < 0 || [llength [dict ge
   puts "eco: misses remain after round $round, see the reports of $label"
 }
 
-# Report macro output loads
+# Report macro output loads and antenna diodes
 source flow/macro_loads.tcl
 report_macro_loads $out/reports/6_final_macro_loads.txt
+if {[protect_macro_pins $out/reports/6_final_macro_diodes.txt 0] > 0} {
+  puts "eco: macro pins or driven gates without a diode, see reports/6_final_macro_diodes.txt"
+}
 
 # Write final database
 # The parasitics last read belong to this layout and are kept with it.

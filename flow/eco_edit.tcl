@@ -230,7 +230,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     $inst setPlacementStatus PLACED
   }
 }
-place_changed $record
+place_changed $record 6_eco_edit
 
 # Route the changed nets
 # The routes stop on a router marker, an antenna left after three repairs or a clock net without

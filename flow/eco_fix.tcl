@@ -33,7 +33,7 @@ if {$::env(ECO_ESTIMATES)} {
 }
 
 # Place and route the changes
-place_changed $record
+place_changed $record 6_fix
 if {![route_changed $record 6_fix]} {
   puts "fix: no cell to change, the misses are left to sign-off"
 }

@@ -1,5 +1,7 @@
 # ECO procedures
 
+source flow/macro_diodes.tcl
+
 # Modes and scenes
 set eco_modes {func mbist shift}
 
@@ -239,7 +241,25 @@ proc measure {label} {
 }
 
 # Split nets over 8 loads
+# Each macro input pin weighs 2, for itself and its antenna diode (see flow/macro_diodes.tcl),
+# and a diode already beside the pin moves with it, so that no split parts a pin from its diode
+# or leaves its net over the limit once the diode is added. The other loads weigh 1. Loads are
+# taken in rows from the bottom left; the first 8 by weight stay on the net and the rest go to
+# copies of the buffer in groups of even weight.
+# The copies load the buffer's input net, so the passes repeat while they split a net.
 proc split_wide_nets {} {
+  set split 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set nets [split_wide_nets_once]
+    incr split $nets
+    if {!$nets} {
+      break
+    }
+  }
+  return $split
+}
+
+proc split_wide_nets_once {} {
   set block [ord::get_db_block]
   set split 0
   foreach net [$block getNets] {
@@ -251,30 +271,83 @@ proc split_wide_nets {} {
       continue
     }
     set loads {}
+    set diodes {}
     set kept 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      if {[[$iterm getInst] isDoNotTouch]} {
-        incr kept
+      set inst [$iterm getInst]
+      set weight [expr {[[$inst getMaster] isBlock] ? 2 : 1}]
+      if {[$inst isDoNotTouch]} {
+        incr kept $weight
+      } elseif {[[$inst getMaster] getName] eq $::macro_diode_master} {
+        lappend diodes [list {*}[lrange [$iterm getAvgXY] 1 2] $iterm]
       } else {
-        lappend loads [list {*}[lrange [$iterm getAvgXY] 1 2] $iterm]
+        lappend loads [list {*}[lrange [$iterm getAvgXY] 1 2] [list $iterm] $weight]
       }
     }
-    if {[llength $loads] + $kept <= 8} {
+    # Give each macro pin its nearest diode, nearest pairs first; other diodes weigh 1
+    set pairs {}
+    foreach index_load [lsearch -all -index 3 $loads 2] {
+      lassign [lindex $loads $index_load] x y
+      set index_diode 0
+      foreach diode $diodes {
+        lappend pairs [list [expr {abs($x - [lindex $diode 0]) + abs($y - [lindex $diode 1])}] \
+          $index_load $index_diode]
+        incr index_diode
+      }
+    }
+    set paired {}
+    foreach pair [lsort -integer -index 0 $pairs] {
+      lassign $pair - index_load index_diode
+      if {[dict exists $paired load$index_load] || [dict exists $paired diode$index_diode]} {
+        continue
+      }
+      dict set paired load$index_load 1
+      dict set paired diode$index_diode 1
+      set load [lindex $loads $index_load]
+      lset loads $index_load 2 [list {*}[lindex $load 2] [lindex $diodes $index_diode 2]]
+    }
+    set index_diode 0
+    foreach diode $diodes {
+      if {![dict exists $paired diode$index_diode]} {
+        lappend loads [list {*}[lrange $diode 0 1] [list [lindex $diode 2]] 1]
+      }
+      incr index_diode
+    }
+    set weight [tcl::mathop::+ $kept {*}[lmap load $loads {lindex $load 3}]]
+    if {$weight <= 8} {
       continue
     }
+    # The first loads up to a weight of 8 stay
+    set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
+    set room [expr {8 - $kept}]
+    set first 0
+    while {$first < [llength $loads] && [lindex $loads $first 3] <= $room} {
+      incr room -[lindex $loads $first 3]
+      incr first
+    }
+    set rest [lrange $loads $first end]
+    set rest_weight [tcl::mathop::+ {*}[lmap load $rest {lindex $load 3}]]
+    set target [expr {int(ceil($rest_weight / ceil($rest_weight / 8.0)))}]
+    set groups {}
+    set members {}
+    set group_weight 0
+    foreach load $rest {
+      if {[llength $members] && ($group_weight >= $target || $group_weight + [lindex $load 3] > 8)} {
+        lappend groups $members
+        set members {}
+        set group_weight 0
+      }
+      lappend members $load
+      incr group_weight [lindex $load 3]
+    }
+    lappend groups $members
     set buffer [$driver getInst]
     set input [[$buffer findITerm A] getNet]
-    set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
-    set first [expr {max(0, 8 - $kept)}]
-    set rest [lrange $loads $first end]
-    set groups [expr {int(ceil([llength $rest] / 8.0)) + 1}]
-    set size [expr {int(ceil([llength $rest] / double($groups - 1)))}]
-    for {set group 1} {$group < $groups} {incr group} {
-      set members [lrange $rest [expr {($group - 1) * $size}] [expr {$group * $size - 1}]]
-      set index $group
+    set index 1
+    foreach members $groups {
       while {[$block findInst [$buffer getName]_split_$index] ne "NULL"} {
         incr index
       }
@@ -288,11 +361,13 @@ proc split_wide_nets {} {
       $copy setLocation $x $y
       $copy setPlacementStatus PLACED
       foreach member $members {
-        [lindex $member 2] disconnect
-        [lindex $member 2] connect $output
+        foreach iterm [lindex $member 2] {
+          $iterm disconnect
+          $iterm connect $output
+        }
       }
     }
-    puts "eco: [$net getName] drove [llength $loads] loads, split over $groups buffers"
+    puts "eco: [$net getName] drove loads of weight $weight, split over [expr {[llength $groups] + 1}] buffers"
     incr split
   }
   return $split
@@ -656,7 +731,10 @@ proc compare_estimates {estimates stage} {
 }
 
 # Place new and resized cells
-proc place_changed {record} {
+# Cells that kept their place and size are locked. Macro pins and the gates that macros drive
+# get the antenna diodes that the changes left them without, except on clock nets, whose wires
+# stay as the tree stage left them; the report goes to reports/<label>_macro_diodes.txt.
+proc place_changed {record label} {
   set block [ord::get_db_block]
   set masters [dict get $record masters]
   set locked {}
@@ -668,6 +746,8 @@ proc place_changed {record} {
       lappend locked $inst
     }
   }
+  protect_macro_pins $::env(BUILD)/reports/${label}_macro_diodes.txt 1 0
+  global_connect
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

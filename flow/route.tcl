@@ -26,6 +26,19 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.3
 
+# Give the macros' pins antenna diodes
+# Wide nets are split first, so that no split parts a diode from its pin. The diodes then go in
+# before global routing, beside each macro input and each gate that a macro drives (see
+# flow/macro_diodes.tcl), and are legalized with the rest.
+source flow/eco_procs.tcl
+set ::clock_nets [lindex [clock_tree_parts] 0]
+split_wide_nets
+detailed_placement
+protect_macro_pins $reports/5_1_grt_macro_diodes_placed.txt
+global_connect
+detailed_placement
+check_placement -verbose
+
 # Route globally
 # Without -allow_congestion the router stops on any overflow that it cannot remove. Layers are
 # assigned by resistance, so that long clock and critical nets take the upper layers. Left to
@@ -51,10 +64,10 @@ check_placement -verbose
 # buf_1 driving 500 um to the event queue's A_REN in trial t9, so the driver of each pin still
 # over takes its next size, as in the ECO. Timing is repaired in two rounds and slew once more
 # after them, so that cells which legalization moved are repaired on their new routes.
-source flow/eco_procs.tcl
-set ::clock_nets [lindex [clock_tree_parts] 0]
 global_route -start_incremental
 split_wide_nets
+protect_macro_pins $reports/5_1_grt_macro_diodes_split.txt
+global_connect
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_1_grt_congestion_split.rpt
 
@@ -71,6 +84,8 @@ foreach round {1 2 3} {
     repair_timing -hold -hold_margin 0.03
   }
   global_route -start_incremental
+  protect_macro_pins $reports/5_1_grt_macro_diodes_$round.txt
+  global_connect
   detailed_placement
   global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_1_grt_congestion_$round.rpt
 }
@@ -104,6 +119,11 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup_slack < -0.3 || $hold_slack < -0.1} {
   write_db $out/5_1_grt_failed.odb
   error "route: timing is open on global routes (setup $setup_slack ns, hold $hold_slack ns)"
+}
+
+# Report the macro diodes
+if {[protect_macro_pins $reports/5_1_grt_macro_diodes.txt 0] > 0} {
+  puts "route: macro pins or driven gates without a diode, see reports/5_1_grt_macro_diodes.txt"
 }
 
 # Place fill
