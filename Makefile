@@ -143,6 +143,20 @@ define fix_stage
 	touch $@
 endef
 
+# Antenna stage: the strict antenna check on the fixed layout, a diode beside each gate that it
+# finds over the limit, and sign-off's routing check on the result, as after the fix
+define antenna_stage
+	$(call run_stage,6_antenna,BUILD=$(1) flow/antenna_fix.sh,$(1))
+	@if [ -f $(1)/6_antenna.odb ]; then \
+	  mv $(1)/6_antenna.odb $(1)/6_final.odb; mv $(1)/6_antenna.def $(1)/6_final.def; \
+	  echo "== 6_antenna_routing"; \
+	  signoff run signoff/$(2).toml -D build=$(1) --only routing -j $(THREADS) --out $(1)/antenna_routing \
+	    2>&1 | tee $(1)/logs/6_antenna_routing.log \
+	    || { cp $(1)/6_final.odb $(1)/6_final_failed.odb; echo "antenna: sign-off's routing check failed on the result"; exit 1; }; \
+	fi
+	touch $@
+endef
+
 define gds_stage
 	$(call run_stage,6_gds,BUILD=$(1) klayout -zz -r flow/stream.py,$(1))
 endef
@@ -160,8 +174,16 @@ define views_stage
 	cp $(1)/6_final.gds $(1)/views/$(DESIGN).gds
 endef
 
+# Antenna stage
+ANTENNA_SCRIPTS := flow/antenna_fix.sh flow/antenna_fix.tcl flow/stream.py scripts/antenna_strict.sh scripts/antenna_strict.py
+$(STAMPS)/antenna: $(BUILD)/6_fix.done FORCE
+	$(call stamp,$(STAMPS)/fix $(ANTENNA_SCRIPTS) flow/eco_procs.tcl flow/macro_diodes.tcl flow/parasitics.tcl $(SDC),$(CELL_GDS) $(MACRO_GDS))
+
+$(BUILD)/6_antenna.done: $(STAMPS)/antenna $(BUILD)/6_fix.done
+	$(call antenna_stage,$(BUILD),$(DESIGN))
+
 # GDS
-$(STAMPS)/gds: $(BUILD)/6_fix.done FORCE
+$(STAMPS)/gds: $(BUILD)/6_antenna.done FORCE
 	$(call stamp,$(BUILD)/6_final.def flow/stream.py,$(CELL_GDS) $(MACRO_GDS))
 
 $(BUILD)/6_final.gds: $(STAMPS)/gds
@@ -169,7 +191,7 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds
 
 # Hand-off views
 # Each Liberty view comes from a session that holds its own corner only.
-$(STAMPS)/views: $(BUILD)/6_fix.done FORCE
+$(STAMPS)/views: $(BUILD)/6_antenna.done FORCE
 	$(call stamp,$(BUILD)/6_final.odb flow/finish.tcl flow/extract.tcl flow/timing_view.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB))
 
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views $(BUILD)/6_final.gds
@@ -238,8 +260,8 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 
 # Edit the release's routed database
 # The edit starts from the release's final database and its extracted parasitics, which the views
-# stage writes after the final fix, copied beside it as 6_base.
-$(ECO_STAMPS)/edit: $(ECO_BUILD)/1_synth.v $(BUILD)/6_fix.done $(VIEWS)/$(DESIGN).lef FORCE
+# stage writes after the final fix and the antenna stage, copied beside it as 6_base.
+$(ECO_STAMPS)/edit: $(ECO_BUILD)/1_synth.v $(BUILD)/6_antenna.done $(VIEWS)/$(DESIGN).lef FORCE
 	$(call stamp,$(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef scripts/eco_cones.py $(ECO_DIR)/design.json $(ECO_DIR)/registers.txt flow/eco_edit.tcl flow/eco_procs.tcl flow/macro_diodes.tcl flow/parasitics.tcl $(KIT_SCRIPT) $(SDC),$(ECO_NAME) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB) $(DONT_USE))
 
 $(ECO_BUILD)/5_route.odb: $(ECO_STAMPS)/edit
@@ -267,8 +289,14 @@ $(ECO_BUILD)/6_fix.done: $(ECO_STAMPS)/fix $(ECO_BUILD)/6_final.odb
 
 eco-fix: $(ECO_BUILD)/6_fix.done
 
+$(ECO_STAMPS)/antenna: $(ECO_BUILD)/6_fix.done FORCE
+	$(call stamp,$(ECO_STAMPS)/fix $(ANTENNA_SCRIPTS) flow/eco_procs.tcl flow/macro_diodes.tcl flow/parasitics.tcl $(SDC),$(CELL_GDS) $(MACRO_GDS))
+
+$(ECO_BUILD)/6_antenna.done: $(ECO_STAMPS)/antenna $(ECO_BUILD)/6_fix.done
+	$(call antenna_stage,$(ECO_BUILD),$(DESIGN)_$(ECO_NAME))
+
 # GDS and views of the ECO
-$(ECO_STAMPS)/gds: $(ECO_BUILD)/6_fix.done FORCE
+$(ECO_STAMPS)/gds: $(ECO_BUILD)/6_antenna.done FORCE
 	$(call stamp,$(ECO_BUILD)/6_final.def flow/stream.py,$(CELL_GDS) $(MACRO_GDS))
 
 $(ECO_BUILD)/6_final.gds: $(ECO_STAMPS)/gds
@@ -276,7 +304,7 @@ $(ECO_BUILD)/6_final.gds: $(ECO_STAMPS)/gds
 
 eco-gds: $(ECO_BUILD)/6_final.gds
 
-$(ECO_STAMPS)/views: $(ECO_BUILD)/6_fix.done FORCE
+$(ECO_STAMPS)/views: $(ECO_BUILD)/6_antenna.done FORCE
 	$(call stamp,$(ECO_BUILD)/6_final.odb flow/finish.tcl flow/extract.tcl flow/timing_view.tcl $(KIT_SCRIPT) $(SDC),$(RCX_RULES) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(MACRO_SLOW_LIB) $(MACRO_FAST_LIB))
 
 $(ECO_VIEWS)/$(DESIGN).lef: $(ECO_STAMPS)/views $(ECO_BUILD)/6_final.gds
@@ -291,7 +319,7 @@ eco-views: $(VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef
 # Exceptions of the frozen check
 # The list of the release's cells that the ECO removes or moves is committed, so that sign-off
 # holds a rebuild to the same change. The ECO's configuration includes it once it is written.
-eco-frozen: $(ECO_BUILD)/6_fix.done
+eco-frozen: $(ECO_BUILD)/6_antenna.done
 	python3 scripts/eco_frozen.py $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def \
 	  signoff/$(DESIGN)_$(ECO_NAME)_frozen.toml "ECO $(ECO_NAME)"
 

@@ -586,6 +586,17 @@ macros: the kit's KLayout antenna deck, changed at run time so that a diode or a
 only from the metal that joins it and every gate is held to the limit without a diode. Gates up
 to 10% over the limit are listed as standing, and a gate further over fails the check.
 
+Away from the macros, too, ``check_antennas`` can pass a gate that the strict check finds over
+the limit. On the routed layout of the antenna-1 run (runs/antenna-1.rst), it held the input
+``_56303_/B`` at a cumulative ratio of 424 on Metal5 to its limit with a diode, 14,136, while
+the strict check found 424.5 on Metal5 with no diode or driver joined to the gate up to that
+level. After the final fix, the antenna stage
+(flow/antenna_fix.sh) therefore streams the layout, runs the strict check on it and gives each
+input that the check finds over the limit a diode beside the input (flow/antenna_fix.tcl): a new
+one, or, on a net at the fanout limit, one of the net's own diodes that serves no macro pin,
+moved there. The changes are placed and routed as in the ECO, and sign-off's routing check runs
+on the result. The stage runs the check once; ``make antenna-strict`` judges the final GDS.
+
 Clock tree
 ----------
 

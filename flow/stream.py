@@ -11,6 +11,7 @@ build = os.environ["BUILD"]
 tech_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech")
 
 # Read the final DEF
+# STREAM_OUT names another output than 6_final.gds, for the antenna stage's check.
 # The kit's .lyt would read every LEF that lies beside the DEF, and a missing one costs the
 # signal vias with only a warning. LEFs beside the DEF are therefore ignored, and each LEF is
 # named by its full path.
@@ -54,5 +55,6 @@ for cell in final.each_cell():
 if errors:
     sys.exit(1)
 
-final.write(os.path.join(build, "6_final.gds"))
-print(f"stream: wrote {build}/6_final.gds, top cell {design}, {final.cells()} cells")
+output = os.environ.get("STREAM_OUT") or os.path.join(build, "6_final.gds")
+final.write(output)
+print(f"stream: wrote {output}, top cell {design}, {final.cells()} cells")

@@ -5,10 +5,15 @@ cumulative ratio of its level. Markers are grouped by gate; a gate whose worst r
 10% over the kit's limit is listed as standing, and a gate further over fails. Any other rule,
 or a marker without its ratio, fails, as do a missing report and a layout of no polygons.
 
+With ANTENNA_GATES set, every gate over the limit is written to that file, one line each with
+the centre of its gate polygon in um, its worst ratio, the rule and the level, for the antenna
+stage of the flow (flow/antenna_fix.sh).
+
 Usage: antenna_strict.py REPORT.lyrdb DECK.log RULES.json
 """
 
 import json
+import os
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -77,6 +82,15 @@ def main():
         share = ratio / limits[rule]
         if gate not in gates or share > gates[gate][0]:
             gates[gate] = (share, ratio, rule, level)
+
+    gates_file = os.environ.get("ANTENNA_GATES")
+    if gates_file:
+        with open(gates_file, "w") as handle:
+            for (cell, polygon), (share, ratio, rule, level) in sorted(gates.items()):
+                points = [tuple(map(float, point.split(","))) for point in polygon.strip("()").split(";")]
+                x = sum(point[0] for point in points) / len(points)
+                y = sum(point[1] for point in points) / len(points)
+                handle.write(f"{x:.3f} {y:.3f} {ratio:.1f} {rule} {level} {cell}\n")
 
     over = []
     standing = []

@@ -320,7 +320,7 @@ own in tests/cases/eco_cones/, which never read eco/eco1/.
 | `make eco-synth ECO=eco/NAME` | its synthesis with flow/synth.tcl |
 | `make eco-edit ECO=eco/NAME` | the cone finder (scripts/eco_cones.py) and the database edit (flow/eco_edit.tcl) on the release's final database, after its views; the result is 5_route.odb of the ECO's folder |
 | `make eco-fix ECO=eco/NAME` | then the timing ECO and the final fix, with the routing check of the ECO's configuration |
-| `make eco-gds ECO=eco/NAME`, `make eco-views ECO=eco/NAME` | the ECO's GDS and views; eco-views fails unless the ECO's LEF equals the release's |
+| `make eco-gds ECO=eco/NAME`, `make eco-views ECO=eco/NAME` | the ECO's antenna stage, GDS and views; eco-views fails unless the ECO's LEF equals the release's |
 | `make eco-frozen ECO=eco/NAME` | writes the frozen check's exceptions, the release's cells that the ECO removes or moves, to signoff/radio_trigger_NAME_frozen.toml |
 | `make eco-signoff ECO=eco/NAME` | the ECO's sign-off against the release's layout (`SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS` go to it, and `ECO_RECORD_CHECKS` records those checks' figures in a run of their own first), then `make eco-own-checks`, the own checks on the ECO's layout |
 
