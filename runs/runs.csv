@@ -86,3 +86,8 @@ release-2.1,route,0.002,,0.044,,0,1608379
 release-2.1,eco-1,-0.662,,0.042,,0,
 release-2.1,eco-2,0.004,,0.043,,0,1609266
 release-2.1,signoff,0.100,,0.064,,,
+antenna-1,grt,-0.107,-0.107,0.046,0,,
+antenna-1,route,-0.027,,0.031,,0,1623676
+antenna-1,eco-1,0.076,,0.030,,0,
+antenna-1,eco-2,0.074,,0.030,,0,1624447
+antenna-1,signoff,0.324,,0.060,,,
