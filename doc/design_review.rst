@@ -1073,3 +1073,51 @@ the mend.
        ``test_mbist_done``, which MBIST now states
      - ``make mbist-start-check`` in ``make ci``: 7 cases pass on rtl/, and the 6 MBIST cases
        fail their comparisons on the RTL before the mend
+
+Antenna review
+--------------
+
+A measurement of the release-2.1 flow's GDS with the kit's KLayout antenna deck, changed so that
+a diode or a driver counts only from the metal that joins it and with the metal and gates
+inside the SRAM macros, found a macro input over the antenna limit that sign-off's antenna check
+had passed. The rows below are the faults, with what was done about each. The antenna-1 run
+(runs/antenna-1.rst) is the first whole run with both fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - ``check_antennas``, which the flow's repairs and sign-off's antenna check use, reads the
+       SRAM macros' abstracts. They give each input pin's gate area but none of the macro's own
+       wire, and no gate for the nets that a macro's outputs drive, so a net at a macro was
+       judged from the wire outside the macro alone and no repair saw it over the limit.
+     - serious
+     - Every macro input gets a diode of its own just outside the halo, and every gate that a
+       macro output drives one beside it, before global routing; each repair round of the
+       routing stage and each ECO round gives one to a pin that its changes left without,
+       and a diode that serves a pin is FIRM. Net splitting weighs a macro input at 2 and
+       keeps each diode with its pin (Plan, Antennas at the macros)
+     - ``make antenna-strict`` on the final GDS, listed in signoff/pending as a 'tool:' row
+       for sign-off's antenna check; ``make antenna-strict-check`` in ``make ci``. antenna-1
+       run: 2,450 macro inputs and driven gates, each with a diode within 49.3 um, and no
+       gate over the limit on the final GDS
+   * - L2
+     - Away from the macros, ``check_antennas`` held ``_56303_/B`` on the antenna-1 run's
+       routed layout to the limit with a diode (14,136) at a cumulative ratio of 424 on
+       Metal5, while the strict deck found 424.5 on Metal5 with no diode or driver joined to
+       the gate up to that level. A second input, ``place14233/A``, read 215.2.
+     - serious
+     - An antenna stage after the final fix runs the strict check on the streamed layout and
+       gives each input that it finds over the limit a diode beside it, then places and routes
+       the changes as the ECO does and runs sign-off's routing check (Plan, Antennas at the
+       macros)
+     - On a copy of the antenna-1 run's routed layout the stage took both inputs under the
+       limit (no gate over it afterwards). On the run's final layout, where the ECO had routed
+       ``_56303_/B``'s net again (``check_antennas`` read 140.47 on Metal5 there), the stage
+       found no gate over the limit and changed nothing

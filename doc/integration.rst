@@ -285,6 +285,18 @@ these.
 - The mean register arrival in the Liberty views moves to 1.856 ns at the slow corner and
   0.829 ns at the fast corner, and the SDC's budgets move with it.
 
+Antenna diodes
+--------------
+
+The flow after release 2.1 gives every SRAM macro input and every gate that a macro output
+drives an antenna diode, and ends with an antenna stage that checks the GDS with the kit's
+antenna deck, with a diode counted only from the metal that joins it, and gives a diode to each
+gate that it finds over the limit (doc/plan.rst, Antennas at the macros). The antenna-1 run
+(runs/antenna-1.rst) laid release 2.1's RTL out with it: ``make lef-check`` passed, so the
+outline, pins and pin order are unchanged, and the GDS holds 2,663 ``sg13g2_antennanp`` cells
+with no gate over the limit. The ports and their budgets are unchanged; the Liberty views and
+SPEF of that run come from its own layout.
+
 SRAM models
 -----------
 

@@ -21,8 +21,18 @@ and the release run then ended in **SIGNOFF PASS** with 29 checks passed, the
 record check (17 of 17) among them. All nine of the project's own checks
 passed on the final layout. The commits after 8d80a2f add the MBIST start
 test, the before-mend patches' generator, the picture script, the documents
-and the run's records. rtl/, the locked testbench, constraints, flow scripts,
-design.json and the sign-off configuration are those of 8d80a2f.
+and the run's records, and then the antenna diodes at the SRAM macros, the
+antenna stage and the strict antenna check (doc/plan.rst, Antennas at the
+macros). rtl/, the locked testbench, constraints, design.json and the
+sign-off configuration are those of 8d80a2f.
+
+The antenna-1 run (runs/antenna-1.rst) laid release 2.1's RTL out with the
+flow of cc19493, in a working build folder and not a fresh clone. After a
+record run had written its figures to runs/signoff.csv, sign-off ended in
+**SIGNOFF PASS** with 30 checks passed; every own check passed, and the strict
+antenna check found no gate over the limit on its GDS. Its figures beside
+release 2.1's: workload power 78.25 mW, setup +0.324 ns, hold +0.060 ns, cell
+area 723,305 um2, with 2,663 antenna diodes.
 
 Release 2.1 is release 2.0 with one RTL mend, laid out again. A start of the
 path now waits from the clock in which an MBIST request is taken, so a write
@@ -78,7 +88,7 @@ and the scan chains hold 1,133 flops each.
 | DRC | clean | clean (3 of 3; the deck's density rules were not run, and the kit's extra rules were left out for a design of over 10,000 cells) | release-2.1, 8d80a2f |
 | Hand-off views | GDS, LEF, Liberty at two corners, netlists, SPEF, SDC by mode | all written; both tools load them (view-check) | release-2.1, 8d80a2f |
 | Electrical | Liberty slew, capacitance, fanout 8 | met in every mode (28 of 28) | release-2.1, 8d80a2f |
-| Antenna | ratio at most 200 | met | release-2.1, 8d80a2f |
+| Antenna | ratio at most 200 | met by `check_antennas` on the abstracts; on the GDS with the macros' metal and gates, a diode counted only from the metal that joins it, no gate over the limit | release-2.1, 8d80a2f; antenna-1, cc19493, antenna-strict |
 | MBIST on the final netlist | every macro passes | all 11 pass in 5,217 clocks; a stuck bit in one macro's model fails that macro alone | release-2.1, 8d80a2f, mbist-sim |
 | Cells | about 31,000 (62,000 ceiling) | 39,322 after synthesis at ORDER 3 | release-2.1, 8d80a2f |
 
