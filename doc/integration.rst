@@ -186,8 +186,8 @@ You run memory BIST in functional conditions, with ``test_mode`` and
 2. The run starts once the readout is between events, and it discards queued
    events and frozen traces.
 3. ``test_mbist_done`` and STATUS.MBIST_DONE rise at the end of the run. With
-   the readout idle, ``test_mbist_done`` rises 5,215 sample clocks after the
-   request.
+   no event being read out, ``test_mbist_done`` rises 5,215 to 5,217 sample
+   clocks after the request.
 4. Read ``test_mbist_fail`` or STATUS.MBIST_FAIL for the result, and the
    MBIST register at offset 0x030 for the macro that failed.
 

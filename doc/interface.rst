@@ -283,8 +283,10 @@ The request waits until the readout is between events, that is, no word of an
 event has been offered yet or the ``readout_last`` word has been taken and the
 output register is empty. An event can still start up to two edges after the
 request is taken. After that the readout starts no new event while the request
-waits. The run begins 5 clocks after the request, or at the next edge once the
-readout is between events if that is later.
+waits. The run begins 5 clocks after the request, or up to 7 when an event is
+queued and none of its words has been offered (such an event is discarded with
+the rest), or at the next edge once the readout is between events if that is
+later.
 
 The run stops the path at pair b - 4, where b is the edge at which it begins,
 as a stop at that pair does (Start and stop). The pairs before it get their
