@@ -91,3 +91,8 @@ antenna-1,route,-0.027,,0.031,,0,1623676
 antenna-1,eco-1,0.076,,0.030,,0,
 antenna-1,eco-2,0.074,,0.030,,0,1624447
 antenna-1,signoff,0.324,,0.060,,,
+antenna-1b,grt,-0.107,-0.107,0.046,0,,
+antenna-1b,route,-0.027,,0.031,,0,1623676
+antenna-1b,eco-1,0.076,,0.030,,0,
+antenna-1b,eco-2,0.074,,0.030,,0,1624447
+antenna-1b,signoff,0.324,,0.060,,,

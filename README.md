@@ -32,7 +32,11 @@ record run had written its figures to runs/signoff.csv, sign-off ended in
 **SIGNOFF PASS** with 30 checks passed; every own check passed, and the strict
 antenna check found no gate over the limit on its GDS. Its figures beside
 release 2.1's: workload power 78.25 mW, setup +0.324 ns, hold +0.060 ns, cell
-area 723,305 um2, with 2,663 antenna diodes.
+area 723,305 um2, with 2,663 antenna diodes. The antenna-1b run
+(runs/antenna-1b.rst) then built commit 79b21bf, whose design and flow are
+antenna-1's, in a new checkout with an empty build folder by `make signoff`
+alone: SIGNOFF PASS with 30 checks, every own check passed, and every figure
+and the layout picture equal to antenna-1's.
 
 Release 2.1 is release 2.0 with one RTL mend, laid out again. A start of the
 path now waits from the clock in which an MBIST request is taken, so a write
